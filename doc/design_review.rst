@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan and the
+requirements alone. Each finding below has a failing case, its severity,
+the fix taken (or the reason for none) and the test or run that covers it.
+Bench runs are named as the bench's ``+test=`` argument; flow runs are
+named by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A window length change in mid-line: with N = 16 at row 40, a
+       switch to 8 makes row 41 subtract row 33 while rows 25 to 32 are
+       never subtracted, so the line's sums stay wrong until its next first
+       row. From 8 to 16 the row 16 back was already overwritten and E can
+       go negative. The prefetch and the row start could also see
+       different N.
+     - A line takes ``window_16`` and its active bit at its first row and
+       keeps them until its next first row. Both are decided once, at the
+       first beat, and carried with the row. After a core reset every
+       line's next row is its first.
+     - Bench run ``windows``: ``window_16`` and LINES written in
+       mid-traffic, and a register reset in mid-traffic, checked pixel by
+       pixel against the model.
+   * - R2
+     - serious
+     - ECO B's flag placed beside ``frame_error`` far from the lag units:
+       six clip signals would cross up to 2.9 mm after the one-cycle
+       accumulate loop with no slack reserved. Widening a clock gate's
+       enable would also make a flop that relies on the gate to hold
+       capture a wrong value.
+     - ``slsc_status`` sits beside the lag units. The accumulate stage
+       keeps at least 1.0 ns of setup slack. Flags keep set, clear and hold
+       on D. The status leaf keeps a free sink.
+     - Placed timing report of the accumulate and align stages (run record
+       of the first placement); the status leaf's sink count once the tree
+       is built.
+   * - R3
+     - serious
+     - Ring 1 at y 1300 walled the input channel off from the hub: 512 row
+       bits had to pass a macro that blocks Metal1 to Metal4, through a
+       21.5 um gap or a 0.8 mm detour.
+     - Ring 1 moves onto the right bank column (y 850 to 969). Both rings'
+       pin edges and the stream pins face the hub between them.
+     - First placement and global route: the hub's congestion map, the
+       overflow and the ring data nets' lengths (run record of the first
+       placement).
+   * - R4
+     - serious, not taken
+     - The block takes the whole 3% IR-drop limit while the chip grid adds
+       its own drop.
+     - None. The 3% is this partition's own target, measured from its
+       TopMetal1 pins, and the project holds one level. The integration
+       notes give the measured drop.
+     - Sign-off ``ir`` check at 3%, and the figure in the integration
+       notes.
+   * - m1
+     - minor
+     - The pair buffer was too small for an as-early-as-possible schedule:
+       lag 1 held 14 to 15 pairs and took up to four writes a cycle.
+     - The specification updates every sum at the step of its larger
+       channel, so a pair waits only for its reciprocal. The buffer is a
+       five-entry delay a lag with one write a cycle.
+     - RTL assertion in ``slsc_pair_buffer`` and ``slsc_lag_unit`` (every
+       pair taken carries the expected step), active in every bench run,
+       the full-rate ``workload`` run included.
+   * - m2
+     - minor
+     - Energies had no home: 32 arrived in four cycles while the
+       reciprocal unit takes one a cycle.
+     - One lane slot a step updates E(s), so energies arrive at the
+       reciprocal unit's rate.
+     - Bench run ``workload`` at full rate; first synthesis cell count by
+       unit.
+   * - m3
+     - minor
+     - The cell estimate was low, since the kit has no adder cells.
+     - LANES and the planned size are set from the first synthesis; the
+       outline is derived from measured area at RTL freeze.
+     - First synthesis cell count by unit (run record).
+   * - m4
+     - minor
+     - ``frame_error``'s domain was unstated. In the register domain it
+       would miss a one-cycle framing strobe on an odd core edge.
+     - ``frame_error`` lives in ``slsc_status`` in the core domain.
+     - Bench run ``framing``: a framing error on each core-cycle phase.
+   * - m5
+     - minor
+     - The register reset is asserted asynchronously, so a row start
+       could catch CTRL or LINES in mid-change (``max_lag`` 7, a mixed
+       mask, a metastable ``window_16``).
+     - The whole register domain is reset synchronously by a reset that is
+       synchronized on both edges.
+     - Bench run ``reg_reset``: a register reset at each phase around a
+       row start; sign-off ``crossings``.
+   * - m6
+     - minor
+     - "The register tree" could be read as ``reg_clk``'s tree, giving a
+       bank 16 cycles a row against 26 updates; the normalizer's top edge
+       was 4 um inside the notch.
+     - SRAM clocks are on ``core_clk``'s tree. The normalizer ends at
+       y 1020.
+     - Floorplan check script (pin sides and outline); clock tree report.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Both clocks were signed off with coincident edges at the ports, but
+       the chip was told to balance the ports to the abstract's insertion
+       delays. With 1.3 ns on ``core_clk`` and 0.5 ns on ``reg_clk``, the
+       chip would delay ``reg_clk`` by 0.8 ns, and a 7.7 ns path from
+       ``reg_clk`` to ``core_clk`` that passed block sign-off would fail
+       by 0.4 ns; hold from ``core_clk`` to ``reg_clk`` would lose 0.8 ns.
+     - One phase relation at both levels: coincident edges at the ports,
+       within the clock uncertainty. The block balances its two trees to
+       the same insertion delay and the chip moves both ports only
+       together.
+     - Specification and integration notes. The insertion delays of both
+       trees, read from the built tree, are not measured yet.
+   * - S2
+     - serious
+     - After a core reset in mid-row the beamformer sends the row's tail.
+       Counting beats from reset joins old beats 2 and 3 to new beats 0 and
+       1 and misaligns every later row; a tail taken as a row adds to stale
+       sums until the next first row.
+     - Rows are framed by ``tlast``. A run that is not exactly four beats
+       is dropped with the ring and sums unchanged, and its line restarts.
+       The first run after a core reset is taken as a tail and dropped
+       without setting ``frame_error``.
+     - Bench runs ``core_reset`` (tail after reset) and ``framing`` (short
+       and long runs).
+   * - S3
+     - serious
+     - A register reset that falls just before a ``reg_clk`` edge changes
+       the configuration flops' inputs inside their setup window:
+       ``max_lag`` 3 could become 7 for one row, and flops could go
+       metastable. The AXI control flops disturb the write enables the
+       same way.
+     - Both edges of ``reg_rst_n`` are synchronized to ``reg_clk``, and the
+       whole register domain resets synchronously from that signal. A reset
+       pulse is at least two cycles long.
+     - Bench run ``reg_reset``; sign-off ``crossings`` on the netlist.
+   * - S4
+     - serious
+     - A core reset clears ``frame_error`` asynchronously while the plan
+       said the registers keep their values, and the clear can fall in the
+       setup window of the ``reg_clk`` flop that captures read data.
+     - STATUS is specified: a core reset or a register reset clears
+       ``frame_error``. The status flag resets synchronously from a core
+       reset synchronized on both edges, so no asynchronous edge reaches
+       ``reg_clk``.
+     - Bench run ``core_reset`` (STATUS read after a core reset);
+       sign-off ``crossings``.

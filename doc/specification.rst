@@ -1,0 +1,332 @@
+SLSC engine specification
+=========================
+
+The engine computes a short-lag spatial coherence (SLSC) image from focused
+channel data, between the receive beamformer and the scan converter of an
+ultrasound scanner ASIC. A row is one depth sample of one receive line
+across 32 channels. For every row the engine updates windowed sums over the
+last N rows of that line (N is 8 or 16) and sends one pixel.
+
+.. math::
+
+   \mathrm{pixel} = \sum_{m=1}^{M} R(m), \qquad
+   R(m) = \frac{1}{32-m} \sum_{i=0}^{31-m}
+          \frac{S(i,i+m)}{\sqrt{E(i)\,E(i+m)}}
+
+S(i,j) is the windowed sum of x(i) x(j), E(i) the windowed sum of x(i)^2,
+and x a signed 8-bit sample. M is the maximum lag, 1 to 6. Lags 1 to 6 hold
+171 pairs, so each line keeps 203 sums (171 pair sums and 32 energies). A
+pair with a zero energy contributes zero.
+
+The engine is one flat block in IHP SG13G2 (level ``slsc``, top module
+``slsc``) with ten SRAM macros, clocked at 133 MHz. Each row takes 32 core
+cycles, so the engine sends one pixel every 32 cycles (4.2 Mpixel/s). The
+ports and registers are specified in :doc:`interface`.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``slsc_input``
+     - Channel stream slave, beat buffer (4 x 64 bits), row framing, line
+       state (restart flag, slot pointer, fill count, window length, active
+       bit) and the row hand-over to the sequencer.
+   * - ``slsc_window``
+     - Ring control, two ``slsc_sram_1p`` (window ring) and the departing-row
+       prefetch buffer (4 x 64 bits).
+   * - ``slsc_rows``
+     - Row registers: the new row and the departing row, 2 x 256 bits,
+       loaded together at row start.
+   * - ``slsc_sched``
+     - Row start, step counter, the lane schedule and the row's tags.
+   * - ``slsc_lane`` (LANES)
+     - Operand select from the row registers, two signed 8 x 8 multipliers,
+       read-modify-write of its own bank through ``slsc_sram_2p``.
+   * - ``slsc_pair_buffer``
+     - Takes the lanes' results, routes each to its lag or to the energy
+       stream, and delays the pair sums until their reciprocals are ready.
+   * - ``slsc_rsqrt``
+     - Reciprocal square root of one energy per cycle.
+   * - ``slsc_recip``
+     - Table of the 32 reciprocals of a row and the lag units' read
+       selects.
+   * - ``slsc_lag_unit`` (6)
+     - Align, weight and accumulate one lag's mean coherence.
+   * - ``slsc_status``
+     - Core-domain status flags (``frame_error``).
+   * - ``slsc_pixel``
+     - Lag sum, saturation and the pixel stream's output register.
+   * - ``slsc_reg_if``
+     - AXI4-Lite slave and registers, register clock domain.
+   * - ``slsc_sram_1p``, ``slsc_sram_2p``, ``slsc_clock_gate``,
+       ``slsc_reset_sync``
+     - Wrappers of the SRAM macros, the clock gate cell and the reset
+       synchronizers.
+
+Row pipeline
+~~~~~~~~~~~~
+
+#. The beats of a row fill the beat buffer. When the first beat is taken,
+   the input decides whether the row is its line's first, whether the line
+   is active, the ring slot and whether the departing row exists, and the
+   window ring reads the departing row into the prefetch buffer.
+#. At row start the row registers load the new row and the departing row
+   (all zeros while the window is not yet full) in one cycle, and the row
+   takes ``max_lag``. The beat buffer and prefetch buffer are then free for
+   the next row. The new row is written into the ring slot whose old row
+   was just read.
+#. In steps 0 to 31 the lanes run the schedule below. Each update reads the
+   old sum on bank port A, adds the new row's product, subtracts the
+   departing row's, writes the result on port B and forwards it. At the
+   first row of a line the old sum reads as zero.
+#. The reciprocal unit takes E(s) in the cycle after step s's results
+   arrive, one energy per cycle.
+#. Lag unit m takes pair (s-m, s) once the reciprocal of channel s is in
+   the table, one pair per cycle, for s = m to 31.
+#. The means of lags 1 to M are summed, saturated and sent.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+Every sum is updated at the step of its larger channel index: at step s
+the engine updates E(s) and the pairs (s-m, s) for m = 1 to min(6, s).
+That is one energy and at most six pairs, seven updates a step. Each sum
+therefore leaves the lanes in the order in which its reciprocals become
+ready, and no pair waits longer than the reciprocal unit's latency.
+
+A step's updates are dealt to the lanes by position. Position 0 is the
+energy and position m is the pair of lag m. Lane l at step s takes position
+
+.. math::
+
+   p = (l - s \cdot (\mathrm{LANES} - 7)) \bmod \mathrm{LANES}
+
+and is idle when p > min(6, s) (p = 7 exists only with 8 lanes). With
+7 lanes lane 0 updates the energies and lane m the pairs of lag m; with 8
+lanes the positions rotate by one lane a step, so that each lane makes 25
+or 26 of the 203 updates. A lane at position p picks channels i = s - p and
+j = s from both row registers. A sum keeps its lane and its bank word in
+every row, at bank address {line, s}, so ports A and B of a bank are 32
+cycles apart on any one word.
+
+Seven lanes are the least that hold 203 updates in 32 steps with one
+energy a step (7 x 32 = 224). LANES (7 or 8) is set after the first synthesis
+(see Sizes and margins).
+
+Numeric formats
+---------------
+
+Every quantity below is an integer; the reference model computes exactly
+these integers. ``>>`` is an arithmetic shift right, which rounds towards
+minus infinity.
+
+Window sums
+~~~~~~~~~~~
+
+Products are 16-bit signed and sums 24-bit signed, both exact. With at most
+16 rows, 0 <= E <= 2^18 and \|S\| <= 2^18. The banks keep the 24 bits in
+bits 23:0; bits 31:24 are written as 0 and never read. The lanes forward
+energies as 19-bit unsigned and pair sums as 20-bit signed values.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For E = 0 the reciprocal is zero: mantissa 0 and exponent 0. Otherwise the
+energy is normalized by an even shift: p is the largest value in 0 to 9 for
+which ``F = E << 2p`` is below 2^20, so F has bit 19 or bit 18 set. The
+reciprocal is then
+
+.. math::
+
+   \frac{1}{\sqrt{E}} \approx \mathrm{M} \cdot 2^{-16} \cdot 2^{p-9}
+
+with a 16-bit mantissa M from a 96-entry table and linear interpolation:
+
+* index k = F[19:13] (32 to 127) and fraction f = F[12:4] (9 bits);
+* B(k) = min(65535, (isqrt(2^39 div k) + 1) div 2) for k = 32 to 127, that
+  is 2^16 * sqrt(32 / k) rounded to nearest, and B(128) = 32768;
+* D(k) = B(k) - B(k+1), which lies in 0 to 1023;
+* M = B(k) - ((D(k) * f) >> 9).
+
+The relative error of M against 2^16 / sqrt(F / 2^18) is below 1.2e-4
+(reference model, all 2^18 energies), well under the pixel's resolution of
+2^-12 on a mean of at most 1. The mantissa width of 16 bits sets the two
+weighting multipliers of each lag unit.
+
+Align, weight and accumulate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lag unit m takes pairs (i, j) = (s-m, s) for s = m to 31, with the pair sum
+S (20-bit signed) and the reciprocals (M_i, p_i) and (M_j, p_j).
+
+#. Align: sh = p_i + p_j - 4, from -4 to 14. A = S << sh for sh >= 0 and
+   A = S >> -sh otherwise. Because \|S\| <= sqrt(E_i E_j) and E < 2^(20-2p),
+   \|A\| < 2^16, so A is 17-bit signed. The bits shifted out are dropped
+   (the ECO revision rounds to nearest here).
+#. Weight: W = (M_i * M_j + 2^15) >> 16, 16-bit unsigned. W2 = (W * K_m +
+   2^15) >> 16 with K_m = round(2^20 / (32-m)): 33825, 34953, 36158, 37449,
+   38836 and 40330 for m = 1 to 6. W2 is below 2^16.
+#. Term: T = (A * W2 + 2^13) >> 14, 19-bit signed with 20 fraction bits.
+#. Accumulate: the accumulator is 21-bit signed with 20 fraction bits and
+   holds the lag's mean in [-1, 1). For s = m it loads sat(T); for later s
+   it takes sat(acc + T), where sat clips to -2^20 and 2^20 - 1. A clip is
+   a cycle in which sat changed its argument.
+
+The weights are rounded to nearest, so the mean carries no bias from them.
+A fully coherent row gives a mean of 1 within the mantissa's error and
+clips in most cases (489 of 508 coherent test rows in the reference
+model); the bench uses one that clips.
+
+R(m) is the accumulator after s = 31.
+
+Pixel
+~~~~~
+
+With M the effective maximum lag (``max_lag`` with 0 taken as 1 and 7 as
+6), pixel = sat16((R(1) + ... + R(M)) >> 8), where sat16 clips to the
+16-bit signed range. The pixel is signed with 12 fraction bits. Its sum
+stays within 6 * 2^12 in magnitude after the shift, so sat16 never acts on legal data; it
+stays as a guard.
+
+Pipeline and latency
+--------------------
+
+Cycles count from the core clock edge that accepts a row's last beat
+(cycle 0). Steps run at one per cycle from row start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - Row registers loaded (row start), step 0 selects operands
+     - 2
+   * - Step s: operands registered, bank port A address taken
+     - 2 + s
+   * - Step s: products and old sum registered
+     - 3 + s
+   * - Step s: new sum registered, written on port B and forwarded
+     - 4 + s
+   * - Step s's results registered at the normalizer input
+     - 5 + s
+   * - Reciprocal of channel s written to the table (rsqrt latency 4)
+     - 9 + s
+   * - Lag units read pair (s-m, s) and the table
+     - 10 + s
+   * - Align and first weight multiply
+     - 11 + s
+   * - Constant weight multiply
+     - 12 + s
+   * - Term multiply
+     - 13 + s
+   * - Accumulate
+     - 14 + s
+   * - Last accumulate, s = 31
+     - 45
+   * - Lag sum registered
+     - 46
+   * - Pixel leaves (``m_pix_tvalid``)
+     - 47
+   * - Limit
+     - 64
+
+The pair buffer holds each lag's pair sums from cycle 5 + s to 10 + s, a
+delay of five entries of 20 bits per lag. A pair never waits longer, so no
+entry can be overwritten before it is read; the lag unit checks the step
+tag of every entry it reads, and an assertion covers it.
+
+A row whose last beat is accepted while the engine is busy waits for the
+next row start. To keep the pixel within 64 cycles of the last beat, the
+last beat of a row is accepted only when the row's start lies at most
+64 - 47 = 17 cycles ahead, that is in the last 15 steps of the running row
+or while the engine is idle. The RTL's figure replaces 47 in this rule if
+its pipeline differs, and the bench measures the latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 20 28
+
+   * - Instance
+     - Macro
+     - Use
+     - Address
+   * - ring 0 and 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - window ring
+     - {line, slot, w[1]}; word w of a row goes to ring w[0]
+   * - bank of lane l
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - pair sums of lane l
+     - {line, step}; port A reads, port B writes
+
+Each ring does two reads and two writes a row. The row's writes take steps
+1 and 2; the next row's prefetch reads wait for those steps when they
+meet them. Rings and banks sit on ``core_clk``'s tree. Read data arrives
+5.3 ns after the clock at the slow corner (5.6 ns with derate) and is
+captured by a flop with no logic before it. BIST inputs are tied inactive,
+A_DLY and B_DLY are tied to 1 and the bit masks are all ones.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - core_clk 7.518 ns, reg_clk 15.036 ns
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - scan_clk 40 ns on both clock ports
+     - test_mode = 1, scan_en = 1
+
+Both functional clocks come from the chip clock generator and are
+phase-locked with coincident rising edges at the block's ports, so paths
+between them are timed as synchronous and carry no synchronizer. The block
+balances its two trees to the same insertion delay, and the chip must keep
+the two ports' edges coincident, within the clock uncertainty, and move
+them only together.
+
+Each domain has its own reset. ``slsc_reset_sync`` gives two versions in
+its own domain: one asserted asynchronously and released by two flops,
+for the bulk of the control logic, and one synchronized on both edges by
+two flops, for the logic that the other domain samples. The configuration
+flops and all register-domain logic that drives them, and the status flags
+and the logic that sets them, use the second, so no asynchronous reset
+edge reaches a flop of the other clock. In test mode both versions follow
+the reset port.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``slsc_clock_gate``, with
+``scan_en`` on SCE. The row registers, the beat and prefetch buffers, each
+lane's pipeline, the reciprocal table, each lag unit and the register file
+are gated. A flop behind a gate keeps its whole next state on its D input
+except for the gate's enable.
+
+Test and late changes
+---------------------
+
+Flops are replaced by scan flops after the floorplan and stitched by
+placement into eight chains after global placement. Seven chains hold
+``core_clk`` flops and are of about equal length; the ``reg_clk`` flops
+form the eighth. No chain ends on a synchronizer's first stage.
+
+Both ECOs are planned into this revision. ECO A adds a rounding increment
+in each lag unit's align stage, which therefore keeps at least 1.5 ns of
+setup slack at the slow corner. ECO B adds a core-domain sticky flag set by
+any accumulator clip, beside ``frame_error`` in ``slsc_status``; the
+accumulate stage keeps at least 1.0 ns of slack, the status flags' clock
+gate leaf keeps a free sink and their scan chain has room for one more
+flop. The flag reads as STATUS bit 1. SRAM placement, pins, power grid and
+clock tree are frozen for both ECOs.
