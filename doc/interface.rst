@@ -199,7 +199,8 @@ together for one cycle, the register changes at that edge, and ``bvalid``
 follows in the next cycle and holds until ``bready``. No new write is
 accepted while ``bvalid`` is 1. A read is accepted when ``arvalid`` is 1 and
 no read data is waiting; ``rvalid`` follows in the next cycle with the
-register as it stood after the accepting edge, and holds until ``rready``.
+value that the register held at the accepting edge, and holds until
+``rready``.
 A write and a read may be accepted at the same edge; the read then returns
 the value from before the write.
 
@@ -227,6 +228,10 @@ The input counts the beats of each run that ends in ``tlast``.
 * The line named by a dropped run's first beat restarts: its next row
   counts as its first. A dropped run never changes the window ring or the
   pair sums.
+
+A drop shows at the beat that carries ``tlast`` too early, or at a fourth
+beat without ``tlast``. ``frame_error`` is 1 from the core clock edge after
+the one that accepts that beat.
 
 Beats of a dropped run are accepted (``tready`` is 1) at the rate of
 ordinary beats, so a faulty sender is never stalled indefinitely.
@@ -259,7 +264,10 @@ start soon enough for its pixel to leave within 64 core cycles, so every
 pixel leaves at most 64 cycles after the cycle in which its row's last beat
 was accepted. A sender that offers beats back to back is held to one row
 every 32 cycles. Beats of a dropped run and of inactive lines are not held
-by this rule.
+by this rule, except the fourth beat of a run of an active line. That beat
+is held whether or not it carries ``tlast``, because ``tready`` never
+depends on the beat offered. While a whole row waits for its start,
+``tready`` is 0 for every beat.
 
 Pixel stream
 ------------
@@ -301,7 +309,8 @@ two cycles of its own clock long.
        ``max_lag``.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0
        during the reset and a transfer in progress is lost. CTRL and LINES
-       return to their defaults and ``frame_error`` is cleared.
+       return to their defaults. ``frame_error`` is cleared as the reset
+       takes effect, and a framing error later in the reset sets it again.
    * - Both
      - As above.
      - As above.

@@ -53,8 +53,8 @@ Data flow
    * - ``slsc_rsqrt``
      - Reciprocal square root of one energy per cycle.
    * - ``slsc_recip``
-     - Table of the 32 reciprocals of a row and the lag units' read
-       selects.
+     - History of the row's last six reciprocals and the lag units' read
+       registers.
    * - ``slsc_lag_unit`` (6)
      - Align, weight and accumulate one lag's mean coherence.
    * - ``slsc_status``
@@ -86,8 +86,11 @@ Row pipeline
    first row of a line the old sum reads as zero.
 #. The reciprocal unit takes E(s) in the cycle after step s's results
    arrive, one energy per cycle.
-#. Lag unit m takes pair (s-m, s) once the reciprocal of channel s is in
-   the table, one pair per cycle, for s = m to 31.
+#. Lag unit m takes pair (s-m, s) in the cycle in which the reciprocal of
+   channel s arrives, one pair per cycle, for s = m to 31. The reciprocal
+   of channel s-m arrived m cycles earlier and is read from a six-deep
+   history, because the schedule issues steps one a cycle within a row.
+   No table of all 32 reciprocals is needed.
 #. The means of lags 1 to M are summed, saturated and sent.
 
 Lane schedule
@@ -188,10 +191,9 @@ Pixel
 ~~~~~
 
 With M the effective maximum lag (``max_lag`` with 0 taken as 1 and 7 as
-6), pixel = sat16((R(1) + ... + R(M)) >> 8), where sat16 clips to the
-16-bit signed range. The pixel is signed with 12 fraction bits. Its sum
-stays within 6 * 2^12 in magnitude after the shift, so sat16 never acts on legal data; it
-stays as a guard.
+6), pixel = (R(1) + ... + R(M)) >> 8, signed with 12 fraction bits. Six
+means of at most 2^20 in magnitude shift to at most 6 * 2^12, so the pixel
+always fits its 16 bits and needs no saturation.
 
 Pipeline and latency
 --------------------
@@ -206,7 +208,7 @@ Cycles count from the core clock edge that accepts a row's last beat
    * - Event
      - Cycle
    * - Row registers loaded (row start), step 0 selects operands
-     - 2
+     - 1
    * - Step s: operands registered, bank port A address taken
      - 2 + s
    * - Step s: products and old sum registered
@@ -215,9 +217,9 @@ Cycles count from the core clock edge that accepts a row's last beat
      - 4 + s
    * - Step s's results registered at the normalizer input
      - 5 + s
-   * - Reciprocal of channel s written to the table (rsqrt latency 4)
+   * - Reciprocal of channel s at the rsqrt output (latency 4)
      - 9 + s
-   * - Lag units read pair (s-m, s) and the table
+   * - Lag units register pair (s-m, s) and both reciprocals
      - 10 + s
    * - Align and first weight multiply
      - 11 + s
@@ -241,12 +243,15 @@ delay of five entries of 20 bits per lag. A pair never waits longer, so no
 entry can be overwritten before it is read; the lag unit checks the step
 tag of every entry it reads, and an assertion covers it.
 
-A row whose last beat is accepted while the engine is busy waits for the
-next row start. To keep the pixel within 64 cycles of the last beat, the
-last beat of a row is accepted only when the row's start lies at most
-64 - 47 = 17 cycles ahead, that is in the last 15 steps of the running row
-or while the engine is idle. The RTL's figure replaces 47 in this rule if
-its pipeline differs, and the bench measures the latency.
+On an idle engine a row starts one cycle after its last beat. A row whose
+last beat is accepted while the engine is busy waits for the next row start.
+To keep the pixel within 64 cycles of the last beat, the last beat of a row
+is accepted only when the row will start at most 64 - 47 = 17 cycles later
+than on an idle engine. That holds while the engine is idle and from step 13
+of the running row on: a last beat accepted at the end of step 13 waits
+until the row start after step 31, 18 cycles later. The RTL's figure
+replaces 47 in this rule if its pipeline differs, and the bench measures
+the latency.
 
 Memories
 --------
@@ -310,7 +315,7 @@ the reset port.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``slsc_clock_gate``, with
 ``scan_en`` on SCE. The row registers, the beat and prefetch buffers, each
-lane's pipeline, the reciprocal table, each lag unit and the register file
+lane's pipeline, the reciprocal history, each lag unit and the register file
 are gated. A flop behind a gate keeps its whole next state on its D input
 except for the gate's enable.
 
