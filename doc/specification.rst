@@ -118,8 +118,9 @@ every row, at bank address {line, s}, so ports A and B of a bank are 32
 cycles apart on any one word.
 
 Seven lanes are the least that hold 203 updates in 32 steps with one
-energy a step (7 x 32 = 224). LANES (7 or 8) is set after the first synthesis
-(see Sizes and margins).
+energy a step (7 x 32 = 224). LANES is 7, chosen at the first synthesis
+as the count nearer the planned size (see Sizes and margins). An eighth
+lane would only rotate the positions.
 
 Numeric formats
 ---------------

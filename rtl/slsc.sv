@@ -1,5 +1,5 @@
 module slsc #(
-  parameter int LANES = 8
+  parameter int LANES = 7
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
