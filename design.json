@@ -28,7 +28,16 @@
   "more_resets": [
     {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "slsc_tb",
+    "files": ["tb/slsc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 3,
+    "plusargs": ["+test=workload", "+test=basic", "+test=lines", "+test=windows", "+test=stalls",
+                 "+test=framing", "+test=core_reset", "+test=reg_reset", "+test=axi"],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/slsc_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],

@@ -1,0 +1,879 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import copy
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+from slsc_model import CHANNELS, Engine, pixel_of  # noqa: E402
+
+OUTPUT = os.path.join(HERE, "..", "tests", "cases")
+
+CTRL, LINES, STATUS = 0x00, 0x04, 0x08
+OKAY, SLVERR = 0, 2
+CTRL_RESET, LINES_RESET = 0x106, 0xFF
+
+
+def pack(samples, beat):
+    return sum((samples[8 * beat + k] & 0xFF) << (8 * k) for k in range(8))
+
+
+def clip8(value):
+    return max(-128, min(127, int(round(value))))
+
+
+def line_state(engine):
+    state = []
+    for line in engine.lines:
+        if line.restart:
+            state.append(None)
+        else:
+            state.append((line.active, line.window, line.rows))
+    return state
+
+
+def register_write(ctrl, lines, addr, data, strb):
+    """New CTRL and LINES, whether frame_error is cleared, and the response."""
+    word = (addr >> 2) & 0x3F
+    clear = False
+    if word == 0:
+        if strb & 1:
+            ctrl = (ctrl & ~0x7) | (data & 0x7)
+        if strb & 2:
+            ctrl = (ctrl & ~0x100) | (data & 0x100)
+    elif word == 1:
+        if strb & 1:
+            lines = data & 0xFF
+    elif word == 2:
+        clear = bool(strb & 1) and bool(data & 1)
+    else:
+        return ctrl, lines, False, SLVERR
+    return ctrl, lines, clear, OKAY
+
+
+# A case is a text file of records, one a line, that tb/slsc_tb.sv replays:
+#   E line value0 value1 group mask     expected pixel, in order
+#   B gap tuser tlast data pixel group margin hold
+#                                       beat after gap idle cycles; pixel names the
+#                                       E record that the row's last beat completes
+#   W addr data strb resp bready_delay aw_delay w_delay
+#   A addr data strb resp delay         write that overlaps the stream; J waits for it
+#   R addr data mask resp rready_delay
+#   Y waddr wdata wstrb raddr old new   write and read offered together
+#   H kind addr data addr data          request offered while a response waits
+#   C delay hold, G delay hold          core or register reset; K waits for it
+#   F kind offset phase length line     frame_error trial
+#   I cycles, D (drain), X (end)
+# Where timing decides between two outcomes, a group of E records carries both
+# values. The bench settles the group from the edges of a racing write (group on
+# a beat) or from the first pixel that tells the two apart. Mask bit w says that
+# the pixel exists when the group settles to w.
+
+
+class Case:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.rng = random.Random(seed)
+        self.worlds = [Engine()]
+        self.group = 0
+        self.groups = 0
+        self.entries = []
+        self.records = []
+        self.ctrl = CTRL_RESET
+        self.lines = LINES_RESET
+        self.frame_error = 0
+        self.first_run = True
+        self.idle = True
+
+    # records
+    def emit(self, text):
+        self.records.append(text)
+
+    def new_group(self):
+        self.groups += 1
+        return self.groups
+
+    def sync_registers(self, engine):
+        engine.max_lag = self.ctrl & 7
+        engine.window_16 = (self.ctrl >> 8) & 1
+        engine.lines_active = self.lines
+
+    def sync_all(self):
+        for engine in self.worlds:
+            self.sync_registers(engine)
+
+    def collapse(self):
+        if len(self.worlds) == 2 and line_state(self.worlds[0]) == line_state(self.worlds[1]):
+            self.worlds = [self.worlds[0]]
+            self.group = 0
+
+    def add_entry(self, line, value0, value1, group, mask):
+        self.entries.append((line, value0 & 0xFFFF, value1 & 0xFFFF, group, mask))
+        return len(self.entries)
+
+    # channel stream
+    def beats(self, line, first, samples, gaps, entry, race, length=4, last_at=3, start_race=0,
+              fourth=0):
+        """Beats of one run; a race group on the first beat compares the write with
+        that beat's edge, one on the last beat with the row start an edge later.
+        The fourth beat's hold class is 1 on an active line, 0 on an inactive one
+        and 2 where a race decides."""
+        for beat in range(length):
+            user = line | (8 if first else 0) if beat == 0 else self.rng.randrange(16)
+            group, margin = 0, 0
+            if beat == 0 and race:
+                group = race
+            if beat == length - 1 and start_race:
+                group, margin = start_race, 1
+            last = int(beat == last_at)
+            data = pack(samples, beat % 4)
+            gap = gaps[beat] if beat < len(gaps) else 0
+            tag = entry if beat == length - 1 else 0
+            hold = fourth if beat == 3 else 0
+            self.emit(f"B {gap} {user:x} {last} {data:016x} {tag} {group} {margin} {hold}")
+
+    def row(self, line, samples, first=False, gaps=(0, 0, 0, 0), lag_alt=None, race=0):
+        """One complete row; returns its entry number or 0."""
+        self.idle = False
+        self.first_run = False
+        if lag_alt is not None:
+            assert len(self.worlds) == 1
+            probe = copy.deepcopy(self.worlds[0])
+            value1 = probe.row(line, first, samples, max_lag=lag_alt)
+        values = [engine.row(line, first, samples) for engine in self.worlds]
+        entry = 0
+        if lag_alt is not None:
+            if values[0] is not None:
+                entry = self.add_entry(line, values[0], value1, self.new_group(), 3)
+        elif len(values) == 1 or values[0] == values[1]:
+            if values[0] is not None:
+                entry = self.add_entry(line, values[0], values[0], 0, 3)
+        else:
+            mask = int(values[0] is not None) | (int(values[1] is not None) << 1)
+            entry = self.add_entry(line, values[0] or 0, values[1] or 0, self.group, mask)
+        active = {value is not None for value in values}
+        fourth = 2 if len(active) > 1 else int(active.pop())
+        self.beats(line, first, samples, gaps, entry, race, fourth=fourth)
+        self.collapse()
+        return entry
+
+    def bad_run(self, line, length, gaps=None, samples=None):
+        """A run dropped by the framing: short (1 to 3 beats) or long (5 or more)."""
+        samples = samples or self.noise(100)
+        gaps = gaps or [0] * length
+        last_at = length - 1
+        first = self.rng.randrange(2)
+        active = set()
+        for engine in self.worlds:
+            state = engine.lines[line]
+            if first or state.restart:
+                active.add(bool((engine.lines_active >> line) & 1))
+            else:
+                active.add(state.active)
+        fourth = 2 if len(active) > 1 else int(active.pop())
+        self.beats(line, first, samples, gaps, 0, 0, length, last_at, fourth=fourth)
+        for engine in self.worlds:
+            engine.restart_line(line)
+        if not (self.first_run and length < 4):
+            self.frame_error = 1
+        self.first_run = False
+        self.collapse()
+
+    def race_first_row(self, line, samples, addr, data, delay, gap=0):
+        """A register write offered against a line's first row; the bench picks the world."""
+        assert len(self.worlds) == 1
+        group = self.new_group()
+        old = self.worlds[0]
+        ctrl, lines, _, _ = register_write(self.ctrl, self.lines, addr, data, 0xF)
+        assert (ctrl & 7) == (self.ctrl & 7)
+        new = copy.deepcopy(old)
+        new.window_16 = (ctrl >> 8) & 1
+        new.lines_active = lines
+        self.worlds = [old, new]
+        self.group = group
+        self.emit(f"A {addr:x} {data:x} f {OKAY} {delay}")
+        self.row(line, samples, first=True, gaps=(gap, 0, 0, 0), race=group)
+        self.emit("J")
+        self.ctrl, self.lines = ctrl, lines
+        self.sync_all()
+        self.collapse()
+
+    def race_row_start(self, line, samples, ctrl, delay, gap=0):
+        """A CTRL write offered against the start of a row on an idle engine."""
+        assert len(self.worlds) == 1 and (ctrl & 0x100) == (self.ctrl & 0x100)
+        self.drain()
+        group = self.new_group()
+        engine = self.worlds[0]
+        probe = copy.deepcopy(engine)
+        value1 = probe.row(line, False, samples, max_lag=ctrl & 7)
+        value0 = engine.row(line, False, samples)
+        entry = self.add_entry(line, value0, value1, group, 3) if value0 is not None else 0
+        self.emit(f"A 0 {ctrl:x} f {OKAY} {delay}")
+        self.beats(line, False, samples, (gap, 0, 0, 0), entry, 0, start_race=group,
+                   fourth=int(value0 is not None))
+        self.emit("J")
+        self.ctrl = ctrl
+        self.sync_all()
+        self.idle = False
+        self.first_run = False
+
+    # register interface
+    def write(self, addr, data, strb=0xF, bready_delay=0, aw_delay=0, w_delay=0):
+        ctrl, lines, clear, resp = register_write(self.ctrl, self.lines, addr, data, strb)
+        if (ctrl & 7) != (self.ctrl & 7) and not self.idle:
+            self.drain()
+        self.emit(f"W {addr:x} {data:x} {strb:x} {resp} {bready_delay} {aw_delay} {w_delay}")
+        self.ctrl, self.lines = ctrl, lines
+        if clear:
+            self.frame_error = 0
+        self.sync_all()
+
+    def async_write(self, addr, data, delay, sync=True):
+        """A write that overlaps the stream; the caller marks the rows it may reach."""
+        ctrl, lines, clear, resp = register_write(self.ctrl, self.lines, addr, data, 0xF)
+        self.emit(f"A {addr:x} {data:x} f {resp} {delay}")
+        self.ctrl, self.lines = ctrl, lines
+        if clear:
+            self.frame_error = 0
+        if sync:
+            self.sync_all()
+
+    def join(self):
+        self.emit("J")
+
+    def expected_read(self, addr):
+        word = (addr >> 2) & 0x3F
+        if word == 0:
+            return self.ctrl & 0x107, OKAY
+        if word == 1:
+            return self.lines, OKAY
+        if word == 2:
+            return self.frame_error, OKAY
+        return 0, SLVERR
+
+    def read(self, addr, rready_delay=0):
+        value, resp = self.expected_read(addr)
+        self.emit(f"R {addr:x} {value:x} ffffffff {resp} {rready_delay}")
+
+    def request_behind(self, kind, first_addr, first_data, second_addr, second_data):
+        """A second read or write offered while the first one's response waits."""
+        if kind == 0:
+            first_data, _ = self.expected_read(first_addr)
+            second_data, _ = self.expected_read(second_addr)
+        else:
+            for addr, data in ((first_addr, first_data), (second_addr, second_data)):
+                ctrl, lines, clear, _ = register_write(self.ctrl, self.lines, addr, data, 0xF)
+                assert (ctrl & 7) == (self.ctrl & 7) or self.idle
+                self.ctrl, self.lines = ctrl, lines
+                if clear:
+                    self.frame_error = 0
+            self.sync_all()
+        self.emit(f"H {kind} {first_addr:x} {first_data:x} {second_addr:x} {second_data:x}")
+
+    def read_all(self):
+        for addr in (CTRL, LINES, STATUS):
+            self.read(addr)
+
+    def write_read(self, waddr, wdata, wstrb, raddr):
+        old, _ = self.expected_read(raddr)
+        ctrl, lines, clear, _ = register_write(self.ctrl, self.lines, waddr, wdata, wstrb)
+        if (ctrl & 7) != (self.ctrl & 7) and not self.idle:
+            self.drain()
+        self.ctrl, self.lines = ctrl, lines
+        if clear:
+            self.frame_error = 0
+        self.sync_all()
+        new, _ = self.expected_read(raddr)
+        self.emit(f"Y {waddr:x} {wdata:x} {wstrb:x} {raddr:x} {old:x} {new:x}")
+
+    # timing and resets
+    def wait(self, cycles):
+        self.emit(f"I {cycles}")
+
+    def drain(self):
+        self.emit("D")
+        self.idle = True
+
+    def core_reset(self, delay, hold, join=True):
+        self.emit(f"C {delay} {hold}")
+        for engine in self.worlds:
+            engine.core_reset()
+        self.collapse()
+        self.frame_error = 0
+        self.first_run = True
+        if join:
+            self.emit("K")
+
+    def reg_reset(self, delay, hold, join=True):
+        self.emit(f"G {delay} {hold}")
+        self.ctrl, self.lines, self.frame_error = CTRL_RESET, LINES_RESET, 0
+        self.sync_all()
+        if join:
+            self.emit("K")
+
+    # sample patterns
+    def noise(self, amplitude):
+        return [self.rng.randint(-amplitude, amplitude) for _ in range(CHANNELS)]
+
+    def speckle(self, amplitude=None, coherence=None):
+        rng = self.rng
+        amplitude = amplitude if amplitude is not None else rng.choice([8, 30, 60, 100, 127])
+        coherence = coherence if coherence is not None else rng.random()
+        phase = rng.uniform(0, 2 * math.pi)
+        step = rng.uniform(-0.4, 0.4)
+        return [clip8(coherence * amplitude * math.cos(phase + step * i)
+                      + (1 - coherence) * amplitude * rng.uniform(-1, 1))
+                for i in range(CHANNELS)]
+
+    def full_scale(self):
+        return [self.rng.choice((-128, 127)) for _ in range(CHANNELS)]
+
+    def save(self):
+        path = os.path.join(OUTPUT, self.name + ".txt")
+        with open(path, "w") as out:
+            out.write(f"# generated by model/gen_cases.py from model/slsc_model.py: {self.title}\n")
+            for line, value0, value1, group, mask in self.entries:
+                out.write(f"E {line} {value0:04x} {value1:04x} {group} {mask}\n")
+            for record in self.records:
+                out.write(record + "\n")
+            out.write("X\n")
+
+
+def clipping_value():
+    """A constant sample whose coherent rows clip every lag's accumulator."""
+    for value in range(1, 128):
+        energies = [value * value] * CHANNELS
+        pairs = {(i, i + m): value * value for m in range(1, 7) for i in range(CHANNELS - m)}
+        _, means = pixel_of(energies, pairs, 6)
+        if all(clips for _, clips in means):
+            return value
+    raise RuntimeError("no clipping row")
+
+
+def interleave(case, lines, rows, first_rows=True, gap=None):
+    for index in range(rows):
+        for line in lines:
+            gaps = gap() if gap else (0, 0, 0, 0)
+            case.row(line, case.speckle(), first=first_rows and index == 0, gaps=gaps)
+
+
+def workload():
+    case = Case("workload", 11, "eight interleaved lines at the full input rate")
+    case.read(CTRL)
+    interleave(case, range(8), 25)
+    return case
+
+
+def basic():
+    case = Case("basic", 12, "single lines, both windows, every max_lag, edge data")
+    case.read_all()
+
+    for index in range(20):
+        case.row(5, case.speckle(), first=index == 0)
+
+    for window in (1, 0):
+        case.write(CTRL, (window << 8) | 6)
+        for index in range(12):
+            case.row(2, case.speckle(), first=index == 0)
+        for lag in range(8):
+            case.write(CTRL, (window << 8) | lag)
+            for _ in range(3):
+                case.row(2, case.speckle())
+    case.write(CTRL, 0x106)
+
+    for index in range(4):
+        case.row(1, [0] * CHANNELS, first=index == 0)
+    for _ in range(6):
+        samples = case.speckle(amplitude=100)
+        for channel in case.rng.sample(range(CHANNELS), 6) + [0, 31]:
+            samples[channel] = 0
+        case.row(1, samples)
+    quiet = case.rng.sample(range(CHANNELS), 4)
+    for _ in range(4):
+        samples = case.noise(127)
+        for channel in quiet:
+            samples[channel] = 0
+        case.row(1, samples)
+
+    for index in range(18):
+        case.row(4, [-128] * CHANNELS, first=index == 0)
+    for _ in range(6):
+        case.row(4, [127 if i % 2 else -128 for i in range(CHANNELS)])
+    for _ in range(10):
+        case.row(4, case.full_scale())
+
+    coherent = clipping_value()
+    case.write(CTRL, 0x101)
+    for index in range(5):
+        case.row(6, [coherent] * CHANNELS, first=index == 0)
+    case.write(CTRL, 0x106)
+    for index in range(5):
+        case.row(6, [-coherent] * CHANNELS, gaps=(3, 0, 1, 0))
+
+    for index in range(6):
+        case.row(5, case.speckle(), first=index == 0, gaps=(index, 0, 0, 0))
+    case.row(7, case.speckle(), first=True)
+    case.row(0, case.speckle(), first=True)
+    case.read_all()
+    return case
+
+
+def lines():
+    case = Case("lines", 13, "eight interleaved lines, mixed windows, inactive lines")
+    case.write(CTRL, 0x105)
+    case.write(LINES, 0xBB)
+    for line in range(8):
+        case.write(CTRL, ((line & 1) << 8) | 5)
+        case.row(line, case.speckle(), first=True)
+    rng = case.rng
+
+    def small_gaps():
+        return tuple(rng.choice((0, 0, 0, 1, 2)) for _ in range(4))
+
+    interleave(case, range(8), 17, first_rows=False, gap=small_gaps)
+    case.write(LINES, 0xFF)
+    case.write(CTRL, 0x107)
+    case.row(2, case.speckle(), first=True)
+    case.row(6, case.speckle(), first=True)
+    interleave(case, [2, 6, 0, 5], 18, first_rows=False)
+    case.write(CTRL, 0x000)
+    for line in (7, 3):
+        case.row(line, case.speckle(), first=True)
+    interleave(case, [7, 3, 4], 10, first_rows=False, gap=small_gaps)
+    case.read_all()
+    return case
+
+
+def windows():
+    case = Case("windows", 14, "window_16, LINES and max_lag written during traffic")
+    rng = case.rng
+    interleave(case, range(8), 4)
+
+    # window_16 cleared in mid-traffic: running lines keep 16
+    case.async_write(CTRL, 0x006, 2)
+    interleave(case, range(8), 1, first_rows=False)
+    case.join()
+    interleave(case, range(8), 14, first_rows=False)
+    for line in (1, 3):
+        case.row(line, case.speckle(), first=True)
+    interleave(case, [1, 3, 0, 2], 11, first_rows=False)
+
+    # line 3 made inactive in mid-traffic, then active again
+    case.async_write(LINES, 0xF7, 1)
+    interleave(case, [3, 0], 3, first_rows=False)
+    case.join()
+    case.row(3, case.speckle(), first=True)
+    interleave(case, [3, 0], 3, first_rows=False)
+    case.write(LINES, 0xFF)
+    interleave(case, [3, 0], 2, first_rows=False)
+    case.row(3, case.speckle(), first=True)
+    interleave(case, [3, 0], 3, first_rows=False)
+
+    # writes racing a first beat
+    trials = [(gap, 0) for gap in range(6)] + [(0, delay) for delay in range(1, 4)]
+    for index, (gap, delay) in enumerate(trials):
+        line = index % 8
+        case.drain()
+        case.race_first_row(line, case.speckle(), LINES, case.lines ^ (1 << line), delay, gap)
+        for _ in range(2):
+            case.row(line, case.speckle())
+        case.row(line, case.speckle(), first=True)
+    case.write(LINES, 0xFF)
+    for index, (gap, delay) in enumerate(trials[:6]):
+        line = (index + 3) % 8
+        case.drain()
+        case.race_first_row(line, case.speckle(), CTRL, case.ctrl ^ 0x100, delay, gap)
+        for _ in range(10):
+            case.row(line, case.speckle(coherence=rng.random() * 0.5))
+        case.row(line, case.speckle(), first=True)
+
+    # max_lag written at the edge that starts a row
+    lags = [3, 5, 1, 6, 2, 4, 6, 3, 1, 5, 2, 6, 4, 1, 5, 3]
+    for index, lag in enumerate(lags):
+        line = index % 4
+        case.race_row_start(line, case.speckle(), (case.ctrl & 0x100) | lag, index // 2, index % 2)
+
+    # max_lag written during traffic: rows near the write may take either value
+    interleave(case, range(4), 2)
+    for new_lag in (2, 7, 1, 4):
+        recent = []
+        for line in range(4):
+            recent.append((line, case.speckle()))
+        for line, samples in recent[:2]:
+            case.row(line, samples)
+        for line, samples in recent[2:]:
+            case.row(line, samples, lag_alt=new_lag)
+        case.async_write(CTRL, (case.ctrl & 0x100) | new_lag, rng.randrange(3), sync=False)
+        case.row(4 + (new_lag & 3), case.speckle(), first=True, lag_alt=new_lag)
+        case.join()
+        case.sync_all()
+        interleave(case, range(4), 2, first_rows=False)
+    case.read_all()
+    return case
+
+
+def stalls():
+    case = Case("stalls", 15, "input stalls and bursts against the latency limit")
+    rng = case.rng
+    started = set()
+
+    def gap():
+        pick = rng.random()
+        if pick < 0.6:
+            return 0
+        if pick < 0.85:
+            return rng.randint(1, 6)
+        return rng.randint(7, 45)
+
+    for burst in range(14):
+        rows = rng.randint(1, 14)
+        for _ in range(rows):
+            line = rng.randrange(8)
+            first = line not in started or rng.random() < 0.05
+            started.add(line)
+            gaps = (gap(), 0, 0, 0) if burst % 3 else tuple(gap() for _ in range(4))
+            if burst % 4 == 0:
+                gaps = (0, 0, 0, 0)
+            case.row(line, case.speckle(), first=first, gaps=gaps)
+        case.wait(rng.choice((0, 5, 17, 40, 90)))
+    for lead in range(0, 40, 3):
+        case.row(rng.randrange(8), case.speckle(), gaps=(lead, 0, 0, 0))
+        case.row(rng.randrange(8), case.speckle(), gaps=(0, 0, 0, lead % 7))
+    return case
+
+
+def framing():
+    case = Case("framing", 16, "framing errors, frame_error and line restarts")
+    rng = case.rng
+    interleave(case, range(4), 3)
+    case.read(STATUS)
+
+    # short runs set the flag and restart their line
+    for length in (1, 2, 3):
+        case.write(CTRL, 0x006)
+        case.bad_run(length - 1, length)
+        case.wait(4)
+        case.read(STATUS)
+        case.write(STATUS, 0, 0x1)
+        case.write(STATUS, 1, 0xE)
+        case.read(STATUS)
+        case.write(STATUS, 1)
+        case.read(STATUS)
+        for _ in range(10):
+            for line in range(4):
+                case.row(line, case.speckle())
+        case.write(CTRL, 0x106)
+
+    # long runs are dropped up to their next tlast
+    for length in (5, 6, 8, 11):
+        line = rng.randrange(4)
+        case.bad_run(line, length, gaps=[rng.choice((0, 0, 3)) for _ in range(length)])
+        case.row((line + 1) % 4, case.speckle())
+        case.wait(8)
+        case.read(STATUS)
+        case.write(STATUS, 1)
+        for _ in range(3):
+            case.row(line, case.speckle())
+
+    # rows of inactive lines are quiet, their broken runs are not
+    case.write(LINES, 0xDF)
+    for index in range(3):
+        case.row(5, case.speckle(), first=index == 0)
+    case.wait(8)
+    case.read(STATUS)
+    case.bad_run(5, 2)
+    case.wait(8)
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    case.write(LINES, 0xFF)
+
+    # errors between rows of other lines, back to back
+    for index in range(12):
+        case.row(index % 4, case.speckle())
+        if index % 3 == 2:
+            case.bad_run(rng.randrange(4, 8), rng.choice((1, 2, 3, 5, 7)))
+            case.row(rng.randrange(4, 8), case.speckle())
+    case.wait(8)
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    case.read(STATUS)
+
+    # drops on both core phases against reads and clears of the flag
+    case.drain()
+    for length in (1, 2, 3, 5):
+        for kind in (0, 1):
+            for phase in (0, 1):
+                for offset in range(-4, 5):
+                    line = (offset + length + 2 * phase) % 8
+                    case.emit(f"F {kind} {offset + 16} {phase} {length} {line}")
+                    for engine in case.worlds:
+                        engine.restart_line(line)
+                for engine in case.worlds:
+                    engine.restart_line(line)
+    case.write(STATUS, 1)
+    case.frame_error = 0
+    case.read(STATUS)
+    for line in range(8):
+        case.row(line, case.speckle())
+    case.read(STATUS)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 18, "core resets in mid-traffic, tails and the first run")
+    rng = case.rng
+    case.write(CTRL, 0x003)
+    case.write(LINES, 0xEF)
+    case.write(CTRL, 0x103)
+    interleave(case, range(6), 3)
+    case.write(CTRL, 0x004)
+
+    # reset cuts a row, the tail is dropped silently
+    samples = case.speckle()
+    case.row(0, case.speckle())
+    case.beats(1, False, samples, (0, 0), 0, 0, length=2, last_at=5)
+    case.core_reset(0, 6)
+    case.emit(f"B 0 {rng.randrange(16):x} 0 {pack(samples, 2):016x} 0 0 0 0")
+    case.emit(f"B 0 {rng.randrange(16):x} 1 {pack(samples, 3):016x} 0 0 0 0")
+    case.first_run = False
+    case.wait(6)
+    case.read_all()
+    interleave(case, range(6), 10, first_rows=False)
+
+    # a beat and a register write offered together as the reset ends
+    case.row(2, case.speckle())
+    case.core_reset(4, 3)
+    case.async_write(LINES, case.lines, 0)
+    case.row(2, case.speckle())
+    case.join()
+    case.read(LINES)
+
+    # pixels in flight are lost; a row offered in the first cycle is taken
+    for delay in (0, 1, 2, 5, 9, 14, 20, 30, 41, 47, 52):
+        interleave(case, [rng.randrange(8)], 1, first_rows=False)
+        case.row(rng.randrange(8), case.speckle())
+        case.core_reset(delay, 2 + delay % 5)
+        case.row(rng.randrange(8), case.speckle())
+        case.row(rng.randrange(8), case.speckle())
+    case.drain()
+
+    # the register file runs on through a core reset
+    case.bad_run(2, 2)
+    case.wait(6)
+    case.read(STATUS)
+    case.core_reset(1, 12, join=False)
+    case.wait(6)
+    case.read(STATUS)
+    case.write(LINES, 0xFF)
+    case.read(CTRL)
+    case.emit("K")
+    case.read_all()
+
+    # framing error next to the reset edge leaves the flag clear
+    for delay in range(4):
+        case.row(3, case.speckle())
+        case.bad_run(3, 3)
+        case.core_reset(delay, 3)
+        case.read(STATUS)
+        case.row(3, case.speckle())
+
+    # first runs after a reset: short ones are tails, long ones are errors
+    for length in (1, 3, 5):
+        case.row(4, case.speckle())
+        case.core_reset(3, 4)
+        case.bad_run(4, length)
+        case.wait(6)
+        case.read(STATUS)
+        case.write(STATUS, 1)
+        for _ in range(2):
+            case.row(4, case.speckle())
+    case.core_reset(2, 5)
+    case.row(6, case.speckle())
+    case.bad_run(6, 2)
+    case.wait(6)
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    interleave(case, range(8), 3, first_rows=False)
+    return case
+
+
+def reg_reset():
+    case = Case("reg_reset", 19, "register resets in mid-traffic and around row starts")
+    rng = case.rng
+    case.write(CTRL, 0x003)
+    case.write(LINES, 0x7F)
+    interleave(case, range(8), 3)
+    case.bad_run(6, 2)
+    case.wait(6)
+    case.read(STATUS)
+
+    # rows go on through the reset; lines keep their settings until a first row
+    for line in range(3):
+        case.row(line, case.speckle(), lag_alt=6)
+    case.reg_reset(1, 4, join=False)
+    for line in range(3, 6):
+        case.row(line, case.speckle(), lag_alt=3)
+    case.emit("K")
+    case.read(CTRL)
+    case.write(CTRL, 0x104)
+    case.read_all()
+    interleave(case, range(8), 10, first_rows=False)
+    case.row(7, case.speckle(), first=True)
+    case.row(6, case.speckle(), first=True)
+    interleave(case, range(8), 10, first_rows=False)
+
+    # a request in the first cycle after the reset ends
+    case.drain()
+    case.row(4, case.speckle())
+    case.reg_reset(6, 2)
+    case.async_write(LINES, 0xFF, 0)
+    case.row(4, case.speckle())
+    case.join()
+    case.drain()
+    case.reg_reset(0, 2)
+    case.read(CTRL)
+    case.reg_reset(3, 3)
+    case.write(LINES, 0xFE)
+    case.read(LINES)
+    case.write(LINES, 0xFF)
+
+    # reset at each phase around a row start: max_lag is old or default
+    trials = [(gap, 0) for gap in range(7)] + [(0, delay) for delay in range(1, 13)]
+    for index, (gap, delay) in enumerate(trials):
+        line = index % 8
+        case.drain()
+        case.write(CTRL, 0x102)
+        case.row(line, case.speckle())
+        case.drain()
+        case.reg_reset(delay, 2 + index % 4, join=False)
+        case.row(line, case.speckle(), gaps=(gap, 0, 0, 0), lag_alt=2)
+        case.emit("K")
+        case.row(line, case.speckle())
+    case.drain()
+
+    # reset around a first row: the line takes window 8 or the default 16
+    for index, (gap, delay) in enumerate(trials[::3]):
+        line = (index + 2) % 8
+        case.write(CTRL, 0x006)
+        case.drain()
+        group = case.new_group()
+        case.reg_reset(delay, 3, join=False)
+        old = case.worlds[0]
+        new = copy.deepcopy(old)
+        old.window_16 = 0
+        case.worlds = [old, new]
+        case.group = group
+        case.row(line, case.speckle(), first=True, gaps=(gap, 0, 0, 0))
+        case.emit("K")
+        case.sync_all()
+        for _ in range(11):
+            case.row(line, case.speckle(coherence=rng.random() * 0.4))
+        case.row(line, case.speckle(), first=True)
+        case.collapse()
+        assert len(case.worlds) == 1
+    case.read_all()
+    return case
+
+
+def axi():
+    case = Case("axi", 20, "register file and AXI4-Lite transfers")
+    case.read_all()
+    for addr in (0x01, 0x02, 0x03, 0x05, 0x07, 0x0B):
+        case.read(addr)
+    for addr in (0x0C, 0x10, 0x14, 0x40, 0x80, 0xF0, 0xFC, 0xFF):
+        case.read(addr)
+
+    case.write(CTRL, 0xFFFFFFFF, 0x1)
+    case.read(CTRL)
+    case.write(CTRL, 0x00000000, 0x2)
+    case.read(CTRL)
+    case.write(CTRL, 0xFFFFFFFF, 0xC)
+    case.read(CTRL)
+    case.write(CTRL, 0xFFFFFFFF)
+    case.read(CTRL)
+    case.write(CTRL, 0x0000FE00)
+    case.read(CTRL)
+    case.write(0x02, 0x00000105)
+    case.read(CTRL)
+    case.write(LINES, 0x12345678, 0x1)
+    case.read(LINES)
+    case.write(LINES, 0x000000FF, 0xE)
+    case.read(LINES)
+    case.write(0x07, 0xFFFFFFA5)
+    case.read(LINES)
+    for addr in (0x0C, 0x20, 0x84, 0xFC):
+        case.write(addr, 0xFFFFFFFF)
+        case.read_all()
+
+    case.bad_run(0, 2)
+    case.bad_run(1, 1)
+    case.wait(6)
+    case.read(STATUS)
+    case.write(STATUS, 0xFFFFFFFE)
+    case.read(STATUS)
+    case.write(STATUS, 0x00000001, 0x2)
+    case.read(STATUS)
+    case.write(0x0B, 0x00000001)
+    case.read(STATUS)
+    case.write(STATUS, 0xFFFFFFFF)
+    case.read(STATUS)
+
+    # handshake variants
+    case.write(LINES, 0x3C, bready_delay=3)
+    case.read(LINES, rready_delay=4)
+    case.write(CTRL, 0x102, aw_delay=0, w_delay=3)
+    case.write(CTRL, 0x103, aw_delay=5, w_delay=0)
+    case.read(CTRL, rready_delay=1)
+    case.write(0x30, 0x1, bready_delay=2)
+    case.read(0x30, rready_delay=2)
+    case.write(LINES, 0xFF)
+    case.write(CTRL, 0x106)
+
+    # a request offered while a response waits
+    case.request_behind(0, CTRL, 0, LINES, 0)
+    case.request_behind(0, 0x60, 0, STATUS, 0)
+    case.request_behind(1, LINES, 0x5A, CTRL, 0x005)
+    case.read_all()
+    case.request_behind(1, 0x70, 0x1, LINES, 0xFF)
+    case.read_all()
+    case.write(CTRL, 0x106)
+
+    # write and read offered together
+    case.write_read(CTRL, 0x104, 0xF, CTRL)
+    case.write_read(LINES, 0x0F, 0x1, LINES)
+    case.write_read(LINES, 0xF0, 0x1, CTRL)
+    case.write_read(0x44, 0x7, 0xF, LINES)
+    case.write_read(CTRL, 0x000, 0x2, 0x50)
+    case.write_read(CTRL, 0x106, 0xF, CTRL)
+    case.write(LINES, 0xFF)
+    case.read_all()
+
+    # register values reach the rows
+    for lag in (0, 7, 3):
+        case.write(CTRL, 0x100 | lag)
+        for index in range(3):
+            case.row(index, case.speckle(), first=True)
+    case.write(CTRL, 0x106)
+    case.read_all()
+    return case
+
+
+CASES = [workload, basic, lines, windows, stalls, framing, core_reset, reg_reset, axi]
+
+
+def main():
+    os.makedirs(OUTPUT, exist_ok=True)
+    for build in CASES:
+        case = build()
+        case.save()
+        print(f"{case.name}: {len(case.entries)} pixels, {len(case.records)} records")
+
+
+if __name__ == "__main__":
+    main()
