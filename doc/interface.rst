@@ -328,9 +328,10 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Framing error and a write of 1 to ``frame_error`` in the same core
-       cycle
-     - The flag is set.
+   * - Framing error and a write of 1 to ``frame_error``
+     - A write of 1 accepted at a ``reg_clk`` edge clears the flag at the
+       next ``core_clk`` edge. If a framing error sets the flag at either of
+       these two edges, the flag is 1 afterwards.
    * - Write to CTRL at the edge that starts a row
      - The row takes the old ``max_lag``.
    * - Write to CTRL or LINES at the edge that accepts a first row's first

@@ -9,19 +9,23 @@ module slsc_status (
 
   // clear on its first cycle
   // A clear lasts at least two core cycles. Acting on its first cycle only
-  // keeps a set in that cycle, which must win.
+  // keeps a set in that cycle, which must win. A set at the edge that
+  // accepted the write also wins, because software could not have seen it.
   logic clear_seen;
+  logic set_seen;
   logic clear_start;
 
   always_ff @(posedge core_clk) begin
     if (!rst_sync_n) begin
       clear_seen <= 1'b0;
+      set_seen <= 1'b0;
     end else begin
       clear_seen <= status_clear;
+      set_seen <= frame_error_set;
     end
   end
 
-  assign clear_start = status_clear && !clear_seen;
+  assign clear_start = status_clear && !clear_seen && !set_seen;
 
   // status flags
   logic status_clk;
