@@ -194,11 +194,12 @@ AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
 The slave takes one write and one read at a time. A write is accepted when
-both ``awvalid`` and ``wvalid`` are 1: ``awready`` and ``wready`` rise
-together for one cycle, the register changes at that edge, and ``bvalid``
-follows in the next cycle and holds until ``bready``. No new write is
-accepted while ``bvalid`` is 1. A read is accepted when ``arvalid`` is 1 and
-no read data is waiting; ``rvalid`` follows in the next cycle with the
+both ``awvalid`` and ``wvalid`` are 1: in the next cycle ``awready`` and
+``wready`` rise together for one cycle, the register changes at the edge
+that ends that cycle, and ``bvalid`` follows in the cycle after and holds
+until ``bready``. No new write is accepted while ``bvalid`` is 1. A read is
+accepted when ``arvalid`` is 1 and no read data is waiting: ``arready``
+rises in the next cycle for one cycle, and ``rvalid`` follows with the
 value that the register held at the accepting edge, and holds until
 ``rready``.
 A write and a read may be accepted at the same edge; the read then returns
@@ -340,7 +341,8 @@ Where requests meet
    * - AXI4-Lite write and read accepted at one edge, same register
      - The read returns the value from before the write.
    * - Register reset at any phase around a row start
-     - The row takes either the value from before the reset or the
-       default, for each field; never a mixture within a field.
+     - The row takes either the values from before the reset or the
+       defaults, all fields together, because the whole register domain
+       resets at one ``reg_clk`` edge.
    * - Core reset and a framing error in the same cycle
      - The flag stays clear.
