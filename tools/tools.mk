@@ -1,0 +1,20 @@
+# synthesis
+SYNTH_TOOL ?= gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# placement and routing
+PNR_TOOL ?= laypnr
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# equivalence
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the resolved build folder on copies one level down.
+EQUIV_TOOL ?= eqcheck
+EQUIV_REF = $(SYNTH_TOOL) ref
+EQUIV_JOB = tools/equiv.yaml
+EQUIV_RUN = $(EQUIV_TOOL) --config
+EQUIV_STRIP = python3 tools/strip_ports.py
+
+# pictures
+VIEWER ?= openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
