@@ -1,0 +1,112 @@
+THREADS ?= 8
+TOP := slsc
+BUILD := build/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(MEMORIES),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(SRAM)/lef/$(m).lef)
+
+CONSTRAINTS := constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
+COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl
+
+.PHONY: all synth floorplan place report image check-floorplan check-floorplan-fixture \
+        equiv signoff-early ci-flow clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Each stage keeps the md5 sums of its inputs in inputs.md5, which is
+# rewritten only when a sum changes. A stage then runs again exactly when
+# the content of one of its inputs, or of the stage before, has changed.
+define stamp
+$(BUILD)/$(1)/inputs.md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.md5
+	SYNTH_DIR=$(BUILD)/synth DESIGN_TOP=$(TOP) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_SDC="constraints/func.sdc constraints/reserve.sdc" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	$(SYNTH_RUN) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; exit 1)
+	@grep -E 'FLOW-040' $(BUILD)/synth/log.txt
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# layout stages, each reading the database of the one before
+# stage name, script, inputs beside the previous database, previous stage
+define layout_stage
+$(eval $(call stamp,$(1),$(3) $(COMMON) $(if $(4),$(BUILD)/$(4)/$(TOP).odb)))
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.md5
+	STAGE_IN=$(if $(4),$(BUILD)/$(4)/$(TOP).odb) STAGE_OUT=$(BUILD)/$(1) NETLIST=$(BUILD)/synth/$(TOP).v \
+	$(PNR_RUN) $(2) > $(BUILD)/$(1)/log.txt 2>&1 || (grep -v '^read' $(BUILD)/$(1)/log.txt | tail -20; exit 1)
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(BUILD)/synth/$(TOP).v,))
+$(eval $(call layout_stage,grid,flow/grid.tcl,flow/grid.tcl,floorplan))
+$(eval $(call layout_stage,scan,flow/scan_swap.tcl,flow/scan_swap.tcl flow/settings/scan.tcl,grid))
+$(eval $(call layout_stage,global,flow/place_global.tcl,flow/place_global.tcl flow/settings/place.tcl flow/settings/route.tcl $(CONSTRAINTS),scan))
+$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/settings/scan.tcl $(CONSTRAINTS),global))
+$(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),stitch))
+$(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/settings/route.tcl $(CONSTRAINTS),detail))
+
+floorplan: $(BUILD)/scan/$(TOP).odb
+
+place: $(BUILD)/report/$(TOP).odb image
+	@cat $(BUILD)/report/summary.txt
+
+report: $(BUILD)/report/$(TOP).odb
+
+# picture of the placed design
+$(BUILD)/report/$(TOP).png: $(BUILD)/detail/$(TOP).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/detail/$(TOP).def IMAGE=$@ $(VIEWER_RUN) flow/image.tcl > $(BUILD)/report/image.log 2>&1
+
+image: $(BUILD)/report/$(TOP).png
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/detail/$(TOP).odb
+	CHECK_DEF=$(BUILD)/detail/$(TOP).def $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | grep -v '^read\|^\[INFO'
+
+# the same check must refuse a floorplan that breaks its rules
+check-floorplan-fixture:
+	@if CHECK_DEF=tests/cases/bad_floorplan.def $(PNR_RUN) checks/floorplan_check.tcl > $(BUILD)/fixture.log 2>&1; then \
+	    echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -q 'FLOORPLAN CHECK FAIL' $(BUILD)/fixture.log || (tail $(BUILD)/fixture.log; exit 1)
+	@grep '^fail:' $(BUILD)/fixture.log
+	@echo "floorplan check refused the bad fixture, as it should"
+
+# placed netlist against the RTL
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
+equiv: $(BUILD)/detail/$(TOP).odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	$(EQUIV_STRIP) $(BUILD)/detail/$(TOP).v $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's#@LIBS@#$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)#; s#,]#]#; s#@THREADS@#$(THREADS)#' \
+	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
+
+# signoff's early checks on the placed layout
+signoff-early: $(BUILD)/detail/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/detail/$(TOP).def
+
+# what CI runs on the layout
+ci-flow: $(BUILD)/report/$(TOP).odb check-floorplan check-floorplan-fixture equiv signoff-early
+	@grep -q 'lag_stages_short 0' $(BUILD)/report/summary.txt || (cat $(BUILD)/report/lag_stages.txt; exit 1)
+	@cat $(BUILD)/report/summary.txt
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
+	       $(BUILD)/stitch $(BUILD)/detail $(BUILD)/report $(BUILD)/equiv

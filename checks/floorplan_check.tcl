@@ -1,0 +1,246 @@
+source flow/settings/kit.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
+source flow/settings/scan.tcl
+
+# planned targets, which the settings and the layout must both meet
+set plan_chains 8
+set plan_chain_domains {reg_clk 1 core_clk 7}
+set plan_orients {R0 MX}
+set plan_top_layer Metal5
+set plan_supply_layer TopMetal1
+set plan_utilization 0.44
+set plan_pin_edges {s_axil_* west core_clk west reg_clk west core_rst_n west reg_rst_n west
+                    test_mode west scan_en west scan_in* west scan_out* west
+                    s_chan_* notch m_pix_* south}
+set plan_pin_layers {west Metal3 notch Metal3 south Metal2}
+
+set failures 0
+proc listed {items} {
+    expr {[llength $items] ? ": [join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? " and [expr {[llength $items] - 5}] more" : ""}]" : ""}
+}
+
+proc result {ok text} {
+    if {$ok} { puts "pass: $text" } else { puts "fail: $text"; incr ::failures }
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set notch_x [expr {$core_width - $notch_width}]
+set notch_y [expr {$core_height - $notch_height}]
+
+proc core_box {box} {
+    list [expr {[$box xMin] / double($::unit) - $::core_margin_x}] [expr {[$box yMin] / double($::unit) - $::core_margin_y}] \
+         [expr {[$box xMax] / double($::unit) - $::core_margin_x}] [expr {[$box yMax] / double($::unit) - $::core_margin_y}]
+}
+
+# settings against the plan
+result [expr {$scan_chains == $plan_chains && $scan_domains eq $plan_chain_domains}] \
+    "settings ask for $scan_chains scan chains by domain ($scan_domains)"
+result [expr {[llength $allowed_orients] && [lsort $allowed_orients] eq [lsort -unique [concat $allowed_orients $plan_orients]]}] \
+    "settings allow macro orientations $allowed_orients"
+result [expr {$max_routing_layer eq $plan_top_layer && $min_routing_layer in {Metal1 Metal2}}] \
+    "settings route signals on $min_routing_layer to $max_routing_layer"
+set layer_faults {}
+foreach {group spec} $pin_groups {
+    lassign $spec patterns edge from to layer
+    foreach pattern $patterns {
+        if {![dict exists $plan_pin_edges $pattern] || [dict get $plan_pin_edges $pattern] ne $edge
+            || [dict get $plan_pin_layers $edge] ne $layer} {
+            lappend layer_faults "$pattern on the $edge edge in $layer"
+        }
+    }
+}
+result [expr {![llength $layer_faults]}] "settings put each pin group on its planned edge and layer[listed $layer_faults]"
+
+# outline
+set outline {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    lappend outline [expr {$x / double($unit) - $core_margin_x}] [expr {$y / double($unit) - $core_margin_y}]
+}
+set expected [list [expr {-$core_margin_x}] [expr {-$core_margin_y}] \
+                   [expr {$core_width + $core_margin_x}] [expr {$core_height + $core_margin_y}]]
+set xs [lmap {x y} $outline { set x }]
+set ys [lmap {x y} $outline { set y }]
+set notched [expr {[llength $outline] == 12}]
+result [expr {$notched && abs([tcl::mathfunc::min {*}$xs] - [lindex $expected 0]) < 0.01
+              && abs([tcl::mathfunc::max {*}$xs] - [lindex $expected 2]) < 0.01
+              && abs([tcl::mathfunc::max {*}$ys] - [lindex $expected 3]) < 0.01}] \
+    "die is an L of six corners around the [format %.2f $core_width] x [format %.2f $core_height] um core"
+
+# utilization of the L core
+set cell_area 0.0
+set macro_area 0.0
+set core_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+result [expr {$utilization <= $utilization_max}] \
+    [format "utilization %.1f%% of the L core (plan %.0f%%, limit %.0f%%)" \
+        [expr {100 * $utilization}] [expr {100 * $plan_utilization}] [expr {100 * $utilization_max}]]
+
+# macros: orientation, pin edge and keep-out
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+set rings [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $ring_master]]
+set banks [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $bank_master]]
+result [expr {$rings == 2 && $banks in {7 8} && $rings + $banks == [llength $macros]}] \
+    "$rings window rings and $banks banks, one for each lane"
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    result [expr {$orient in $plan_orients}] "$name is $orient"
+    # The pins lie along the bottom edge in R0 and the top edge in MX. The
+    # strip they face must be core, clear of other macros.
+    lassign [core_box [$inst getBBox]] x0 y0 x1 y1
+    set y_face [expr {$orient eq "MX" ? $y1 + 10.0 : $y0 - 10.0}]
+    set open [expr {$y_face > 0 && $y_face < $core_height && !($y_face > $notch_y && $x1 > $notch_x)}]
+    foreach other $macros {
+        if {$other eq $inst} continue
+        lassign [core_box [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $x0 < $ox1 && $oy0 < $y_face && $y_face < $oy1} { set open 0 }
+    }
+    result $open "$name faces its pins to free core"
+}
+set crowded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    lassign [core_box [$inst getBBox]] x0 y0 x1 y1
+    foreach macro $macros {
+        lassign [core_box [$macro getBBox]] mx0 my0 mx1 my1
+        if {$x0 < $mx1 + $macro_halo && $mx0 - $macro_halo < $x1 && $y0 < $my1 + $macro_halo && $my0 - $macro_halo < $y1} {
+            lappend crowded [$inst getName]
+        }
+    }
+}
+result [expr {![llength $crowded]}] "no cell within $macro_halo um of a macro[listed $crowded]"
+
+# pins: edge, span and layer
+foreach {group spec} $pin_groups {
+    lassign $spec patterns edge from to layer
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set member 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set member 1 } }
+        if {!$member} continue
+        incr count
+        set pin [lindex [$bterm getBPins] 0]
+        if {$pin eq ""} { lappend wrong $name; continue }
+        set box [lindex [$pin getBoxes] 0]
+        lassign [core_box $box] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        switch $edge {
+            west  { set ok [expr {$x0 <= -$core_margin_x + 0.01 && $y >= $from && $y <= $to}] }
+            south { set ok [expr {$y0 <= -$core_margin_y + 0.01 && $x >= $from && $x <= $to}] }
+            notch { set ok [expr {abs($x1 - ($notch_x + $core_margin_x)) < 0.01 && $y >= $from && $y <= $to}] }
+        }
+        if {!$ok || [[$box getTechLayer] getName] ne $layer} { lappend wrong $name }
+    }
+    result [expr {$count && ![llength $wrong]}] \
+        "$group pins: $count on the $edge edge from $from to $to um in $layer[listed $wrong]"
+}
+set high {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            set level [$layer getRoutingLevel]
+            set top_level [[[ord::get_db_tech] findLayer $plan_top_layer] getRoutingLevel]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {[$layer getName] ne $plan_supply_layer} { lappend high "[$bterm getName] on [$layer getName]" }
+            } elseif {$level > $top_level} {
+                lappend high "[$bterm getName] on [$layer getName]"
+            }
+        }
+    }
+}
+result [expr {![llength $high]}] "signal pins on $plan_top_layer or below, supply pins on $plan_supply_layer[listed $high]"
+
+# scan chains
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} { return "" }
+        set source [$driver findITerm CLK]
+        if {$source eq "NULL"} { set source [$driver findITerm A] }
+        if {$source eq "NULL"} { return "" }
+        set net [$source getNet]
+    }
+    return ""
+}
+
+# The chain goes from each SCD on a net to that flop's Q, and through
+# buffers and inverters alone, which repair may have put there, to the next
+# SCD or to the scan output.
+proc chain_step {net} {
+    set front [list $net]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return {}
+}
+
+set chained {}
+set chain_domains {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set step [chain_step [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    set domains {}
+    set length 0
+    while {[lindex $step 0] eq "flop" && $length < 100000} {
+        set flop [lindex $step 1]
+        dict set chained [$flop getName] 1
+        dict set domains [clock_port [$flop findITerm CLK]] 1
+        incr length
+        set q [[$flop findITerm Q] getNet]
+        set step [expr {$q eq "NULL" ? {} : [chain_step $q]}]
+    }
+    set end [expr {[lindex $step 0] eq "port" ? [lindex $step 1] : "no port"}]
+    set ok [expr {$length > 0 && [dict size $domains] == 1 && $end eq "scan_out\[$index\]"}]
+    result $ok "chain $index: $length flops on [join [dict keys $domains] {, }], ends at $end"
+    if {$ok} { dict incr chain_domains [lindex [dict keys $domains] 0] }
+}
+result [expr {$index == $plan_chains && [lsort -stride 2 $chain_domains] eq [lsort -stride 2 $plan_chain_domains]}] \
+    "$index scan chains, by domain: $chain_domains"
+set loose {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [dict values $scan_flops] && ![dict exists $chained [$inst getName]]} {
+        lappend loose [$inst getName]
+    }
+}
+result [expr {![llength $loose]}] "every scan flop is on a chain[listed $loose]"
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL: $failures failed"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"

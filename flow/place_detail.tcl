@@ -1,0 +1,36 @@
+source flow/common.tcl
+open_stage
+keep_reserves
+require_constrained
+
+# Regions only steered global placement. They go now, because repair adds
+# cells that belong to none, and legalizing those out of every region moved
+# cells by up to 930 um.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+estimate_parasitics -placement
+
+# port buffers, and trees for the test controls held by case analysis
+buffer_ports
+repair_design -case_ports
+repair_timing -setup
+
+detailed_placement
+check_placement
+
+# supply pins of the new cells
+global_connect
+set open {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open]} { error "unconnected supply pins: [lrange $open 0 9]" }
+
+save_stage
+write_verilog $::env(STAGE_OUT)/$top.v
