@@ -10,6 +10,7 @@
     "rtl/slsc_window.sv",
     "rtl/slsc_rows.sv",
     "rtl/slsc_sched.sv",
+    "rtl/slsc_operand_select.sv",
     "rtl/slsc_lane.sv",
     "rtl/slsc_pair_buffer.sv",
     "rtl/slsc_rsqrt.sv",
@@ -21,28 +22,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "reg_clk", "period_ns": 15.036, "target_ns": 15.036}
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 15.036,
+      "target_ns": 15.036
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "slsc_tb",
-    "files": ["tb/slsc_tb.sv"],
+    "files": [
+      "tb/slsc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 3,
-    "plusargs": ["+test=workload", "+test=basic", "+test=lines", "+test=windows", "+test=stalls",
-                 "+test=framing", "+test=core_reset", "+test=reg_reset", "+test=axi"],
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=lines",
+      "+test=windows",
+      "+test=stalls",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=axi"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/slsc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

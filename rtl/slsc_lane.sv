@@ -45,7 +45,6 @@ module slsc_lane #(
   logic [31:0]        read_data;
   logic               write_enable;
   logic [7:0]         write_address;
-  logic               operand_clk;
   logic               product_clk;
   logic               sum_clk;
 
@@ -76,20 +75,22 @@ module slsc_lane #(
   assign read_enable = select_active && !row_first;
   assign read_address = {row_line, select_step};
 
-  // operands i = s - p and j = s from both rows
-  slsc_clock_gate u_operand_gate (
-    .clk(core_clk),
-    .enable(select_active),
+  // operand selects beside the row registers
+  // The selects sit in their own module so that the floorplan can keep them
+  // next to the 512 row bits and send only the four operands to the lane.
+  slsc_operand_select u_select (
+    .core_clk(core_clk),
     .scan_en(scan_en),
-    .gated_clk(operand_clk)
+    .select_active(select_active),
+    .select_index(select_index),
+    .select_step(select_step),
+    .new_row(new_row),
+    .departing_row(departing_row),
+    .new_i(new_i),
+    .new_j(new_j),
+    .departing_i(departing_i),
+    .departing_j(departing_j)
   );
-
-  always_ff @(posedge operand_clk) begin
-    new_i <= new_row[select_index*8 +: 8];
-    new_j <= new_row[select_step*8 +: 8];
-    departing_i <= departing_row[select_index*8 +: 8];
-    departing_j <= departing_row[select_step*8 +: 8];
-  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
