@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold), in ns; overflow is global-route
+overflow in tracks; DRC is the router's violation count; area is the
+standard-cell area in um2, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 9 9 9 9 7 11
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`first_synthesis` (8 lanes)
+     - 2772374
+     - synthesis
+     - -1.23 (estimate)
+     - -130.7
+     - 
+     - 
+     - 
+     - 568,594
+   * - :doc:`first_synthesis` (7 lanes)
+     - 2772374
+     - synthesis
+     - -1.29 (estimate)
+     - -158.9
+     - 
+     - 
+     - 
+     - 528,595
+   * - :doc:`first_placement`
+     - 30539df
+     - detailed placement
+     - +0.92
+     - 0
+     - not run
+     - 14,549
+     - not run
+     - 630,114
