@@ -336,3 +336,66 @@ accumulate stage keeps at least 1.0 ns of slack, the status flags' clock
 gate leaf keeps a free sink and their scan chain has room for one more
 flop. The flag reads as STATUS bit 1. SRAM placement, pins, power grid and
 clock tree are frozen for both ECOs.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Derivation
+     - Value
+   * - window ring words
+     - 8 lines x 16 rows x 4 words / 2 rings
+     - 256 a ring
+   * - bank words
+     - 8 lines x 32 steps
+     - 256 a bank
+   * - cycles between port A and port B on one bank word
+     - one row of its line at most every 32 cycles
+     - 32
+   * - pair buffer depth
+     - rsqrt latency 4 + its input register
+     - 5 entries a lag
+   * - latency on an idle engine
+     - pipeline table
+     - 47 cycles
+   * - longest wait of a last beat
+     - 64 - 47
+     - 17 cycles
+   * - cells after synthesis, 7 lanes
+     - first synthesis (runs)
+     - 37,692
+   * - cells placed, with scan and repair
+     - first placement (runs)
+     - 43,468
+   * - standard-cell area, placed
+     - first placement (runs)
+     - 0.630 mm2
+   * - macro area
+     - 2 x 93,181 + 7 x 96,267 um2
+     - 0.860 mm2
+   * - L-shaped core of the trial outline
+     - 2560.32 x 1712.34 less 1020.00 x 680.40
+     - 3.690 mm2
+   * - utilization of the trial outline
+     - (0.630 + 0.860) / 3.690
+     - 40.4%
+   * - align stage setup slack, slow corner
+     - reserve for the rounding increment
+     - at least 1.5 ns
+   * - accumulate stage setup slack, slow corner
+     - reserve for the clip OR
+     - at least 1.0 ns
+   * - SRAM read capture
+     - 7.518 - 5.6 - flop setup and uncertainty
+     - about 1.3 ns
+
+The planned 31,000 cells assumed 1,300 cells a lane and 2,500 a lag unit;
+synthesis gives about 1,920 and 2,940, because the kit has no adder cells
+and each lane keeps four 32:1 operand selects. The planned size is
+corrected to 38,000 cells after synthesis. The trial outline was sized for
+eight lanes, so its utilization is below 44%; the outline is derived again
+from the routed area when the RTL is frozen.
