@@ -298,18 +298,21 @@ two cycles of its own clock long.
      - Core domain
      - Register domain
    * - ``core_rst_n`` alone
-     - ``s_chan_tready`` and ``m_pix_tvalid`` are 0 during the reset. A
+     - ``s_chan_tready`` and ``m_pix_tvalid`` fall as the reset is
+       asserted and stay 0 until two core cycles after its release. A
        partly received row is dropped; rows that have started and not yet
        sent their pixel send none. After release every line restarts and
        the first run is treated as a possible tail (see Row framing).
      - CTRL and LINES keep their values. STATUS ``frame_error`` is cleared
-       and reads 0 during the reset. AXI4-Lite transfers go on.
+       at the second core edge after the reset is asserted and reads 0
+       until the reset is released. AXI4-Lite transfers go on.
    * - ``reg_rst_n`` alone
      - Rows go on. A line that takes its settings at a first row during or
        after the reset takes the defaults; a row start takes the default
        ``max_lag``.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0
-       during the reset and a transfer in progress is lost. CTRL and LINES
+       from the second ``reg_clk`` edge after the reset is asserted until
+       two cycles after its release, and a transfer in progress is lost. CTRL and LINES
        return to their defaults. ``frame_error`` is cleared as the reset
        takes effect, and a framing error later in the reset sets it again.
    * - Both
