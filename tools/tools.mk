@@ -18,3 +18,11 @@ EQUIV_STRIP = python3 tools/strip_ports.py
 # pictures
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
+
+# simulation
+# A check runs $(SIM_RUN) $(SIM_TOP) with its testbench's name, then the
+# sources, and adds $(SIM_NETLIST) for a gate netlist on the kit's cell models.
+SIM_TOOL ?= poppy
+SIM_RUN = $(SIM_TOOL) sim --seed 1
+SIM_TOP = --top
+SIM_NETLIST = -nospecify
