@@ -110,3 +110,52 @@ ci-flow: $(BUILD)/report/$(TOP).odb check-floorplan check-floorplan-fixture equi
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
 	       $(BUILD)/stitch $(BUILD)/detail $(BUILD)/report $(BUILD)/equiv
+
+# scan shift and reset checks
+# Both simulate with the kit's memory and cell models. The scan check reads
+# the placed netlist (SCAN_NETLIST) and the chain lengths that the stitch
+# stage wrote into its log.
+CHECKS := build/checks
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS := $(foreach m,$(MEMORIES),$(SRAM)/verilog/$(m).v) \
+              $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+SIM_ENV = SIM_RUN="$(SIM_RUN)" SIM_TOP="$(SIM_TOP)" SIM_NETLIST="$(SIM_NETLIST)"
+SCAN_NETLIST ?= $(BUILD)/detail/$(TOP).v
+SCAN_SHIFT = $(SIM_ENV) python3 checks/scan_shift.py --record $(BUILD)/stitch/log.txt $(addprefix --model ,$(SIM_MODELS))
+RESET_X = $(SIM_ENV) python3 checks/reset_x.py $(addprefix --model ,$(SIM_MODELS))
+
+.PHONY: check-scan-shift check-scan-shift-fixture check-reset-x check-reset-x-fixture
+
+check-scan-shift: $(BUILD)/detail/$(TOP).odb
+	$(SCAN_SHIFT) --work $(CHECKS)/scan_shift $(SCAN_NETLIST)
+
+# the scan check must refuse two chains crossed over
+check-scan-shift-fixture: $(BUILD)/detail/$(TOP).odb
+	python3 checks/scan_shift_break.py $(SCAN_NETLIST) $(CHECKS)/scan_shift_bad/$(TOP).v
+	@if $(SCAN_SHIFT) --work $(CHECKS)/scan_shift_bad $(CHECKS)/scan_shift_bad/$(TOP).v \
+	    > $(CHECKS)/scan_shift_bad/check.log 2>&1; then \
+	    echo "scan shift check passed crossed chains"; exit 1; fi
+	@grep -q '^SCAN SHIFT FAIL' $(CHECKS)/scan_shift_bad/check.log && \
+	    grep -q '^fail: chain 0 holds .* on core_clk, not reg_clk' $(CHECKS)/scan_shift_bad/check.log || \
+	    (tail $(CHECKS)/scan_shift_bad/check.log; exit 1)
+	@grep '^fail:\|^SCAN' $(CHECKS)/scan_shift_bad/check.log
+	@echo "scan shift check refused the crossed chains, as it should"
+
+check-reset-x: $(BUILD)/synth/$(TOP).v
+	$(RESET_X) --label rtl --work $(CHECKS)/reset_x/rtl $(RTL_FILES)
+	$(RESET_X) --label "synthesized netlist" --work $(CHECKS)/reset_x/synth --netlist $(BUILD)/synth/$(TOP).v
+
+# the reset check must refuse an RTL copy in which read_valid has no reset
+check-reset-x-fixture:
+	bash checks/reset_x_break.sh rtl/slsc_reg_if.sv $(CHECKS)/reset_x_bad
+	@if $(RESET_X) --label "rtl without the reset of read_valid" --work $(CHECKS)/reset_x_bad \
+	    $(filter-out rtl/slsc_reg_if.sv,$(RTL_FILES)) $(CHECKS)/reset_x_bad/slsc_reg_if.sv \
+	    > $(CHECKS)/reset_x_bad/check.log 2>&1; then \
+	    echo "reset check passed an RTL copy without the reset of read_valid"; exit 1; fi
+	@grep -q '^RESET X FAIL' $(CHECKS)/reset_x_bad/check.log && \
+	    grep -q '^unknown: s_axil_rvalid' $(CHECKS)/reset_x_bad/check.log || \
+	    (tail $(CHECKS)/reset_x_bad/check.log; exit 1)
+	@cat $(CHECKS)/reset_x_bad/check.log
+	@echo "reset check refused the missing reset, as it should"

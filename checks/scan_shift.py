@@ -1,0 +1,217 @@
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+CHAINS = 8
+RESET_PORTS = {"core_rst_n", "reg_rst_n"}
+OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+TIME_LIMIT = 110
+
+
+def net_name(text):
+    return re.sub(r"\s+", "", text).lstrip("\\")
+
+
+def read_netlist(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    statements = text.split(";")
+    cells = {}
+    drivers = {}
+    for index, statement in enumerate(statements):
+        words = statement.split(None, 2)
+        if len(words) < 3 or words[0] in ("module", "input", "output", "wire", "inout"):
+            continue
+        if words[0] == "assign":
+            target, source = statement.split(None, 1)[1].split("=", 1)
+            drivers[net_name(target)] = ("assign", net_name(source))
+            continue
+        master, name = words[0], net_name(words[1])
+        pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^(){}]*)\)", words[2])}
+        cells[name] = (master, pins, index)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                drivers[net] = (name, pin)
+    return cells, drivers, statements
+
+
+class Netlist:
+    def __init__(self, path):
+        self.cells, self.drivers, self.statements = read_netlist(path)
+        self.roots = {}
+
+    # follow buffers and inverters back, and clock gates too if asked
+    def source(self, net, through_gates=False):
+        inverted = False
+        while net in self.drivers:
+            name, pin = self.drivers[net]
+            if name == "assign":
+                net = pin
+                continue
+            master, pins, _ = self.cells[name]
+            if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                net = pins["A"]
+            elif master.startswith("sg13g2_inv_"):
+                net = pins["A"]
+                inverted = not inverted
+            elif through_gates and master.startswith("sg13g2_slgcp"):
+                net = pins["CLK"]
+            else:
+                return net, inverted, name
+        return net, inverted, None
+
+    def clock(self, flop):
+        net = self.cells[flop][1]["CLK"]
+        if net not in self.roots:
+            root, _, cell = self.source(net, through_gates=True)
+            self.roots[net] = root if cell is None else f"{self.cells[cell][0]} {cell}"
+        return self.roots[net]
+
+    def scan_flops(self):
+        return [name for name, (_, pins, _) in self.cells.items() if "SCD" in pins]
+
+    # scan_out[k] back to a scan input, flops listed from that input on
+    def chain(self, index):
+        flops = []
+        seen = set()
+        net = f"scan_out[{index}]"
+        while True:
+            net, inverted, cell = self.source(net)
+            if inverted:
+                raise ValueError(f"chain {index} inverts before {net}")
+            if cell is None:
+                if not net.startswith("scan_in["):
+                    raise ValueError(f"chain {index} starts at {net or 'an open input'}")
+                return flops[::-1], net
+            master, pins, _ = self.cells[cell]
+            if "SCD" not in pins or self.drivers[net][1] != "Q":
+                raise ValueError(f"chain {index} runs into {master} {cell}")
+            if cell in seen:
+                raise ValueError(f"chain {index} loops at {cell}")
+            seen.add(cell)
+            flops.append(cell)
+            net = pins.get("SCD", "")
+
+
+def read_record(path):
+    record = {}
+    for match in re.finditer(r"scan: chain (\d+) on (\w+), (\d+) flops", Path(path).read_text()):
+        record[int(match[1])] = (match[2], int(match[3]))
+    return record
+
+
+def simulate(netlist_path, models, cycles, work):
+    files = [str(netlist_path)] + models + [str(Path(__file__).with_name("scan_shift_tb.sv"))]
+    command = (shlex.split(os.environ["SIM_RUN"]) + shlex.split(os.environ["SIM_TOP"]) + ["scan_shift_tb"]
+               + files + shlex.split(os.environ["SIM_NETLIST"]) + [f"+cycles={cycles}"])
+    log = work / "sim.log"
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
+    measured = {int(m[1]): (int(m[2]), int(m[3]), int(m[4])) for m in re.finditer(
+        r"^chain (\d+): length (-?\d+), (\d+) bits compared, (\d+) wrong", log.read_text(), re.M)}
+    return result.returncode, measured
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--record", required=True, help="stitch stage log")
+    parser.add_argument("--model", action="append", default=[], help="memory and cell models")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    try:
+        return check(args)
+    except Exception as error:
+        print(f"SCAN SHIFT FAIL: could not run: {type(error).__name__}: {error}")
+        return 1
+
+
+def check(args):
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    failures = []
+
+    # chains from the netlist
+    netlist = Netlist(args.netlist)
+    record = read_record(args.record)
+    if sorted(record) != list(range(CHAINS)):
+        failures.append(f"stitch record {args.record} lists chains {sorted(record)}")
+    chains = {}
+    for index in range(CHAINS):
+        try:
+            chains[index], start = netlist.chain(index)
+        except ValueError as error:
+            failures.append(str(error))
+            continue
+        if start != f"scan_in[{index}]":
+            failures.append(f"chain {index} starts at {start}, not scan_in[{index}]")
+
+    # membership and clocks
+    placed = {}
+    for index, flops in chains.items():
+        for flop in flops:
+            if flop in placed:
+                failures.append(f"{flop} on chains {placed[flop]} and {index}")
+            placed[flop] = index
+    loose = [flop for flop in netlist.scan_flops() if flop not in placed]
+    if loose:
+        failures.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+    for index, flops in chains.items():
+        clocks = {}
+        for flop in flops:
+            clocks.setdefault(netlist.clock(flop), []).append(flop)
+        print(f"chain {index}: {len(flops)} flops, "
+              + ", ".join(f"{len(members)} on {clock}" for clock, members in sorted(clocks.items())))
+        recorded_clock, recorded_length = record.get(index, ("no clock", None))
+        for clock, members in clocks.items():
+            if clock != recorded_clock:
+                failures.append(f"chain {index} holds {len(members)} flops on {clock}, "
+                                f"not {recorded_clock}, first {members[0]}")
+        if len(flops) != recorded_length:
+            failures.append(f"chain {index} has {len(flops)} flops, the stitch recorded {recorded_length}")
+
+        # The last flop drives scan_out, which must not load a synchronizer's first stage.
+        if flops:
+            pins = netlist.cells[flops[-1]][1]
+            for pin in ("D", "RESET_B"):
+                if netlist.source(pins[pin])[0] in RESET_PORTS:
+                    failures.append(f"chain {index} ends on synchronizer flop {flops[-1]}")
+
+    # shift simulation
+    # A broken chain has no length, so the run is long enough for the usual ones.
+    cycles = max([len(flops) for flops in chains.values()] + [600]) + 32
+    try:
+        status, measured = simulate(args.netlist, args.model, cycles, work)
+    except subprocess.TimeoutExpired:
+        status, measured = None, {}
+        failures.append(f"simulation ran over {TIME_LIMIT} s")
+    for index in range(CHAINS):
+        if index not in measured:
+            failures.append(f"chain {index}: no simulation result, see {work / 'sim.log'}")
+            continue
+        length, compared, wrong = measured[index]
+        print(f"chain {index}: shifted length {length}, {compared} bits compared, {wrong} wrong")
+        traced = len(chains[index]) if index in chains else None
+        if length < 0:
+            failures.append(f"chain {index} never showed a known bit at scan_out[{index}]")
+        elif length != traced or wrong:
+            failures.append(f"chain {index} shifted the pattern through {length} flops with {wrong} "
+                            f"wrong bits, the netlist has {traced}")
+    if status not in (0, None):
+        failures.append(f"simulation exited with {status}, see {work / 'sim.log'}")
+
+    for failure in failures:
+        print(f"fail: {failure}")
+    lengths = " ".join(str(len(chains[index])) if index in chains else "?" for index in range(CHAINS))
+    if failures:
+        print(f"SCAN SHIFT FAIL: {len(failures)} faults, lengths {lengths}")
+        return 1
+    print(f"SCAN SHIFT PASS: {CHAINS} chains, lengths {lengths}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
