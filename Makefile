@@ -159,3 +159,22 @@ check-reset-x-fixture:
 	    (tail $(CHECKS)/reset_x_bad/check.log; exit 1)
 	@cat $(CHECKS)/reset_x_bad/check.log
 	@echo "reset check refused the missing reset, as it should"
+
+# what CI runs, one check at a time
+FUNCTION_CHECKS := lock,design,bench,mutants
+CHECKS_CI := check-function check-cases ci-flow check-scan-shift check-scan-shift-fixture \
+             check-reset-x check-reset-x-fixture
+
+.PHONY: check check-function check-cases
+
+check:
+	@bash checks/run_checks.sh $(CHECKS_CI)
+
+check-function:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function
+
+# the committed cases are what the model generates now
+check-cases:
+	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
+	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
+	diff -r tests/cases $(CHECKS)/cases/tests/cases
