@@ -74,9 +74,11 @@ First review
      - The specification updates every sum at the step of its larger
        channel, so a pair waits only for its reciprocal. The buffer is a
        five-entry delay a lag with one write a cycle.
-     - RTL assertion in ``slsc_pair_buffer`` and ``slsc_lag_unit`` (every
-       pair taken carries the expected step), active in every bench run,
-       the full-rate ``workload`` run included.
+     - RTL assertions in ``slsc_pair_buffer``, ``slsc_recip`` and
+       ``slsc_lag_unit``: steps enter without a gap, every pair meets the
+       reciprocal of its own step and the history entry of step s-m, and
+       each lag takes its pairs in order. They are active in every bench
+       run, the full-rate ``workload`` run included.
    * - m2
      - minor
      - Energies had no home: 32 arrived in four cycles while the
