@@ -3,8 +3,10 @@ SYNTH_TOOL ?= gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
 # placement and routing
+# The layout scripts source PNR_HOOKS for the options of the tool's own.
 PNR_TOOL ?= laypnr
-PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
 # equivalence
 # The checker refuses paths through symbolic links and inputs in its own
@@ -18,6 +20,10 @@ EQUIV_STRIP = python3 tools/strip_ports.py
 # pictures
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
+
+# GDS merge
+GDS_TOOL ?= klayout
+GDS_RUN = $(GDS_TOOL) -zz -r
 
 # simulation
 # A check runs $(SIM_RUN) $(SIM_TOP) with its testbench's name, then the
