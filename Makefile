@@ -16,10 +16,10 @@ SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(SRAM)/lef/$(m).lef)
 
 CONSTRAINTS := constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
-COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl
+COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place report image check-floorplan check-floorplan-fixture \
-        equiv signoff-early ci-flow clean FORCE
+.PHONY: all synth floorplan place report image cts route gds layout check-floorplan \
+        check-floorplan-fixture equiv signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,12 +61,33 @@ $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow
 $(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),stitch))
 $(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/settings/route.tcl $(CONSTRAINTS),detail))
 
+$(eval $(call layout_stage,cts,flow/cts.tcl,flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS),detail))
+$(eval $(call layout_stage,repair,flow/repair.tcl,flow/repair.tcl flow/settings/repair.tcl $(CONSTRAINTS),cts))
+$(eval $(call layout_stage,route,flow/route.tcl,flow/route.tcl flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,repair))
+$(eval $(call layout_stage,final,flow/final.tcl,flow/final.tcl flow/settings/route.tcl constraints/func.sdc constraints/margins.sdc,route))
+
 floorplan: $(BUILD)/scan/$(TOP).odb
 
 place: $(BUILD)/report/$(TOP).odb image
 	@cat $(BUILD)/report/summary.txt
 
 report: $(BUILD)/report/$(TOP).odb
+
+cts: $(BUILD)/repair/$(TOP).odb
+	@cat $(BUILD)/cts/clocks.txt $(BUILD)/repair/timing.txt
+
+route: $(BUILD)/route/$(TOP).odb
+
+# the block's GDS, merged with the kit's cells and memories
+GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds $(foreach m,$(MEMORIES),$(SRAM)/gds/$(m).gds)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	GDS_TECH=$(KIT)/sg13g2.lyt GDS_LEFS="$(LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_DEF=$(BUILD)/final/$(TOP).def GDS=$@ \
+	    $(GDS_RUN) flow/gds.py > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
+
+gds: $(BUILD)/final/$(TOP).gds
+
+layout: gds
+	@cat $(BUILD)/cts/clocks.txt $(BUILD)/final/clocks.txt $(BUILD)/final/summary.txt
 
 # picture of the placed design
 $(BUILD)/report/$(TOP).png: $(BUILD)/detail/$(TOP).odb flow/image.tcl
@@ -109,7 +130,8 @@ ci-flow: $(BUILD)/report/$(TOP).odb check-floorplan check-floorplan-fixture equi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
-	       $(BUILD)/stitch $(BUILD)/detail $(BUILD)/report $(BUILD)/equiv
+	       $(BUILD)/stitch $(BUILD)/detail $(BUILD)/report $(BUILD)/equiv \
+	       $(BUILD)/cts $(BUILD)/repair $(BUILD)/route $(BUILD)/final
 
 # scan shift and reset checks
 # Both simulate with the kit's memory and cell models. The scan check reads

@@ -142,7 +142,7 @@ foreach {group spec} $pin_groups {
         switch $edge {
             west  { set ok [expr {$x0 <= -$core_margin_x + 0.01 && $y >= $from && $y <= $to}] }
             south { set ok [expr {$y0 <= -$core_margin_y + 0.01 && $x >= $from && $x <= $to}] }
-            notch { set ok [expr {abs($x1 - ($notch_x + $core_margin_x)) < 0.01 && $y >= $from && $y <= $to}] }
+            notch { set ok [expr {abs($x1 - ($notch_x + $core_margin_x - $notch_gap)) < 0.01 && $y >= $from && $y <= $to}] }
         }
         if {!$ok || [[$box getTechLayer] getName] ne $layer} { lappend wrong $name }
     }

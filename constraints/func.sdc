@@ -51,11 +51,12 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # once and is sampled by its plain stages, so its paths are bounded rather
 # than timed to core_clk, and the hold and removal checks are dropped because
 # the synchronizer absorbs a late edge. The zero input delay only gives the
-# bound a start.
-set_input_delay {*}$core 0.0 [get_ports core_rst_n]
+# bound a start, at the port itself: a reference pin would add the tree's
+# latency to a bound that ignores clock latency.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # reg_rst_n likewise, into the reg_clk synchronizer
-set_input_delay {*}$reg 0.0 [get_ports reg_rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 3.0 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

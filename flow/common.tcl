@@ -1,8 +1,16 @@
 source flow/settings/kit.tcl
 source flow/settings/floorplan.tcl
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
 proc read_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# From the clock tree on, stages time setup and hold at both corners.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
 }
 
 # An SDC in which every query must find something, so that a constraint
@@ -25,9 +33,9 @@ proc read_constraints {file} {
     if {$failed} { error "$file: $message" }
 }
 
-proc open_stage {} {
+proc open_stage {{corners slow}} {
     read_db $::env(STAGE_IN)
-    read_libraries
+    if {$corners eq "both"} { read_corners } else { read_libraries }
     read_constraints constraints/func.sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use
@@ -38,9 +46,85 @@ proc keep_reserves {} {
     read_constraints constraints/reserve.sdc
 }
 
+# Once port budgets follow the tree, the timer lists inputs that drive
+# nothing as unconstrained endpoints. Those are left out.
 proc require_constrained {} {
     with_output_to_variable gaps { check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -verbose }
-    if {[string trim $gaps] ne ""} { error "constraints leave gaps:\n$gaps" }
+    set left {}
+    foreach line [split $gaps \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning:* $name]} continue
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} continue
+        lappend left $name
+    }
+    if {[llength $left]} { error "constraints leave gaps:\n$gaps" }
+}
+
+# After the tree, port budgets count from the mean clock arrival, which
+# exists only on a placed design with a tree, so the constraints are read
+# again once wires are estimated.
+proc follow_tree {} {
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_constraints constraints/func.sdc
+}
+
+# Hold into the memories is repaired with a margin of its own, through the
+# hold uncertainty at their clock pins, in the flow alone.
+proc memory_hold_margin {margin} {
+    set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+    set pins [concat [get_pins -of_objects $memories -filter "name == A_CLK"] \
+                     [get_pins -of_objects $memories -filter "name == B_CLK"]]
+    set_clock_uncertainty -hold [expr {0.05 + $margin}] $pins
+}
+
+# rising clock arrival at a pin, midway between early and late
+proc pin_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+
+# worst slack and total negative slack, setup and hold, at both corners
+proc report_corners {file} {
+    set report [open $file w]
+    puts $report [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+    foreach corner {slow fast} {
+        puts $report [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    close $report
+    puts [read [open $file]]
+}
+
+# Mean, earliest and latest rising arrival at each clock's flops, and at the
+# memories' clock pins, at both corners. Clock gates are no sinks.
+proc report_clocks {file} {
+    set report [open $file w]
+    puts $report [format "%-9s %-6s %9s %9s %9s %9s" clock corner mean_ns min_ns max_ns spread_ns]
+    foreach clock {core_clk reg_clk} {
+        set pins {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {![string match RM_IHPSG13_* $master] && ![string match sg13g2_*lgcp* $master]} { lappend pins $pin }
+        }
+        foreach corner {slow fast} {
+            set arrivals [lmap pin $pins { pin_arrival $pin $corner }]
+            set low [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            puts $report [format "%-9s %-6s %9.3f %9.3f %9.3f %9.3f" $clock $corner \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $low $high [expr {$high - $low}]]
+        }
+    }
+    puts $report "\nmemory clock pins"
+    set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+    foreach pin [concat [get_pins -of_objects $memories -filter "name == A_CLK"] \
+                        [get_pins -of_objects $memories -filter "name == B_CLK"]] {
+        puts $report [format "%-44s slow %7.3f  fast %7.3f" [get_full_name $pin] [pin_arrival $pin slow] [pin_arrival $pin fast]]
+    }
+    close $report
 }
 
 proc save_stage {} {

@@ -69,3 +69,23 @@ foreach inst $macros {
                                       [expr {double($x1) / $unit}] [expr {double([$b yMin]) / $unit}]]
     }
 }
+
+# narrow gaps between macros and the core edge
+# The same holds for a strip under 30 um between a macro and the edge of the
+# core or the notch: cells left there drew the bottom rows into overflow.
+set unit [$block getDbUnitsPerMicron]
+set limit [expr {30 * $unit}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set east [expr {$y1 > $notch_y ? $notch_x : $core_x1}]
+    set north [expr {$x1 > $notch_x ? $notch_y : $core_y1}]
+    set strips {}
+    if {$x0 - $core_x0 > 0 && $x0 - $core_x0 < $limit} { lappend strips [list $core_x0 $y0 $x0 $y1] }
+    if {$y0 - $core_y0 > 0 && $y0 - $core_y0 < $limit} { lappend strips [list $x0 $core_y0 $x1 $y0] }
+    if {$east - $x1 > 0 && $east - $x1 < $limit} { lappend strips [list $x1 $y0 $east $y1] }
+    if {$north - $y1 > 0 && $north - $y1 < $limit} { lappend strips [list $x0 $y1 $x1 $north] }
+    foreach strip $strips {
+        create_blockage -region [lmap value $strip { expr {double($value) / $unit} }]
+    }
+}

@@ -1,5 +1,6 @@
 # Pins of a group are spread evenly over its stretch of edge in name order,
-# each on a track of its layer and just inside the die edge.
+# each on a track of its layer and just inside the die edge, or the notch
+# gap short of the notch edge.
 set pin_depth 0.36
 set notch_edge [expr {$core_width - $notch_width + 2 * $core_margin_x}]
 foreach {group spec} $pin_groups {
@@ -22,7 +23,7 @@ foreach {group spec} $pin_groups {
             }
             notch {
                 set y [expr {round(($along + $core_margin_y) / 0.42) * 0.42}]
-                set location [list [expr {$notch_edge - $pin_depth}] $y]
+                set location [list [expr {$notch_edge - $pin_depth - $notch_gap}] $y]
             }
             south {
                 set x [expr {round(($along + $core_margin_x) / 0.48) * 0.48}]

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # port buffers, and trees for the test controls held by case analysis
 buffer_ports
-repair_design -case_ports
+repair_held_inputs
 repair_timing -setup
 
 detailed_placement

@@ -46,3 +46,39 @@ standard-cell area in um2, macros excluded.
      - 14,549
      - not run
      - 630,114
+   * - :doc:`place_congestion`
+     - 08fc238
+     - detailed placement
+     - +1.06
+     - 0
+     - not run
+     - 19
+     - not run
+     - 630,762
+   * - :doc:`power_grid`
+     - 08fc238
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`clock_tree`
+     - 08fc238
+     - timing repair
+     - +0.44
+     - 0
+     - +0.05
+     -
+     -
+     - 
+   * - :doc:`first_route`
+     - 08fc238
+     - GDS
+     - +1.06
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 653,529

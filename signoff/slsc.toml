@@ -6,7 +6,7 @@ related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/flow/synth/slsc.v"
-def = "build/flow/detail/slsc.def"
+def = "build/flow/final/slsc.def"
 gds = "build/flow/final/slsc.gds"
 
 [[mode]]
@@ -71,3 +71,8 @@ scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both synchronizers, and the tester holds the resets released while it shifts"
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false

@@ -36,3 +36,7 @@ set pin_groups {
     channel {{s_chan_*}                                       notch 1050 1580 Metal3}
     pixel   {{m_pix_*}                                        south 1760 2520 Metal2}
 }
+
+# The router takes the notch for an obstruction, so a pin there keeps the
+# Metal3 spacing from it, and the neighbour's wire reaches in that far.
+set notch_gap 0.24

@@ -10,4 +10,7 @@ set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef \
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_dir/lib/${ring_master}_slow_1p08V_125C.lib \
                     $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $sram_dir/lib/${ring_master}_fast_1p32V_m55C.lib \
+                    $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

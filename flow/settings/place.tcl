@@ -6,7 +6,7 @@ set regions [subst {
                 {1730 0 2540 845  1805 845 2540 1020}}
     registers  {{u_reg_if.* u_reg_reset.*}
                 {0 870 320 1700}}
-    hub        {{u_input.* u_rows.* u_sched.* u_window.*}
+    hub        {{u_input.* u_rows.* u_sched.* u_window.* g_lane*.u_lane.u_select.*}
                 {$hub_box}}
 }]
 

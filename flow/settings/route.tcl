@@ -1,3 +1,9 @@
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# antennas and fill
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+# Fill cells alone: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
