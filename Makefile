@@ -18,7 +18,7 @@ LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach m,$(M
 CONSTRAINTS := constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
 COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place report image cts route gds layout check-floorplan \
+.PHONY: all synth floorplan place report image doc-image cts route gds layout check-floorplan \
         check-floorplan-fixture equiv signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
@@ -94,6 +94,12 @@ $(BUILD)/report/$(TOP).png: $(BUILD)/detail/$(TOP).odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/detail/$(TOP).def IMAGE=$@ $(VIEWER_RUN) flow/image.tcl > $(BUILD)/report/image.log 2>&1
 
 image: $(BUILD)/report/$(TOP).png
+
+# the README's small picture of the routed block, committed
+doc/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE=$@ IMAGE_WIDTH=640 $(VIEWER_RUN) flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
+doc-image: doc/layout.png
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/detail/$(TOP).odb

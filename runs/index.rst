@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (setup) and the fast corner (hold), in ns; overflow is global-route
 overflow in tracks; DRC is the router's violation count; area is the
-standard-cell area in um2, macros excluded.
+standard-cell area in um2, macros excluded. The commit is the one that
+holds the run's RTL and scripts.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ standard-cell area in um2, macros excluded.
      - not run
      - 630,114
    * - :doc:`place_congestion`
-     - 08fc238
+     - 2881460
      - detailed placement
      - +1.06
      - 0
@@ -56,7 +57,7 @@ standard-cell area in um2, macros excluded.
      - not run
      - 630,762
    * - :doc:`power_grid`
-     - 08fc238
+     - 2881460
      - power grid
      -
      -
@@ -65,7 +66,7 @@ standard-cell area in um2, macros excluded.
      -
      -
    * - :doc:`clock_tree`
-     - 08fc238
+     - 2881460
      - timing repair
      - +0.44
      - 0
@@ -74,7 +75,7 @@ standard-cell area in um2, macros excluded.
      -
      - 
    * - :doc:`first_route`
-     - 08fc238
+     - 2881460
      - GDS
      - +1.06
      - 0

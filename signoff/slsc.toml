@@ -66,13 +66,41 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers, and the tester holds the resets released while it shifts"
-
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# The AXI4-Lite bus is 32 bits wide and its responses two bits, but the
+# registers hold nine bits and a response is OKAY or SLVERR.
+[[allow]]
+what = "constant_output"
+names = [
+    "s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[9]",
+    "s_axil_rdata[10]", "s_axil_rdata[11]", "s_axil_rdata[12]",
+    "s_axil_rdata[13]", "s_axil_rdata[14]", "s_axil_rdata[15]",
+    "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]",
+    "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]",
+    "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]",
+    "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]",
+    "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]",
+    "s_axil_rdata[31]"
+]
+reason = "reserved read data bits read 0 and the low response bit is 0 for OKAY and SLVERR alike"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]",
+    "s_axil_araddr[1]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+    "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]",
+    "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]",
+    "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+    "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+    "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+    "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+    "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+    "s_axil_wstrb[2]", "s_axil_wstrb[3]"
+]
+reason = "address bits 1:0 are not decoded, and write data bits 31:9 and their strobes fall on reserved bits"
+
