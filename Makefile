@@ -189,7 +189,7 @@ check-reset-x-fixture:
 	@echo "reset check refused the missing reset, as it should"
 
 # what CI runs, one check at a time
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-cases ci-flow check-scan-shift check-scan-shift-fixture \
              check-reset-x check-reset-x-fixture
 
@@ -206,3 +206,37 @@ check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
+
+# hand-off views of the routed block for the chip
+# Each corner gets a session of its own for its SPEF and timing view, with
+# only that corner's libraries loaded.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.lef .v .sdc .gds) $(HANDOFF_TIMING) $(HANDOFF_TIMING:.lib=.spef)
+
+.PHONY: handoff
+
+$(eval $(call stamp,handoff,$(BUILD)/final/$(TOP).odb flow/handoff.tcl flow/spef_scale.py constraints/func.sdc constraints/margins.sdc $(COMMON)))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/inputs.md5
+	STAGE_IN=$(BUILD)/final/$(TOP).odb STAGE_OUT=$(HANDOFF) \
+	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/log.txt 2>&1 || (grep -v '^read' $(HANDOFF)/log.txt | tail -20; exit 1)
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.md5
+	STAGE_IN=$(BUILD)/final/$(TOP).odb STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=$* \
+	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || (grep -v '^read' $(HANDOFF)/$*.log | tail -20; exit 1)
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "$$view is empty"; exit 1; }; done
+	@python3 flow/views_summary.py m_pix_tvalid $(HANDOFF_TIMING) | tee $(HANDOFF)/summary.txt
+
+# the whole sign-off of the routed block, and the project's own checks of it
+.PHONY: signoff
+signoff: $(BUILD)/final/$(TOP).odb
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
+	$(MAKE) --no-print-directory check-reset-x check-floorplan

@@ -46,8 +46,8 @@ First review
        keeps at least 1.0 ns of setup slack. Flags keep set, clear and hold
        on D. The status leaf keeps a free sink.
      - Placed timing report of the accumulate and align stages (run record
-       of the first placement); the status leaf's sink count once the tree
-       is built.
+       of the first placement); the status flags' leaves use 7 and 2 of
+       their 8 sinks (run record of the clock tree).
    * - R3
      - serious
      - Ring 1 at y 1300 walled the input channel off from the hub: 512 row
@@ -56,8 +56,9 @@ First review
      - Ring 1 moves onto the right bank column (y 850 to 969). Both rings'
        pin edges and the stream pins face the hub between them.
      - First placement and global route: the hub's congestion map, the
-       overflow and the ring data nets' lengths (run record of the first
-       placement).
+       overflow and the ring data nets' lengths (run records of the first
+       placement and of the congestion fix, which moved the operand selects
+       into the hub and took the overflow from 12,715 to 19 tracks).
    * - R4
      - serious, not taken
      - The block takes the whole 3% IR-drop limit while the chip grid adds
@@ -65,8 +66,8 @@ First review
      - None. The 3% is this partition's own target, measured from its
        TopMetal1 pins, and the project holds one level. The integration
        notes give the measured drop.
-     - Sign-off ``ir`` check at 3%, and the figure in the integration
-       notes.
+     - Sign-off ``ir`` check at 3% (0.10% at the workload's power), and
+       the figure in the integration notes.
    * - m1
      - minor
      - The pair buffer was too small for an as-early-as-possible schedule:
@@ -141,8 +142,10 @@ Second review
        within the clock uncertainty. The block balances its two trees to
        the same insertion delay and the chip moves both ports only
        together.
-     - Specification and integration notes. The insertion delays of both
-       trees, read from the built tree, are not measured yet.
+     - Specification and integration notes; sign-off's clock arrival
+       figures of the routed block: ``core_clk`` 1.651, 1.078 and 0.745 ns
+       against ``reg_clk`` 1.673, 1.042 and 0.700 ns at the slow, typical
+       and fast corners, within 45 ps (run record of the first route).
    * - S2
      - serious
      - After a core reset in mid-row the beamformer sends the row's tail.

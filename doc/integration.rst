@@ -70,6 +70,26 @@ same insertion delay, so the chip must move both ports only together: a
 skew between the ports is taken straight from the setup or hold margin of
 the paths between the clocks.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Mean insertion delay to the registers (ns)
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 1.651
+     - 1.078
+     - 0.745
+   * - ``reg_clk``
+     - 1.673
+     - 1.042
+     - 0.700
+
+These are sign-off's figures for the routed block (run record of the first
+route). The two trees differ by at most 45 ps at any corner, which the
+block's own timing covers.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. A reset pulse must last at least two cycles
 of its own clock. In test mode (``test_mode`` = 1) both synchronizers are
@@ -108,7 +128,9 @@ Power
 The block's supply pins are its TopMetal1 straps, which run north to south;
 the chip joins them from TopMetal2. TopMetal2 belongs to the chip and the
 block uses none of it. The block's own static IR drop is budgeted at 3% per
-rail from its TopMetal1 pins, and the chip's grid drop adds to it.
+rail from its TopMetal1 pins, and the chip's grid drop adds to it. Sign-off
+measured 0.10% (1.24 mV) at the typical corner and the full-rate workload's
+power of 94 mW, of which the SRAMs take 43 mW.
 
 Test
 ----
