@@ -22,7 +22,7 @@ COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PN
         check-floorplan-fixture equiv signoff-early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: layout handoff
 
 # Each stage keeps the md5 sums of its inputs in inputs.md5, which is
 # rewritten only when a sum changes. A stage then runs again exactly when
@@ -239,4 +239,38 @@ handoff: $(HANDOFF_VIEWS)
 signoff: $(BUILD)/final/$(TOP).odb
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory check-reset-x check-floorplan
+	$(MAKE) --no-print-directory check-reset-x check-floorplan check-clocks check-clocks-fixture
+
+# clock trees of the routed block
+# Each corner is timed in a session of its own with only its libraries and
+# its own extraction. The check then runs once more without a corner to give
+# the verdict on both, and a corner that stopped counts as failed.
+CLOCKS := $(CHECKS)/clocks
+define clock_corners
+for corner in slow fast; do \
+    CHECK_DB=$(1) CHECK_CORNER=$$corner CHECK_WORK=$(2) $(PNR_RUN) checks/clock_check.tcl > $(2)/$$corner.log 2>&1 \
+    || echo "the check stopped at the $$corner corner, see $(2)/$$corner.log"; \
+done
+endef
+
+.PHONY: check-clocks check-clocks-fixture
+
+check-clocks: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(CLOCKS)/final && mkdir -p $(CLOCKS)/final
+	@$(call clock_corners,$<,$(CLOCKS)/final)
+	@CHECK_WORK=$(CLOCKS)/final $(PNR_RUN) checks/clock_check.tcl
+
+# the check must refuse a copy with two delay cells at the root of reg_clk
+check-clocks-fixture: $(BUILD)/final/$(TOP).odb
+	@rm -rf $(CLOCKS)/bad && mkdir -p $(CLOCKS)/bad
+	@STAGE_IN=$< STAGE_OUT=$(CLOCKS)/bad $(PNR_RUN) checks/clock_break.tcl > $(CLOCKS)/bad/break.log 2>&1 || \
+	    (grep -v '^read' $(CLOCKS)/bad/break.log | tail -20; exit 1)
+	@$(call clock_corners,$(CLOCKS)/bad/$(TOP).odb,$(CLOCKS)/bad)
+	@if CHECK_WORK=$(CLOCKS)/bad $(PNR_RUN) checks/clock_check.tcl > $(CLOCKS)/bad/check.log 2>&1; then \
+	    echo "clock check passed a delayed reg_clk"; exit 1; fi
+	@grep -q '^CLOCK CHECK FAIL: 2 failed$$' $(CLOCKS)/bad/check.log && \
+	    grep -q '^fail: slow reg_clk mean insertion delay +' $(CLOCKS)/bad/check.log && \
+	    grep -q '^fail: fast reg_clk mean insertion delay +' $(CLOCKS)/bad/check.log || \
+	    (tail $(CLOCKS)/bad/check.log; exit 1)
+	@grep '^fail:\|^CLOCK' $(CLOCKS)/bad/check.log
+	@echo "clock check refused the delayed reg_clk, as it should"
