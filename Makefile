@@ -274,3 +274,11 @@ check-clocks-fixture: $(BUILD)/final/$(TOP).odb
 	    (tail $(CLOCKS)/bad/check.log; exit 1)
 	@grep '^fail:\|^CLOCK' $(CLOCKS)/bad/check.log
 	@echo "clock check refused the delayed reg_clk, as it should"
+
+# the lag units' reserves on the routed block, slow corner
+.PHONY: report-routed
+report-routed: $(BUILD)/final/$(TOP).odb
+	mkdir -p $(BUILD)/routed_report
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/routed_report STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
+	$(PNR_RUN) flow/report_routed.tcl > $(BUILD)/routed_report/log.txt 2>&1 || (tail -20 $(BUILD)/routed_report/log.txt; exit 1)
+	@cat $(BUILD)/routed_report/lag_stages.txt

@@ -397,5 +397,34 @@ The planned 31,000 cells assumed 1,300 cells a lane and 2,500 a lag unit;
 synthesis gives about 1,920 and 2,940, because the kit has no adder cells
 and each lane keeps four 32:1 operand selects. The planned size is
 corrected to 38,000 cells after synthesis. The trial outline was sized for
-eight lanes, so its utilization is below 44%; the outline is derived again
-from the routed area when the RTL is frozen.
+eight lanes, so its utilization is below 44%.
+
+Outline at 44%
+~~~~~~~~~~~~~~
+
+The outline that 44% utilization gives is derived from the routed block of
+the RTL frozen at commit 08fc238: 653,529 um2 of standard cells (fill
+excluded) and 860,227 um2 of macros need an L-shaped core of 3,440,364 um2.
+A 3:2 box less 40% by 40% holds 0.84 of its area, so the core box is
+1.26 H^2 with W = 1.5 H. Snapped to whole sites (0.48 um) and rows
+(3.78 um), and with the trial outline's core margins of 10.08 um and
+11.34 um, it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core box, W x H
+     - 2478.72 x 1651.86 um (5164 sites by 437 rows)
+   * - notch, upper right
+     - 991.68 x 661.50 um (2066 sites by 175 rows)
+   * - L-shaped core
+     - 3,438,502 um2, 44.0% utilization
+   * - die, W x H
+     - 2498.88 x 1674.54 um
+   * - die bounding box area
+     - 4,184,475 um2 (the L of the die holds 3,528,478 um2)
+
+The trial layout keeps its larger outline (2580.48 x 1735.02 um die) until
+the derived outline joins the limits.

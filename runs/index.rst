@@ -83,3 +83,21 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 653,529
+   * - :doc:`signoff_full` (first run)
+     - 2881460
+     - sign-off, 3 checks failed
+     - +1.064
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 653,529
+   * - :doc:`signoff_full` (second run)
+     - 8eb8461
+     - SIGNOFF PASS
+     - +1.064
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 653,529
