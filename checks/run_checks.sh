@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs each check as its own make target and counts the results; any
-# failure fails the whole run.
 passed=0
 failed=0
 failures=""

@@ -45,8 +45,11 @@ Data flow
    * - ``slsc_sched``
      - Row start, step counter, the lane schedule and the row's tags.
    * - ``slsc_lane`` (LANES)
-     - Operand select from the row registers, two signed 8 x 8 multipliers,
-       read-modify-write of its own bank through ``slsc_sram_2p``.
+     - Two signed 8 x 8 multipliers and the read-modify-write of its own
+       bank through ``slsc_sram_2p``.
+   * - ``slsc_operand_select`` (one a lane)
+     - The lane's four 32:1 operand selects from the row registers and the
+       operand registers, placed beside the row registers.
    * - ``slsc_pair_buffer``
      - Takes the lanes' results, routes each to its lag or to the energy
        stream, and delays the pair sums until their reciprocals are ready.
@@ -60,7 +63,7 @@ Data flow
    * - ``slsc_status``
      - Core-domain status flags (``frame_error``).
    * - ``slsc_pixel``
-     - Lag sum, saturation and the pixel stream's output register.
+     - Lag sum and the pixel stream's output register.
    * - ``slsc_reg_if``
      - AXI4-Lite slave and registers, register clock domain.
    * - ``slsc_sram_1p``, ``slsc_sram_2p``, ``slsc_clock_gate``,
@@ -91,7 +94,7 @@ Row pipeline
    of channel s-m arrived m cycles earlier and is read from a six-deep
    history, because the schedule issues steps one a cycle within a row.
    No table of all 32 reciprocals is needed.
-#. The means of lags 1 to M are summed, saturated and sent.
+#. The means of lags 1 to M are summed and sent.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -320,13 +323,92 @@ lane's pipeline, the reciprocal history, each lag unit and the register file
 are gated. A flop behind a gate keeps its whole next state on its D input
 except for the gate's enable.
 
+Floorplan
+---------
+
+The block is an L: a 3:2 box less its upper right corner (40% of its width
+by 40% of its height), which the beamformer's output stage takes. The trial
+core box is 2560.32 x 1712.34 um with a notch of 1020.00 x 680.40 um, and
+the die is the core grown by 10.08 um in x and 11.34 um in y. Coordinates
+below are in the core, in um, origin at the lower left. Every macro is in
+R0 or MX, with its pin edge towards the logic it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Region
+     - Place
+     - Contents
+   * - bank array
+     - two columns of four slots at x 20 and 1010, y 20 to 848; rows 1 and
+       3 mirrored so that each pair of banks faces a 130 um lane channel
+     - the seven lane banks in the slots nearest the hub and the
+       normalizer (the south-west slot stays free), each lane's multipliers
+       and update in its channel
+   * - window ring
+     - ring 1 mirrored on the east column (y 850 to 969), ring 0 at the top
+       edge of the arm (x 730)
+     - both pin edges face the hub
+   * - hub
+     - between the rings, x 700 to 1536, y 969 to 1590
+     - input, window ring control, row registers, scheduler and every
+       lane's operand selects, so the 512 row bits stay local and 32
+       operand bits a lane run down the spine
+   * - spine
+     - between the bank columns, x 723 to 1010
+     - operand and address wires from the hub to the channels
+   * - register block
+     - west part of the arm, beside its pins
+     - ``slsc_reg_if``
+   * - normalizer
+     - east of the array and ring 1, under the notch, x 1730 to 2540,
+       y 0 to 1020
+     - pair buffer, rsqrt, reciprocal history, lag units, status flags and
+       pixel unit, with the pixel pins below on the south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - AXI4-Lite, clocks, resets, test pins
+     - west edge of the arm
+     - Metal3
+   * - channel stream
+     - inner vertical edge of the notch, stopping 0.24 um short of it
+     - Metal3
+   * - pixel stream
+     - south edge under the normalizer
+     - Metal2
+
+Memories keep 5 um free around them, and strips under 30 um between two
+memories, or between a memory and an edge, are closed to cells. Signals use
+Metal1 to Metal5; TopMetal1 carries power only and TopMetal2 is the chip's.
+
+The power grid has Metal1 rails, Metal5 straps east to west (1.2 um, a pair
+every 75.6 um, along the middle of a row) and TopMetal1 straps north to
+south (2.2 um, a pair every 75.6 um), which are the block's supply pins. A
+macro grid crosses each memory's Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!) with Metal5 straps of 2 um every 40 um. The static drop is at most 3%
+per rail from the TopMetal1 pins. That is this block's own share, and the
+chip's grid adds its own.
+
+Each clock has one tree from its west-edge pin. The memories' clock pins
+are sinks of ``core_clk``'s tree with its flops. Leaves drive at most 8
+sinks, the kit's fanout limit. ``reg_clk``'s tree carries a chain of buffers
+at its root, so that both trees have the same insertion delay, within 50 ps
+at each corner in sign-off's timing. The leaves of the status flags keep a free sink for the
+second ECO's flag.
+
 Test and late changes
 ---------------------
 
 Flops are replaced by scan flops after the floorplan and stitched by
-placement into eight chains after global placement. Seven chains hold
-``core_clk`` flops and are of about equal length; the ``reg_clk`` flops
-form the eighth. No chain ends on a synchronizer's first stage.
+placement into eight chains after global placement. Chain 0 holds the
+``reg_clk`` flops; chains 1 to 7 hold the ``core_clk`` flops in lengths of
+about 600. No chain ends on a synchronizer's first stage.
 
 Both ECOs are planned into this revision. ECO A adds a rounding increment
 in each lag unit's align stage, which therefore keeps at least 1.5 ns of
