@@ -236,7 +236,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # the whole sign-off of the routed block, and the project's own checks of it
 .PHONY: signoff
-signoff: $(BUILD)/final/$(TOP).odb
+signoff: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory check-reset-x check-floorplan check-clocks check-clocks-fixture
