@@ -101,3 +101,12 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 653,529
+   * - :doc:`signoff_full` (clean rebuild)
+     - 0bc3372
+     - SIGNOFF PASS
+     - +1.064
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 653,529

@@ -112,3 +112,13 @@ this die) and the density rules; the memories are black boxes in DRC and
 LVS. The lag units' reserves on the routed block come from
 ``make report-routed``: accumulate at least +2.22 ns (bound 1.0 ns), align at
 least +2.99 ns (bound 1.5 ns).
+
+A third run, ``make signoff`` from a clean checkout of commit 0bc3372, rebuilt
+the block from the RTL to the GDS and gave the same figures and SIGNOFF
+PASS with 30 checks passed, the record among them, in about 22 minutes. The
+project's own checks passed after it: the scan shift through all eight
+chains of the routed netlist, the four-state reset check of the RTL and the
+synthesized netlist, the floorplan and scan targets, and the clock trees
+(with the bad copy refused). An earlier attempt from a clean checkout
+stopped at drc and lvs because the target did not build the GDS first.
+
