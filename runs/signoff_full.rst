@@ -115,7 +115,7 @@ least +2.99 ns (bound 1.5 ns).
 
 A third run, ``make signoff`` from a clean checkout of commit 0bc3372, rebuilt
 the block from the RTL to the GDS and gave the same figures and SIGNOFF
-PASS with 30 checks passed, the record among them, in about 22 minutes. The
+PASS with 30 checks passed, the record among them, in 18 minutes. The
 project's own checks passed after it: the scan shift through all eight
 chains of the routed netlist, the four-state reset check of the RTL and the
 synthesized netlist, the floorplan and scan targets, and the clock trees
