@@ -101,9 +101,10 @@ doc/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
 
 doc-image: doc/layout.png
 
-# floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/detail/$(TOP).odb
-	CHECK_DEF=$(BUILD)/detail/$(TOP).def $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | grep -v '^read\|^\[INFO'
+# floorplan and scan targets, on the placed design or, from make signoff, the routed one
+FLOORPLAN_STAGE ?= detail
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).odb
+	CHECK_DEF=$(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).def $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | grep -v '^read\|^\[INFO'
 
 # the same check must refuse a floorplan that breaks its rules
 check-floorplan-fixture:
@@ -239,7 +240,8 @@ handoff: $(HANDOFF_VIEWS)
 signoff: $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory check-reset-x check-floorplan check-clocks check-clocks-fixture
+	$(MAKE) --no-print-directory check-reset-x check-clocks check-clocks-fixture
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final
 
 # clock trees of the routed block
 # Each corner is timed in a session of its own with only its libraries and

@@ -72,19 +72,60 @@ result [expr {$notched && abs([tcl::mathfunc::min {*}$xs] - [lindex $expected 0]
               && abs([tcl::mathfunc::max {*}$ys] - [lindex $expected 3]) < 0.01}] \
     "die is an L of six corners around the [format %.2f $core_width] x [format %.2f $core_height] um core"
 
+# outline proportions
+# The die is a 3:2 box less 40% of its width by 40% of its height, each to
+# within one site or row. The core box and its notch are whole sites and rows.
+set die_width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+set die_height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+set edges_x [lsort -real -unique $xs]
+set edges_y [lsort -real -unique $ys]
+set die_notch_width [expr {[lindex $edges_x end] - [lindex $edges_x 1]}]
+set die_notch_height [expr {[lindex $edges_y end] - [lindex $edges_y 1]}]
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
+}
+set site [set site_master]
+set site_width [expr {[$site getWidth] / double($unit)}]
+set row_height [expr {[$site getHeight] / double($unit)}]
+proc whole {value step} { expr {abs($value / $step - round($value / $step)) < 1e-6} }
+result [expr {abs($die_width - 1.5 * $die_height) <= $site_width + 1e-6
+              && abs($die_notch_width - 0.4 * $die_width) <= $site_width + 1e-6
+              && abs($die_notch_height - 0.4 * $die_height) <= $row_height + 1e-6}] \
+    [format "die %.2f x %.2f um with a %.2f x %.2f um notch (3:2 less 40%% by 40%%)" \
+        $die_width $die_height $die_notch_width $die_notch_height]
+result [expr {[whole $core_width $site_width] && [whole $notch_width $site_width]
+              && [whole $core_height $row_height] && [whole $notch_height $row_height]}] \
+    "core box and notch in whole sites and rows"
+
 # utilization of the L core
+# Fill is not counted. On a routed design the figure is the plan's within
+# half a point; a placed design has the tree and repair still to come, so
+# it may only stay below that band.
 set cell_area 0.0
 set macro_area 0.0
+set routed 0
 set core_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization <= $utilization_max}] \
-    [format "utilization %.1f%% of the L core (plan %.0f%%, limit %.0f%%)" \
-        [expr {100 * $utilization}] [expr {100 * $plan_utilization}] [expr {100 * $utilization_max}]]
+set band 0.005
+if {$routed} {
+    set ok [expr {abs($utilization - $plan_utilization) <= $band}]
+    set bound [format "plan %.1f%% within %.1f" [expr {100 * $plan_utilization}] [expr {100 * $band}]]
+} else {
+    set ok [expr {$utilization <= $plan_utilization + $band}]
+    set bound [format "placed, at most %.1f%%" [expr {100 * ($plan_utilization + $band)}]]
+}
+result [expr {$ok && $utilization <= $utilization_max}] \
+    [format "utilization %.2f%% of the L core (%s; cells %.0f um2, macros %.0f um2)" \
+        [expr {100 * $utilization}] $bound $cell_area $macro_area]
 
 # macros: orientation, pin edge and keep-out
 set macros {}

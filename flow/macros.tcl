@@ -1,8 +1,5 @@
 # banks, one slot per lane
-set slots {}
-foreach x $bank_columns {
-    foreach y $bank_rows orient $bank_orients { lappend slots [list $x $y $orient] }
-}
+set slots $bank_slots
 foreach inst [insts_of $bank_master] {
     if {![regexp {lane[^0-9]{0,2}(\d+)} [$inst getName] -> lane]} {
         error "bank [$inst getName] names no lane"

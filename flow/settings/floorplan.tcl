@@ -2,26 +2,29 @@
 # logic takes. Sizes are whole sites (0.48 um) and rows (3.78 um).
 set site CoreSite
 set core_margin_x 10.08
-set core_margin_y 11.34
-set core_width 2560.32
-set core_height 1712.34
-set notch_width 1020.00
-set notch_height 680.40
+set core_margin_y 10.50
+set core_width 2489.28
+set core_height 1651.86
+set notch_width 1003.68
+set notch_height 669.06
 set utilization_max 0.50
 
 # hub between the window rings, where the row bits fan out to the lanes
-set hub_box {700 969 1536 1590}
+set hub_box {600 832 1482 1528}
 
 # macros, lower left corners in core coordinates
-# Banks fill two columns of four. Rows 1 and 3 are mirrored so that each
-# pair of banks faces a lane channel. Lanes go to the slots nearest the hub
-# and the normalizer first, so a seventh-lane build leaves the south-west slot.
-set bank_columns {1010.00 20.00}
-set bank_rows {711.00 444.03 287.00 20.00}
-set bank_orients {R0 MX R0 MX}
+# Banks sit in two columns of four slots either side of the spine. Slots
+# are mirrored in pairs so that two banks face each lane channel. With
+# seven lanes, ring 1 takes the east column's top slot, which keeps its pin
+# edge clear of the notch and lowers the hub's floor. Lanes take the slots
+# nearest the normalizer first.
+set bank_slots {
+    {1010.00 444.03 MX} {1010.00 287.00 R0} {1010.00 20.00 MX}
+    {20.00 711.00 R0} {20.00 444.03 MX} {20.00 287.00 R0} {20.00 20.00 MX}
+}
 set ring_places {
-    0 {730.00 1590.00 R0}
-    1 {1010.00 850.00 MX}
+    0 {660.00 1530.00 R0}
+    1 {1010.00 711.00 MX}
 }
 set macro_halo 5.0
 set allowed_orients {R0 MX}
@@ -32,9 +35,9 @@ set allowed_orients {R0 MX}
 set pin_groups {
     scan    {{test_mode scan_en scan_in* scan_out*}            west  870 1010 Metal3}
     clocks  {{core_clk core_rst_n reg_clk reg_rst_n}           west 1030 1070 Metal3}
-    axil    {{s_axil_*}                                       west 1090 1700 Metal3}
-    channel {{s_chan_*}                                       notch 1050 1580 Metal3}
-    pixel   {{m_pix_*}                                        south 1760 2520 Metal2}
+    axil    {{s_axil_*}                                       west 1090 1640 Metal3}
+    channel {{s_chan_*}                                       notch 1000 1510 Metal3}
+    pixel   {{m_pix_*}                                        south 1740 2460 Metal2}
 }
 
 # The router takes the notch for an obstruction, so a pin there keeps the
