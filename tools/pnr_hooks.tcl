@@ -10,3 +10,10 @@ proc tree_limits {slew skew} {
 proc repair_held_inputs {} {
     repair_design -case_ports
 }
+
+# Wire estimates that follow the extraction rules, so that the tree builder
+# and repair see the wires as extraction will. The flag keeps the rules in
+# force over the platform's set_layer_rc and set_wire_rc.
+proc estimate_by_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
