@@ -38,6 +38,7 @@ proc open_stage {{corners slow}} {
     if {$corners eq "both"} { read_corners } else { read_libraries }
     read_constraints constraints/func.sdc
     source $::platform_dir/setRC.tcl
+    estimate_by_rules $::platform_dir/rcx_patterns.rules
     set_dont_use $::dont_use
 }
 
