@@ -283,4 +283,6 @@ report-routed: $(BUILD)/final/$(TOP).odb
 	mkdir -p $(BUILD)/routed_report
 	STAGE_IN=$< STAGE_OUT=$(BUILD)/routed_report STAGE_SPEF=$(BUILD)/final/$(TOP).spef \
 	$(PNR_RUN) flow/report_routed.tcl > $(BUILD)/routed_report/log.txt 2>&1 || (tail -20 $(BUILD)/routed_report/log.txt; exit 1)
-	@cat $(BUILD)/routed_report/lag_stages.txt
+	STAGE_IN=$< STAGE_OUT=$(BUILD)/routed_report \
+	$(PNR_RUN) flow/report_hold.tcl > $(BUILD)/routed_report/hold.log 2>&1 || (tail -20 $(BUILD)/routed_report/hold.log; exit 1)
+	@cat $(BUILD)/routed_report/lag_stages.txt $(BUILD)/routed_report/memory_reads.txt $(BUILD)/routed_report/hold_fast.txt

@@ -27,3 +27,20 @@ foreach {stage bound} {acc 1.0 align 1.5} {
 close $stages
 puts [read [open $out/lag_stages.txt]]
 if {$stage_faults} { error "$stage_faults lag unit stages keep less than their reserve" }
+
+# memory read data
+# The read path from each memory's data pins to its first register.
+set reads [open $out/memory_reads.txt w]
+puts $reads [format "%-34s %10s" memory slack_ns]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set slacks {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF"} { lappend slacks $slack }
+    }
+    if {![llength $slacks]} { error "[$inst getName]: no timed read data" }
+    puts $reads [format "%-34s %10.3f" [$inst getName] [tcl::mathfunc::min {*}$slacks]]
+}
+close $reads
+puts [read [open $out/memory_reads.txt]]
