@@ -224,8 +224,8 @@ proc clock_port {iterm} {
 }
 
 # The chain goes from each SCD on a net to that flop's Q, and through
-# buffers and inverters alone, which repair may have put there, to the next
-# SCD or to the scan output.
+# buffers, inverters and delay cells alone, which repair may have put there,
+# to the next SCD or to the scan output.
 proc chain_step {net} {
     set front [list $net]
     for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
@@ -240,7 +240,8 @@ proc chain_step {net} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} continue
+                if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                                                  || [string match sg13g2_dlygate* $master])} continue
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                 }
