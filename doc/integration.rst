@@ -14,17 +14,17 @@ Outline and pins
 
    * - Item
      - Value (um)
-   * - core bounding box
-     - 2560.32 x 1712.34
-   * - notch, upper right corner of the core
-     - 1020.00 x 680.40
-   * - core to die margin
-     - 10.08 in x, 11.34 in y, on every edge
    * - die bounding box
-     - 2580.48 x 1735.02
+     - 2509.44 x 1672.86
+   * - notch, upper right corner of the die
+     - 1003.68 x 669.06 (inner corner at x 1505.76, y 1003.80 of the die)
+   * - core to die margin
+     - 10.08 in x, 10.50 in y, on every edge, notch edges included
+   * - core bounding box
+     - 2489.28 x 1651.86
 
-These are the trial outline's figures. The outline that 44% utilization
-gives is derived from the routed cell area when the RTL is frozen.
+The outline is frozen. Spans below are in core coordinates; add the
+margins for the die's.
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +43,15 @@ gives is derived from the routed cell area when the RTL is frozen.
      - Metal3
    * - ``s_axil_*``
      - west
-     - 1090 to 1700
+     - 1090 to 1640
      - Metal3
    * - ``s_chan_*``
      - inner vertical edge of the notch
-     - 1050 to 1580
+     - 1000 to 1510
      - Metal3
    * - ``m_pix_*``
      - south
-     - 1760 to 2520
+     - 1740 to 2460
      - Metal2
 
 Within a group the pins are spread evenly in name order (dictionary order,
@@ -65,30 +65,33 @@ Clocks and resets
 ports with coincident rising edges, within the clock uncertainty, with
 ``reg_clk`` rising on every other ``core_clk`` rise. The block is signed off
 with this phase relation and times every path between the two clocks as
-synchronous, with no synchronizer. The block balances its two trees to the
-same insertion delay, so the chip must move both ports only together: a
-skew between the ports is taken straight from the setup or hold margin of
-the paths between the clocks.
+synchronous, with no synchronizer. The block balances its two trees to
+nearly the same insertion delay, so the chip must move both ports only
+together: a skew between the ports is taken straight from the setup or
+hold margin of the paths between the clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean insertion delay to the registers (ns)
+   * - Mean insertion delay to the port registers (ns)
      - slow
      - typical
      - fast
    * - ``core_clk``
-     - 1.651
-     - 1.078
-     - 0.745
+     - 1.876
+     - 1.225
+     - 0.845
    * - ``reg_clk``
-     - 1.673
-     - 1.042
-     - 0.700
+     - 1.828
+     - 1.137
+     - 0.759
 
-These are sign-off's figures for the routed block (run record of the first
-route). The two trees differ by at most 45 ps at any corner, which the
-block's own timing covers.
+These are sign-off's figures for the closing layout (run record of the
+closing layout), taken over the registers at each clock's ports, against
+which the chip's port budgets count. Over all registers the layout's own
+extraction gives 1.737 and 0.819 ns for ``core_clk`` and 1.818 and 0.770
+ns for ``reg_clk`` at the slow and fast corners. The two trees differ by at
+most 88 ps at any corner, which the block's own timing covers.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. A reset pulse must last at least two cycles
@@ -129,8 +132,8 @@ The block's supply pins are its TopMetal1 straps, which run north to south;
 the chip joins them from TopMetal2. TopMetal2 belongs to the chip and the
 block uses none of it. The block's own static IR drop is budgeted at 3% per
 rail from its TopMetal1 pins, and the chip's grid drop adds to it. Sign-off
-measured 0.10% (1.24 mV) at the typical corner and the full-rate workload's
-power of 94 mW, of which the SRAMs take 43 mW.
+measured 0.12% (1.39 mV) on VDD and 0.09% on VSS at the typical corner and
+the full-rate workload's power of 95 mW, of which the SRAMs take 43 mW.
 
 Test
 ----

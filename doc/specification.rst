@@ -173,8 +173,15 @@ S (20-bit signed) and the reciprocals (M_i, p_i) and (M_j, p_j).
 
 #. Align: sh = p_i + p_j - 4, from -4 to 14. A = S << sh for sh >= 0 and
    A = S >> -sh otherwise. Because \|S\| <= sqrt(E_i E_j) and E < 2^(20-2p),
-   \|A\| < 2^16, so A is 17-bit signed. The bits shifted out are dropped
-   (the ECO revision rounds to nearest here).
+   \|A\| < 2^16, so A is 17-bit signed. The bits shifted out are dropped.
+   The ECO revision rounds to nearest instead: for sh < 0,
+   A = min(65535, (S + 2^(-sh-1)) >> -sh), so a tie (dropped bits of exactly
+   one half) rounds up, towards plus infinity, and the top of the range holds
+   at 65535 instead of wrapping to -65536. Rows never reach that limit,
+   because S 2^(p_i+p_j) <= sqrt(E_i 4^p_i E_j 4^p_j) and E 4^p is at most
+   2^20 - 16 for energies of up to 16 rows (E = 65535, p = 2). The largest
+   rounded value of the bench's rows is 65472, from 15 rows of -128 and one
+   of 127.
 #. Weight: W = (M_i * M_j + 2^15) >> 16, 16-bit unsigned. W2 = (W * K_m +
    2^15) >> 16 with K_m = round(2^20 / (32-m)): 33825, 34953, 36158, 37449,
    38836 and 40330 for m = 1 to 6. W2 is below 2^16.
@@ -327,11 +334,13 @@ Floorplan
 ---------
 
 The block is an L: a 3:2 box less its upper right corner (40% of its width
-by 40% of its height), which the beamformer's output stage takes. The trial
-core box is 2560.32 x 1712.34 um with a notch of 1020.00 x 680.40 um, and
-the die is the core grown by 10.08 um in x and 11.34 um in y. Coordinates
-below are in the core, in um, origin at the lower left. Every macro is in
-R0 or MX, with its pin edge towards the logic it serves.
+by 40% of its height), which the beamformer's output stage takes. The die
+is 2509.44 x 1672.86 um with a notch of 1003.68 x 669.06 um, and the core
+is the die less 10.08 um in x and 10.50 um in y on every edge, notch edges
+included. The derivation is given under "Outline". Coordinates below are in
+the core, in um, origin at the lower left, where the core box is 2489.28 x
+1651.86 um and the notch starts at x 1485.60 and y 982.80. Every macro is
+in R0 or MX, with its pin edge towards the logic it serves.
 
 .. list-table::
    :header-rows: 1
@@ -342,28 +351,28 @@ R0 or MX, with its pin edge towards the logic it serves.
      - Contents
    * - bank array
      - two columns of four slots at x 20 and 1010, y 20 to 848; rows 1 and
-       3 mirrored so that each pair of banks faces a 130 um lane channel
-     - the seven lane banks in the slots nearest the hub and the
-       normalizer (the south-west slot stays free), each lane's multipliers
-       and update in its channel
+       3 mirrored so that each pair of slots faces a 130 um lane channel
+     - the seven lane banks, nearest the normalizer first; the east
+       column's top slot holds ring 1 instead
    * - window ring
-     - ring 1 mirrored on the east column (y 850 to 969), ring 0 at the top
-       edge of the arm (x 730)
+     - ring 1 mirrored in the east column's top slot (y 711 to 830), ring 0
+       at the top edge of the arm (x 660 to 1444, y 1530 to 1649)
      - both pin edges face the hub
    * - hub
-     - between the rings, x 700 to 1536, y 969 to 1590
+     - between the rings, x 600 to 1482, y 832 to 1528, and the strip above
+       ring 1 up to the notch (x 1482 to 1795, y 835 to 978)
      - input, window ring control, row registers, scheduler and every
        lane's operand selects, so the 512 row bits stay local and 32
        operand bits a lane run down the spine
    * - spine
-     - between the bank columns, x 723 to 1010
+     - between the bank columns, x 723 to 1010, up to the hub at y 832
      - operand and address wires from the hub to the channels
    * - register block
-     - west part of the arm, beside its pins
+     - west part of the arm, beside its pins (x 0 to 320, y 870 to 1640)
      - ``slsc_reg_if``
    * - normalizer
-     - east of the array and ring 1, under the notch, x 1730 to 2540,
-       y 0 to 1020
+     - east of the array and ring 1, under the notch, x 1725 to 2475,
+       y 0 to 975
      - pair buffer, rsqrt, reciprocal history, lag units, status flags and
        pixel unit, with the pixel pins below on the south edge
 
@@ -373,14 +382,18 @@ R0 or MX, with its pin edge towards the logic it serves.
    * - Pins
      - Edge
      - Layer
-   * - AXI4-Lite, clocks, resets, test pins
-     - west edge of the arm
+   * - test pins, then clocks and resets
+     - west edge of the arm, y 870 to 1010 and 1030 to 1070
+     - Metal3
+   * - AXI4-Lite
+     - west edge of the arm, y 1090 to 1640
      - Metal3
    * - channel stream
-     - inner vertical edge of the notch, stopping 0.24 um short of it
+     - inner vertical edge of the notch, y 1000 to 1510, stopping 0.24 um
+       short of it
      - Metal3
    * - pixel stream
-     - south edge under the normalizer
+     - south edge under the normalizer, x 1740 to 2460
      - Metal2
 
 Memories keep 5 um free around them, and strips under 30 um between two
@@ -398,9 +411,13 @@ chip's grid adds its own.
 Each clock has one tree from its west-edge pin. The memories' clock pins
 are sinks of ``core_clk``'s tree with its flops. Leaves drive at most 8
 sinks, the kit's fanout limit. ``reg_clk``'s tree carries a chain of buffers
-at its root, so that both trees have the same insertion delay, within 50 ps
-at each corner in sign-off's timing. The leaves of the status flags keep a free sink for the
-second ECO's flag.
+at its root, so that the two trees' mean insertion delays to their
+registers match within 0.15 ns at the slow and fast corners on the
+layout's own extraction. Sign-off times the port registers alone, where
+the closing run reads ``reg_clk`` 48 ps (slow), 88 ps (typical) and 86 ps
+(fast) ahead of ``core_clk``, well inside its port skew limit of 0.5 ns.
+The integration notes give both trees' insertion delays. The status flags'
+gated leaf keeps free sinks for the second ECO's flag.
 
 Test and late changes
 ---------------------
@@ -418,6 +435,18 @@ accumulate stage keeps at least 1.0 ns of slack, the status flags' clock
 gate leaf keeps a free sink and their scan chain has room for one more
 flop. The flag reads as STATUS bit 1. SRAM placement, pins, power grid and
 clock tree are frozen for both ECOs.
+
+Hold is the tighter margin. In the closing sign-off run the fast corner's
+five worst hold endpoints have 32 to 38 ps (the scheduler's step register
+and the pair buffer's delay line), and the layout's own extraction puts its
+ten worst between 48 and 58 ps, all in the pair buffer. The endpoints that
+the ECOs reach have more: 0.30 ns at the align stage registers, 0.53 ns at
+the status flags and 0.085 ns in the register file (own extraction, fast
+corner). An ECO may spend that hold slack at the endpoints it changes, but
+its reroute must leave every other endpoint above zero in sign-off, so the
+margin it can spend elsewhere is the block's 32 ps. A hold miss after an ECO
+is mended with a delay cell on the missing path, inside the ECO's cell
+budget.
 
 Sizes and margins
 -----------------
@@ -451,20 +480,23 @@ Sizes and margins
      - first synthesis (runs)
      - 37,692
    * - cells placed, with scan and repair
-     - first placement (runs)
-     - 43,468
-   * - standard-cell area, placed
-     - first placement (runs)
-     - 0.630 mm2
+     - closing layout (runs)
+     - 43,059
+   * - cells routed, fill excluded
+     - closing layout (runs)
+     - 45,097
+   * - standard-cell area, routed, fill excluded
+     - closing layout (runs)
+     - 0.654 mm2
    * - macro area
      - 2 x 93,181 + 7 x 96,267 um2
      - 0.860 mm2
-   * - L-shaped core of the trial outline
-     - 2560.32 x 1712.34 less 1020.00 x 680.40
-     - 3.690 mm2
-   * - utilization of the trial outline
-     - (0.630 + 0.860) / 3.690
-     - 40.4%
+   * - L-shaped core
+     - 2489.28 x 1651.86 less 1003.68 x 669.06
+     - 3.440 mm2
+   * - utilization
+     - (0.654 + 0.860) / 3.440
+     - 44.0%
    * - align stage setup slack, slow corner
      - reserve for the rounding increment
      - at least 1.5 ns
@@ -478,35 +510,42 @@ Sizes and margins
 The planned 31,000 cells assumed 1,300 cells a lane and 2,500 a lag unit;
 synthesis gives about 1,920 and 2,940, because the kit has no adder cells
 and each lane keeps four 32:1 operand selects. The planned size is
-corrected to 38,000 cells after synthesis. The trial outline was sized for
-eight lanes, so its utilization is below 44%.
+corrected to 38,000 cells after synthesis.
 
-Outline at 44%
-~~~~~~~~~~~~~~
+Outline
+~~~~~~~
 
-The outline that 44% utilization gives is derived from the routed block of
-the RTL frozen at commit 08fc238: 653,529 um2 of standard cells (fill
-excluded) and 860,227 um2 of macros need an L-shaped core of 3,440,364 um2.
-A 3:2 box less 40% by 40% holds 0.84 of its area, so the core box is
-1.26 H^2 with W = 1.5 H. Snapped to whole sites (0.48 um) and rows
-(3.78 um), and with the trial outline's core margins of 10.08 um and
-11.34 um, it gives:
+The outline is sized for 44% utilization from the routed block of the RTL
+frozen at commit 08fc238 in a larger trial outline: 653,529 um2 of standard
+cells (fill excluded) and 860,227 um2 of macros need an L-shaped core of
+3,440,364 um2. The die is W x H with W = 1.5 H, less a notch of 0.4 W by
+0.4 H. Because the core keeps the same margin along every edge, notch
+edges included, the core's notch equals the die's, and the core is
+(W - 2 m_x)(H - 2 m_y) - 0.16 W H. The core box and the notch must be whole
+sites (0.48 um) and rows (3.78 um), and the margins whole routing tracks
+(0.48 um in x, 0.42 um in y) so that the sites stay on the tracks. The
+nearest solution to 44.0%, with the die within one site of 3:2 and the
+notch within one site and one row of 40%, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - core box, W x H
-     - 2478.72 x 1651.86 um (5164 sites by 437 rows)
-   * - notch, upper right
-     - 991.68 x 661.50 um (2066 sites by 175 rows)
-   * - L-shaped core
-     - 3,438,502 um2, 44.0% utilization
    * - die, W x H
-     - 2498.88 x 1674.54 um
-   * - die bounding box area
-     - 4,184,475 um2 (the L of the die holds 3,528,478 um2)
+     - 2509.44 x 1672.86 um (W - 1.5 H = +0.15 um)
+   * - notch, upper right, in the die and the core
+     - 1003.68 x 669.06 um (2091 sites by 177 rows; 0.4 W - 0.10 um,
+       0.4 H - 0.08 um)
+   * - margins
+     - 10.08 um in x, 10.50 um in y
+   * - core box
+     - 2489.28 x 1651.86 um (5186 sites by 437 rows)
+   * - L-shaped core
+     - 3,440,420 um2, 44.0% utilization
+   * - die bounding box
+     - 4,197,942 um2 (limit 4,210,000)
 
-The trial layout keeps its larger outline (2580.48 x 1735.02 um die) until
-the derived outline joins the limits.
+The closing layout's routed cells take 654,151 um2, so its utilization is
+44.02%, which the project's floorplan check measures on the routed design.
+

@@ -110,3 +110,30 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 653,529
+   * - :doc:`outline_44` (placement)
+     - d3e5f76
+     - global route
+     - +1.13
+     - 0
+     - not run
+     - 13
+     - not run
+     - 631,723
+   * - :doc:`outline_44` (first route)
+     - d3e5f76
+     - sign-off, record failed
+     - +1.017
+     - 0
+     - +0.055
+     - 13
+     - 0
+     - 655,100
+   * - :doc:`outline_44` (closing run)
+     - 8e17f89
+     - SIGNOFF PASS
+     - +1.068
+     - 0
+     - +0.032
+     - 2
+     - 0
+     - 654,151

@@ -1,16 +1,16 @@
 name,figure,value
 slsc,bench_cycles_per_pixel,32
 slsc,bench_pixel_latency_cycles,64
-slsc,cell_area_um2,653529
-slsc,core_area_um2,4.38414e+06
-slsc,die_area_um2,4.47718e+06
+slsc,cell_area_um2,654151
+slsc,core_area_um2,4.10253e+06
+slsc,die_area_um2,4.19794e+06
 slsc,excepted_endpoints,14
 slsc,exceptions,9
-slsc,hold_slack_ns,0.059786
+slsc,hold_slack_ns,0.032287
 slsc,max_delays_ns,3
 slsc,period_ns,7.518
-slsc,power_mw,94.0904
-slsc,setup_slack_ns,1.06431
+slsc,power_mw,95.0844
+slsc,setup_slack_ns,1.06811
 slsc,synth_cells,38242
 slsc,timed_endpoints,18668
-slsc,wire_length_um,3.45277e+06
+slsc,wire_length_um,3.68593e+06
