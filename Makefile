@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include eco/source.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -202,10 +203,12 @@ check:
 check-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function
 
-# the committed cases are what the model generates now
+# the committed cases of both revisions are what the model generates now
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
+	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
+	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
 # hand-off views of the routed block for the chip

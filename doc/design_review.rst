@@ -180,3 +180,50 @@ Second review
        ``reg_clk``.
      - Bench run ``core_reset`` (STATUS read after a core reset);
        sign-off ``crossings``.
+
+ECO cases
+---------
+
+The two ECOs (:doc:`specification`, section Test and late changes) bring
+cases that the base revision does not have. Each row gives the case, the
+outcome that the ECO revision must show and the test that covers it. The
+bench runs named here use the ECO revision's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 37 28
+
+   * - Id
+     - Case
+     - Outcome
+     - Covered by
+   * - E1
+     - A clip sets ``saturated`` at the edge that accepts a write of 1 to
+       STATUS bit 1, or at the edge after.
+     - The flag is 1 afterwards, as ``frame_error`` is. A last clip one edge
+       before the accepting edge is cleared.
+     - Bench run ``saturation``: 40 trials on both register clock phases,
+       with the last clip 4 times each at the edge before, at and after the
+       accepting edge.
+   * - E2
+     - ``saturated`` is set when a core reset alone or a register reset
+       alone comes.
+     - Either reset clears it. A clip still in the pipeline at a core reset
+       is lost, and a clip later in a register reset sets the flag again.
+     - Bench run ``saturation``: each reset with the flag set, and a STATUS
+       read offered as the reset ends.
+   * - E3
+     - Rounding tie: the four bits dropped from the shifted pair sum are
+       1000.
+     - The sum rounds up, towards plus infinity, for either sign.
+     - Bench run ``rounding``: 1,926 ties above zero and 972 below, and 15
+       pixels that differ from truncation.
+   * - E4
+     - Top of the range: a rounded value of 65535.5 or more, which a plain
+       increment would wrap to -65536.
+     - It holds at 65535. Rows cannot reach it (:doc:`specification`,
+       section Numeric formats), and the largest value that rows give is
+       65472.
+     - The case generator's check of the model's rule at and above 65535.5
+       (``make check-cases``); bench run ``rounding`` at 65472 and at ties of
+       65408.5. The hold itself cannot be driven from the ports.

@@ -184,7 +184,8 @@ Reserved bits read 0 and ignore writes. A byte lane is written only when its
      - ``saturated``
      - 1
      - 0
-     - Reserved in this revision; reads 0.
+     - Reserved in the base revision; reads 0. In the ECO revision sticky,
+       write one to clear, and set by a clip of any lag accumulator.
 
 Every other address in 0x00 to 0xFF is unmapped. A read of an unmapped
 address returns 0 with ``rresp`` SLVERR (2'b10); a write to one changes
@@ -204,6 +205,21 @@ value that the register held at the accepting edge, and holds until
 ``rready``.
 A write and a read may be accepted at the same edge; the read then returns
 the value from before the write.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision rounds in the lag units' align stage, which changes some
+pixel values (:doc:`specification`, section Numeric formats), and makes
+STATUS bit 1 ``saturated``, a flag with the rules of ``frame_error``. It is 1
+from the core clock edge at which any of the six lag accumulators clips. A
+write of 1 to bit 1 with ``wstrb[0]`` set clears it at the first
+``core_clk`` edge after the accepting ``reg_clk`` edge, unless a clip sets it
+at the accepting edge or the edge after. A core reset clears it at the second
+core edge after the reset is asserted, and clips still in the pipeline are
+lost with their rows. A register reset clears it as the reset takes effect,
+and a clip later in the reset sets it again. A write of 1 to one STATUS bit
+leaves the other flag as it is.
 
 Channel stream
 --------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases in tests/cases from the reference model."""
 
+import argparse
 import copy
 import math
 import os
@@ -10,7 +11,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
-from slsc_model import CHANNELS, Engine, pixel_of  # noqa: E402
+from slsc_model import CHANNELS, Engine, align, pixel_of, rsqrt  # noqa: E402
 
 OUTPUT = os.path.join(HERE, "..", "tests", "cases")
 
@@ -68,6 +69,8 @@ def register_write(ctrl, lines, addr, data, strb):
 #   H kind addr data addr data          request offered while a response waits
 #   C delay hold, G delay hold          core or register reset; K waits for it
 #   F kind offset phase length line     frame_error trial
+#   S delay phase, T step               saturated trial: a clear of the flag offered
+#                                       against the next row, whose last clip is at step
 #   I cycles, D (drain), X (end)
 # Where timing decides between two outcomes, a group of E records carries both
 # values. The bench settles the group from the edges of a racing write (group on
@@ -76,11 +79,14 @@ def register_write(ctrl, lines, addr, data, strb):
 
 
 class Case:
+    # the ECO revision: rounding in the align stage and the saturated flag
+    eco = False
+
     def __init__(self, name, seed, title):
         self.name = name
         self.title = title
         self.rng = random.Random(seed)
-        self.worlds = [Engine()]
+        self.worlds = [Engine(rounding=self.eco)]
         self.group = 0
         self.groups = 0
         self.entries = []
@@ -90,10 +96,20 @@ class Case:
         self.frame_error = 0
         self.first_run = True
         self.idle = True
+        # saturated is None while timing decides it; clipping says whether rows
+        # in flight clip for sure or only in some world
+        self.saturated = 0
+        self.clipping = None
+        self.resetting = False
+        self.ties = [0, 0]
+        self.largest = 0
+        self.rounded = 0
 
     # records
     def emit(self, text):
         self.records.append(text)
+        if text == "K":
+            self.resetting = False
 
     def new_group(self):
         self.groups += 1
@@ -147,6 +163,9 @@ class Case:
             probe = copy.deepcopy(self.worlds[0])
             value1 = probe.row(line, first, samples, max_lag=lag_alt)
         values = [engine.row(line, first, samples) for engine in self.worlds]
+        self.note_clips([engine.clips for engine in self.worlds])
+        if self.eco and values[0] is not None:
+            self.note_rounding(self.worlds[0], line)
         entry = 0
         if lag_alt is not None:
             if values[0] is not None:
@@ -213,6 +232,7 @@ class Case:
         probe = copy.deepcopy(engine)
         value1 = probe.row(line, False, samples, max_lag=ctrl & 7)
         value0 = engine.row(line, False, samples)
+        self.note_clips([engine.clips])
         entry = self.add_entry(line, value0, value1, group, 3) if value0 is not None else 0
         self.emit(f"A 0 {ctrl:x} f {OKAY} {delay}")
         self.beats(line, False, samples, (gap, 0, 0, 0), entry, 0, start_race=group,
@@ -223,6 +243,55 @@ class Case:
         self.idle = False
         self.first_run = False
 
+    # saturated flag
+    def note_clips(self, clips):
+        if not self.eco or not any(clips):
+            return
+        if all(clips) and not self.resetting:
+            self.clipping = "sure"
+        elif self.clipping is None:
+            self.clipping = "maybe"
+
+    def saturated_known(self):
+        return self.saturated is not None and self.clipping is None
+
+    def clear_saturated(self, addr, data, strb):
+        if not self.eco or (addr >> 2) & 0x3F != 2 or not (strb & 1 and data & 2):
+            return
+        if self.clipping is None:
+            self.saturated = 0
+        else:
+            self.saturated, self.clipping = None, "maybe"
+
+    def note_rounding(self, engine, line):
+        rows = engine.lines[line].rows
+        energies, pairs = window_sums(rows)
+        recips = [rsqrt(e) for e in energies]
+        for (i, j), pair in pairs.items():
+            shift = recips[i][1] + recips[j][1] - 4
+            if shift < 0 and pair % (1 << -shift) == 1 << (-shift - 1):
+                self.ties[pair < 0] += 1
+            self.largest = max(self.largest, align(pair, shift, True))
+        truncated, _ = pixel_of(energies, pairs, engine.max_lag)
+        rounded, _ = pixel_of(energies, pairs, engine.max_lag, True)
+        self.rounded += truncated != rounded
+
+    def clip_trial(self, line, samples, offset, phase):
+        """A clear of saturated offered against the last clip of one row."""
+        self.drain()
+        self.write(STATUS, 2)
+        engine = copy.deepcopy(self.worlds[0])
+        engine.row(line, True, samples)
+        step = max(engine.clips)
+        # The row's last clip comes 18 + step edges after its first beat is
+        # offered, and the write takes about three edges to be accepted.
+        self.emit(f"S {15 + step + offset} {phase}")
+        self.row(line, samples, first=True)
+        self.emit(f"T {step}")
+        self.idle = True
+        self.saturated, self.clipping = None, None
+        self.write(STATUS, 2)
+
     # register interface
     def write(self, addr, data, strb=0xF, bready_delay=0, aw_delay=0, w_delay=0):
         ctrl, lines, clear, resp = register_write(self.ctrl, self.lines, addr, data, strb)
@@ -232,6 +301,7 @@ class Case:
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
+        self.clear_saturated(addr, data, strb)
         self.sync_all()
 
     def async_write(self, addr, data, delay, sync=True):
@@ -241,6 +311,7 @@ class Case:
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
+        self.clear_saturated(addr, data, 0xF)
         if sync:
             self.sync_all()
 
@@ -254,16 +325,20 @@ class Case:
         if word == 1:
             return self.lines, OKAY
         if word == 2:
-            return self.frame_error, OKAY
+            return self.frame_error | (self.saturated or 0) << 1, OKAY
         return 0, SLVERR
 
     def read(self, addr, rready_delay=0):
         value, resp = self.expected_read(addr)
-        self.emit(f"R {addr:x} {value:x} ffffffff {resp} {rready_delay}")
+        mask = 0xFFFFFFFF
+        if (addr >> 2) & 0x3F == 2 and not self.saturated_known():
+            value, mask = value & ~2, 0xFFFFFFFD
+        self.emit(f"R {addr:x} {value:x} {mask:x} {resp} {rready_delay}")
 
     def request_behind(self, kind, first_addr, first_data, second_addr, second_data):
         """A second read or write offered while the first one's response waits."""
         if kind == 0:
+            assert self.saturated_known()
             first_data, _ = self.expected_read(first_addr)
             second_data, _ = self.expected_read(second_addr)
         else:
@@ -273,6 +348,7 @@ class Case:
                 self.ctrl, self.lines = ctrl, lines
                 if clear:
                     self.frame_error = 0
+                self.clear_saturated(addr, data, 0xF)
             self.sync_all()
         self.emit(f"H {kind} {first_addr:x} {first_data:x} {second_addr:x} {second_data:x}")
 
@@ -281,6 +357,7 @@ class Case:
             self.read(addr)
 
     def write_read(self, waddr, wdata, wstrb, raddr):
+        assert self.saturated_known()
         old, _ = self.expected_read(raddr)
         ctrl, lines, clear, _ = register_write(self.ctrl, self.lines, waddr, wdata, wstrb)
         if (ctrl & 7) != (self.ctrl & 7) and not self.idle:
@@ -288,6 +365,7 @@ class Case:
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
+        self.clear_saturated(waddr, wdata, wstrb)
         self.sync_all()
         new, _ = self.expected_read(raddr)
         self.emit(f"Y {waddr:x} {wdata:x} {wstrb:x} {raddr:x} {old:x} {new:x}")
@@ -299,6 +377,11 @@ class Case:
     def drain(self):
         self.emit("D")
         self.idle = True
+        if self.clipping == "sure":
+            self.saturated = 1
+        elif self.clipping == "maybe" and self.saturated != 1:
+            self.saturated = None
+        self.clipping = None
 
     def core_reset(self, delay, hold, join=True):
         self.emit(f"C {delay} {hold}")
@@ -306,6 +389,7 @@ class Case:
             engine.core_reset()
         self.collapse()
         self.frame_error = 0
+        self.saturated, self.clipping = 0, None
         self.first_run = True
         if join:
             self.emit("K")
@@ -313,6 +397,11 @@ class Case:
     def reg_reset(self, delay, hold, join=True):
         self.emit(f"G {delay} {hold}")
         self.ctrl, self.lines, self.frame_error = CTRL_RESET, LINES_RESET, 0
+        if self.clipping is None:
+            self.saturated = 0
+        else:
+            self.saturated, self.clipping = None, "maybe"
+        self.resetting = not join
         self.sync_all()
         if join:
             self.emit("K")
@@ -334,10 +423,12 @@ class Case:
     def full_scale(self):
         return [self.rng.choice((-128, 127)) for _ in range(CHANNELS)]
 
-    def save(self):
-        path = os.path.join(OUTPUT, self.name + ".txt")
+    def save(self, folder):
+        path = os.path.join(folder, self.name + ".txt")
+        revision = " --revision eco" if self.eco else ""
         with open(path, "w") as out:
-            out.write(f"# generated by model/gen_cases.py from model/slsc_model.py: {self.title}\n")
+            out.write(f"# generated by model/gen_cases.py{revision} from model/slsc_model.py: "
+                      f"{self.title}\n")
             for line, value0, value1, group, mask in self.entries:
                 out.write(f"E {line} {value0:04x} {value1:04x} {group} {mask}\n")
             for record in self.records:
@@ -345,12 +436,19 @@ class Case:
             out.write("X\n")
 
 
-def clipping_value():
+def window_sums(rows):
+    energies = [sum(r[c] * r[c] for r in rows) for c in range(CHANNELS)]
+    pairs = {(i, i + m): sum(r[i] * r[i + m] for r in rows)
+             for m in range(1, 7) for i in range(CHANNELS - m)}
+    return energies, pairs
+
+
+def clipping_value(rounding=False):
     """A constant sample whose coherent rows clip every lag's accumulator."""
     for value in range(1, 128):
         energies = [value * value] * CHANNELS
         pairs = {(i, i + m): value * value for m in range(1, 7) for i in range(CHANNELS - m)}
-        _, means = pixel_of(energies, pairs, 6)
+        _, means = pixel_of(energies, pairs, 6, rounding)
         if all(clips for _, clips in means):
             return value
     raise RuntimeError("no clipping row")
@@ -606,6 +704,8 @@ def framing():
 
     # drops on both core phases against reads and clears of the flag
     case.drain()
+    if case.eco:
+        case.write(STATUS, 2)
     for length in (1, 2, 3, 5):
         for kind in (0, 1):
             for phase in (0, 1):
@@ -864,15 +964,160 @@ def axi():
     return case
 
 
+def rounding():
+    case = Case("rounding", 21, "rounding in the align stage: ties of both signs, largest values")
+    assert case.eco
+
+    # loud rows give energies of 2^14 to 2^18, where the align stage drops bits
+    for index in range(24):
+        case.row(0, case.full_scale(), first=index == 0)
+    case.write(CTRL, 0x006)
+    for index in range(20):
+        case.row(1, case.noise(127), first=index == 0)
+    case.write(CTRL, 0x106)
+    for index in range(20):
+        for line in (2, 3):
+            case.row(line, case.speckle(amplitude=127, coherence=0.5 + 0.5 * case.rng.random()),
+                     first=index == 0)
+
+    # 15 rows of -128 and one of 127 give the largest value, 65472.25, and a
+    # second row of 127 makes every pair a tie at 65408.5
+    for index in range(18):
+        case.row(4, [-128] * CHANNELS if index < 15 else [127] * CHANNELS, first=index == 0)
+
+    # channels of alternating sign give ties below zero on the odd lags
+    for index in range(18):
+        value = 127 if index % 8 else 126
+        case.row(5, [value if c % 2 else -value for c in range(CHANNELS)], first=index == 0)
+
+    case.read_all()
+    return case
+
+
+def saturation():
+    case = Case("saturation", 22, "saturated flag: clips, clears that meet them, both resets")
+    assert case.eco
+    coherent = [clipping_value(rounding=True)] * CHANNELS
+
+    def clip_row(line):
+        case.row(line, coherent, first=True)
+        assert case.clipping == "sure"
+
+    case.read(STATUS)
+    for index in range(8):
+        case.row(0, case.speckle(coherence=0.3), first=index == 0)
+    case.drain()
+    assert case.saturated == 0
+    case.read(STATUS)
+
+    # a clip sets the flag; bit 0 and writes without the low strobe leave it
+    clip_row(1)
+    case.drain()
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    case.write(STATUS, 2, 0xE)
+    case.read(STATUS)
+
+    # each flag clears alone
+    case.bad_run(2, 2)
+    case.wait(6)
+    case.read(STATUS)
+    case.write(STATUS, 1)
+    case.read(STATUS)
+    case.bad_run(2, 3)
+    case.wait(6)
+    case.read(STATUS)
+    case.write(STATUS, 2)
+    case.read(STATUS)
+    clip_row(1)
+    case.drain()
+    case.read(STATUS)
+    case.write(STATUS, 3)
+    case.read(STATUS)
+    clip_row(3)
+    case.drain()
+    case.write(STATUS, 0xFFFFFFFD)
+    case.read(STATUS)
+    case.write(STATUS, 0xFFFFFFFF)
+    case.read(STATUS)
+
+    # clears against a row's last clip, on both register clock phases
+    for line in (2, 6):
+        for phase in (0, 1):
+            for offset in range(-5, 5):
+                case.clip_trial(line, coherent, offset, phase)
+    case.read(STATUS)
+
+    # each reset alone clears the flag, and a read offered as it ends sees that
+    clip_row(4)
+    case.drain()
+    case.read(STATUS)
+    case.core_reset(3, 4)
+    case.read(STATUS)
+    clip_row(4)
+    case.bad_run(5, 2)
+    case.drain()
+    case.read(STATUS)
+    case.reg_reset(2, 3)
+    case.read(STATUS)
+
+    # a core reset loses a clip still in flight
+    clip_row(0)
+    case.core_reset(8, 3)
+    case.read(STATUS)
+
+    # a clip later in a long register reset sets the flag again
+    # The row clips about 50 core cycles into the 64 of the reset, long after
+    # the reset's own clear, so the outcome is known.
+    case.drain()
+    case.reg_reset(0, 32, join=False)
+    case.row(7, coherent, first=True)
+    case.emit("K")
+    case.drain()
+    case.saturated = 1
+    case.read(STATUS)
+    case.core_reset(1, 12, join=False)
+    case.wait(6)
+    case.read(STATUS)
+    case.emit("K")
+    case.read_all()
+    for index in range(6):
+        case.row(index, case.speckle(), first=True)
+    case.drain()
+    case.read(STATUS)
+    return case
+
+
 CASES = [workload, basic, lines, windows, stalls, framing, core_reset, reg_reset, axi]
+ECO_CASES = [rounding, saturation]
+
+
+def check_rounding():
+    """The model's ECO align rule at ties and at the top, which no row can reach."""
+    top = 1 << 20
+    for pair, shift, value in ((8, -4, 1), (-8, -4, 0), (24, -4, 2), (-24, -4, -1),
+                               (2, -2, 1), (-2, -2, 0), (-1, -1, 0), (top - 40, -4, 65534),
+                               (top - 24, -4, 65535), (top - 8, -4, 65535), (top - 1, -4, 65535)):
+        assert align(pair, shift, True) == value, (pair, shift, value)
 
 
 def main():
-    os.makedirs(OUTPUT, exist_ok=True)
-    for build in CASES:
+    parser = argparse.ArgumentParser(description="Writes the testbench cases from the model.")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="eco writes the cases of the ECO revision to tests/cases/eco")
+    args = parser.parse_args()
+    Case.eco = args.revision == "eco"
+    if Case.eco:
+        check_rounding()
+    folder = os.path.join(OUTPUT, "eco") if Case.eco else OUTPUT
+    os.makedirs(folder, exist_ok=True)
+    for build in CASES + (ECO_CASES if Case.eco else []):
         case = build()
-        case.save()
+        case.save(folder)
         print(f"{case.name}: {len(case.entries)} pixels, {len(case.records)} records")
+        if Case.eco:
+            print(f"  ties {case.ties[0]} above zero and {case.ties[1]} below, largest aligned "
+                  f"value {case.largest}, {case.rounded} pixels changed by rounding")
 
 
 if __name__ == "__main__":

@@ -38,28 +38,48 @@ def saturate(value, low, high):
     return min(max(value, low), high)
 
 
-def lag_mean(lag, pair_sums, recips, rounding=False):
-    """Accumulated mean of one lag; returns (mean, number of clips)."""
+def align(pair, shift, rounding=False):
+    """Pair sum shifted by p_i + p_j - 4, truncated or rounded to nearest."""
+    if shift >= 0:
+        return pair << shift
+    if rounding:
+        # ties round up, and the top value holds instead of wrapping
+        return min((pair + (1 << (-shift - 1))) >> -shift, (1 << 16) - 1)
+    return pair >> -shift
+
+
+def accumulate(lag, pair_sums, recips, rounding=False):
+    """Accumulated mean of one lag and the steps at which it clipped."""
     acc = 0
-    clips = 0
+    clipped = []
     for step in range(lag, CHANNELS):
         mant_i, exp_i = recips[step - lag]
         mant_j, exp_j = recips[step]
         pair = pair_sums[(step - lag, step)]
-        shift = exp_i + exp_j - 4
-        if shift >= 0:
-            aligned = pair << shift
-        elif rounding:
-            aligned = (pair + (1 << (-shift - 1))) >> -shift
-        else:
-            aligned = pair >> -shift
+        aligned = align(pair, exp_i + exp_j - 4, rounding)
         weight = (mant_i * mant_j + (1 << 15)) >> 16
         weight = (weight * K_LAG[lag] + (1 << 15)) >> 16
         term = (aligned * weight + (1 << 13)) >> 14
         total = term if step == lag else acc + term
         acc = saturate(total, -(1 << 20), (1 << 20) - 1)
-        clips += acc != total
-    return acc, clips
+        if acc != total:
+            clipped.append(step)
+    return acc, clipped
+
+
+def lag_mean(lag, pair_sums, recips, rounding=False):
+    """Accumulated mean of one lag; returns (mean, number of clips)."""
+    mean, clipped = accumulate(lag, pair_sums, recips, rounding)
+    return mean, len(clipped)
+
+
+def clip_steps(energies, pair_sums, rounding=False):
+    """Steps at which any of the six accumulators clipped."""
+    recips = [rsqrt(e) for e in energies]
+    steps = set()
+    for lag in range(1, LAGS + 1):
+        steps.update(accumulate(lag, pair_sums, recips, rounding)[1])
+    return sorted(steps)
 
 
 def effective_max_lag(max_lag):
@@ -85,11 +105,13 @@ class Line:
 class Engine:
     """Row-level behaviour: lines, windows, activity and pixels."""
 
-    def __init__(self):
+    def __init__(self, rounding=False):
+        self.rounding = rounding
         self.max_lag = 6
         self.window_16 = 1
         self.lines_active = 0xFF
         self.lines = [Line() for _ in range(8)]
+        self.clips = []
 
     def core_reset(self):
         for line in self.lines:
@@ -99,8 +121,10 @@ class Engine:
         self.lines[number].restart = True
 
     def row(self, number, first, samples, max_lag=None):
-        """One whole row; returns the pixel or None for an inactive line."""
+        """One whole row; returns the pixel or None for an inactive line.
+        The steps at which the row clipped an accumulator are left in clips."""
         line = self.lines[number]
+        self.clips = []
         if first or line.restart:
             line.restart = False
             line.active = bool((self.lines_active >> number) & 1)
@@ -116,5 +140,6 @@ class Engine:
             for i in range(CHANNELS - lag):
                 pair_sums[(i, i + lag)] = sum(r[i] * r[i + lag] for r in line.rows)
         lag_setting = self.max_lag if max_lag is None else max_lag
-        pixel, _ = pixel_of(energies, pair_sums, lag_setting)
+        pixel, _ = pixel_of(energies, pair_sums, lag_setting, self.rounding)
+        self.clips = clip_steps(energies, pair_sums, self.rounding)
         return pixel

@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+"""Writes the design.json of an ECO source copy with paths from the repository root."""
+
+import json
+import os
+import sys
+
+MAX_RUNS = 12
+
+copy = sys.argv[1]
+path = os.path.join(copy, "design.json")
+with open(path) as source:
+    design = json.load(source)
+
+
+def moved(names):
+    return [os.path.join(copy, name) for name in names]
+
+
+design["files"] = moved(design["files"])
+design["inc"] = moved(design["inc"])
+design["model"] = os.path.join(copy, design["model"])
+bench = design["bench"]
+bench["files"] = moved(bench["files"])
+bench["inc"] = moved(bench["inc"])
+bench["data"] = moved(bench["data"])
+
+# every case of the revision is a run, the base revision's first
+cases = os.path.join(copy, "tests", "cases", "eco")
+names = [arg.split("=", 1)[1] for arg in bench["plusargs"]]
+names += sorted(name[:-4] for name in os.listdir(cases)
+                if name.endswith(".txt") and name[:-4] not in names)
+missing = [name for name in names if not os.path.exists(os.path.join(cases, name + ".txt"))]
+if missing or len(names) > MAX_RUNS:
+    sys.exit(f"{cases}: missing {' '.join(missing) or 'nothing'}, {len(names)} runs")
+bench["plusargs"] = [f"+test={name} +cases={cases}" for name in names]
+
+with open(path, "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")

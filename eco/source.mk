@@ -1,0 +1,26 @@
+# sources of the ECO revisions: a (rounding) and ab (rounding and saturated flag)
+ECO_SOURCE := build/eco/source
+ECO_INPUTS := rtl tb model tests design.json
+
+# copy, patches in order, design.json
+# A patch that needs an offset or fuzz to apply is refused as well, because the
+# base files it was made against have changed.
+define eco_copy
+rm -rf $(ECO_SOURCE)/$(1) && mkdir -p $(ECO_SOURCE)/$(1) && cp -r $(ECO_INPUTS) $(ECO_SOURCE)/$(1)/
+for patch in $(2); do \
+    log=$(ECO_SOURCE)/$(1).patch.log; \
+    if ! patch -d $(ECO_SOURCE)/$(1) -p1 --dry-run --batch --forward --fuzz=0 < $$patch > $$log 2>&1 \
+        || grep -q -i -e offset -e fuzz $$log; then \
+        cat $$log; echo "eco-source: $$patch does not apply cleanly to $(ECO_SOURCE)/$(1)"; exit 1; \
+    fi; \
+    patch -d $(ECO_SOURCE)/$(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch >> $$log 2>&1 \
+        || { cat $$log; echo "eco-source: $$patch failed on $(ECO_SOURCE)/$(1)"; exit 1; }; \
+done
+python3 eco/copy_design.py $(ECO_SOURCE)/$(1)
+endef
+
+.PHONY: eco-source
+
+eco-source:
+	$(call eco_copy,a,eco/a_rounding.patch)
+	$(call eco_copy,ab,eco/a_rounding.patch eco/b_saturation_flag.patch)
