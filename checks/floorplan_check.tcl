@@ -104,7 +104,10 @@ result [expr {[whole $core_width $site_width] && [whole $notch_width $site_width
 set cell_area 0.0
 set macro_area 0.0
 set routed 0
-set core_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+# The core is taken from the layout's own die, less the margins, and not
+# from the settings, so that a layout of another outline is measured as it is.
+set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)
+                     - $die_notch_width * $die_notch_height}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue

@@ -187,3 +187,13 @@ does (commit 1936f03).
 
 Not run here: the kit's extra DRC rules and the density rules, as in every
 sign-off of this block.
+
+The floorplan check's utilization band was seen to fail on the trial
+outline's routed layout (commit 87cdbf3, built in a separate checkout),
+once the check took the core from the layout's own die rather than from
+the settings:
+
+::
+
+    fail: die 2580.48 x 1735.02 um with a 1020.00 x 680.40 um notch (3:2 less 40% by 40%)
+    fail: utilization 40.97% of the L core (plan 44.0% within 0.5; cells 653529 um2, macros 860227 um2)
