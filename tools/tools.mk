@@ -32,3 +32,8 @@ SIM_TOOL ?= poppy
 SIM_RUN = $(SIM_TOOL) sim --seed 1
 SIM_TOP = --top
 SIM_NETLIST = -nospecify
+
+# the simulator's words for a failed assertion with no action block, and the
+# start of its error lines, which $error and $fatal print too
+SIM_ASSERT_FAIL = \[ProcAssertFail\]
+SIM_ERROR = ^(ERROR|FATAL):|: error:
