@@ -190,10 +190,40 @@ check-reset-x-fixture:
 	@cat $(CHECKS)/reset_x_bad/check.log
 	@echo "reset check refused the missing reset, as it should"
 
+# bound checkers of the lanes and the pair buffer, on every bench run
+ASSERTIONS = $(SIM_ENV) SIM_ASSERT_FAIL='$(SIM_ASSERT_FAIL)' SIM_ERROR='$(SIM_ERROR)' \
+             python3 checks/assertions.py --checkers tb/slsc_assertions.sv $(addprefix --model ,$(SIM_MODELS))
+
+.PHONY: check-assertions check-assertions-fixture
+
+check-assertions:
+	$(ASSERTIONS) --work $(CHECKS)/assertions $(RTL_FILES)
+
+# the checkers must catch both survivors of the mutation check
+# mutant, a run it must fail, the checker's message and instance
+define assertions_mutant
+	@rm -rf $(CHECKS)/assertions_bad/$(1)
+	python3 checks/assertions_break.py $(1) $(CHECKS)/assertions_bad/$(1) $(RTL_FILES)
+	@if $(ASSERTIONS) --work $(CHECKS)/assertions_bad/$(1)/runs \
+	    $(addprefix $(CHECKS)/assertions_bad/$(1)/,$(notdir $(RTL_FILES))) > $(CHECKS)/assertions_bad/$(1)/check.log 2>&1; then \
+	    echo "assertion check passed the mutant $(1)"; exit 1; fi
+	@grep -q '^ASSERTIONS FAIL' $(CHECKS)/assertions_bad/$(1)/check.log && \
+	    grep -q '^fail $(2),' $(CHECKS)/assertions_bad/$(1)/check.log && \
+	    grep -q '$(3).*$(4)' $(CHECKS)/assertions_bad/$(1)/check.log || \
+	    (tail -20 $(CHECKS)/assertions_bad/$(1)/check.log; exit 1)
+	@grep -v '^    ' $(CHECKS)/assertions_bad/$(1)/check.log
+	@grep -m 1 '$(3).*$(4)' $(CHECKS)/assertions_bad/$(1)/check.log
+endef
+
+check-assertions-fixture:
+	$(call assertions_mutant,select_active,test=core_reset,bank read without a scheduled step,slsc_tb\.dut\.g_lane\[0\]\.u_lane\.u_lane_checks)
+	$(call assertions_mutant,delay_valid,test=workload,lag pairs 100000 where the row.s steps give 000000,slsc_tb\.dut\.u_pair_buffer\.u_pair_buffer_checks)
+	@echo "assertion checkers caught both mutants, as they should"
+
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-cases ci-flow check-scan-shift check-scan-shift-fixture \
-             check-reset-x check-reset-x-fixture
+             check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
 
 .PHONY: check check-function check-cases
 

@@ -9,8 +9,8 @@ changing only a memory's idle pins. Coverage was 100% of lines and 98.8%
 of branches; the branches not taken are the test-mode bypass of
 ``slsc_reset_sync``, which no functional run selects.
 
-Two mutants survive. Neither can be seen at a port, so no better test can
-catch them, and they stand here as known weaknesses of the bench.
+Two mutants survive. Neither can be seen at a port, and they stand here as
+known weaknesses of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +24,166 @@ catch them, and they stand here as known weaknesses of the bench.
        ``mean_valid`` alone. Its accumulator reloads at step 6 of the next
        row and the pixel unit takes the means only when all six arrive
        together, so every pixel is unchanged. The valid only saves power.
+       The RTL's own assertions in ``slsc_lag_unit`` and ``slsc_recip``
+       catch it in every bench run, but the mutation runs leave assertions
+       out.
    * - ``g_lane[0].u_lane.select_active`` never reset
-     - From a random start the lane may make one spurious update after
-       reset, which writes a bank word. Every line restarts after a core
-       reset, and a line's first row reads its old sums as zero and rewrites
-       them, so the stray word is never read.
+     - When a core reset cuts a running row, the flag stays 1 until the next
+       clock edge, where lane 0 reads a bank word on port A and loads its
+       operand registers. The operand and sum stages are reset, so nothing
+       is written, and the read data is never used.
 
 An earlier draw on the RTL of commit 231b14e left a survivor in the
 register interface (a read offered while a response waits), which the
 ``axi`` run now covers, and one in the input's fourth-beat timing, which
 the flow-control checks of every run now cover.
+
+Checkers for both
+-----------------
+
+``tb/slsc_assertions.sv`` binds a checker into every lane and into the pair
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Checker
+     - Asserts
+     - Survivor caught
+   * - ``slsc_lane_checks``, in every lane
+     - Port A reads only the cycle after a scheduled step, and port B writes
+       only four cycles after one. The schedule of the last four cycles is
+       cleared by the lane's reset, so the rule also holds across a core
+       reset.
+     - ``select_active`` never reset
+   * - ``slsc_pair_buffer_checks``
+     - Each lag's pair valid is 1 exactly five cycles after a step of a row
+       at or above the lag, and 0 between rows.
+     - lag 6 ``delay_valid`` stuck at 1
+
+The checkers run in ``make check-assertions``, which is part of
+``make check``. It simulates the testbench and the checker file on the RTL
+files of ``design.json`` with the kit's memory and cell models, once for
+every bench run of ``design.json``, with ``+period_ns=7.518`` added as
+sign-off adds it. A run passes only when the simulator exits with 0, the
+last line is ``BENCH PASS`` and no line reports a failed assertion or an
+error. Each run is kept in ``build/checks/assertions/`` under its plusargs
+(``test=core_reset``). All nine runs pass on the RTL of commit 08fc238.
+
+Sign-off's design check refuses a bench that binds into the design
+(``fail bench/inside: 2 places where the bench reaches inside the design``),
+so the file is not among the bench files of ``design.json``. Listed there,
+it would not change the mutation check either, because its runs simulate a
+flattened copy of the RTL, in which ``slsc_lane`` and
+``slsc_pair_buffer`` have no instance. Runs of the RTL of commit 08fc238,
+with the checker file not listed, sign-off 1.6d, the second with
+``make check-assertions`` in place:
+
+.. code-block:: text
+
+   signoff run signoff/slsc.toml --only lock,design,bench,mutants,coverage \
+       --out build/eco-rtl/base
+   signoff run signoff/slsc.toml --only lock,design,bench,mutants,coverage \
+       --out build/assertions-dev/function
+
+Both gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 29 of 30 (2 proved equivalent, 2 set aside and redrawn)
+     - 26
+     - lag 6 ``delay_valid`` stuck at 1
+   * - control logic
+     - 19 of 20 (1 set aside and redrawn)
+     - 14
+     - ``select_active`` never reset
+
+Coverage was 100% of 482 lines and 98.8% of 171 branches. The same run
+with the checker file among the bench files (``build/eco-rtl/base-bind``)
+failed the design check and gave the same draw and the same two survivors.
+The checkers therefore leave sign-off's mutation figures unchanged, and the
+two survivors are answered by ``make check-assertions`` alone.
+
+Each mutant was then written into a copy of the RTL and the bench
+run through sign-off's bench check, without and with the checkers
+(``build/eco-rtl/mutant_select_active``, ``build/eco-rtl/mutant_delay_valid``;
+in the second copy the RTL's assertions were disabled, as in the mutation
+runs). Without the checkers all nine runs passed. With them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Mutant
+     - Runs failed
+     - Message
+   * - ``select_active`` never reset (lane 0)
+     - ``core_reset``
+     - ``Assertion failed in slsc_tb.dut.g_lane[0].u_lane.u_lane_checks:
+       bank read without a scheduled step``
+   * - lag 6 pair valid stuck at 1
+     - all nine
+     - ``Assertion failed in slsc_tb.dut.u_pair_buffer.u_pair_buffer_checks:
+       lag pairs 100000 where the row's steps give 000000``
+
+``make check-assertions-fixture`` repeats this with the project's simulator
+on every run of ``make check``. ``checks/assertions_break.py`` writes each
+mutant into a copy of the RTL in ``build/checks/assertions_bad/``, and the
+target fails unless the check fails on the copy with the checker's own
+message in the run named below. The copies keep the RTL's assertions, and
+those in ``slsc_lag_unit`` and ``slsc_recip`` fail on the lag 6 mutant as
+well.
+
+.. code-block:: text
+
+   make check-assertions
+   make check-assertions-fixture
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Mutant
+     - Runs failed
+     - Checker's message, instance
+   * - ``select_active`` never reset (lane 0)
+     - all nine, ``core_reset`` at 20 edges and the others at one
+     - ``bank read without a scheduled step``,
+       ``slsc_tb.dut.g_lane[0].u_lane.u_lane_checks``
+   * - lag 6 pair valid stuck at 1
+     - all nine, ``workload`` at 1368 edges
+     - ``lag pairs 100000 where the row's steps give 000000``,
+       ``slsc_tb.dut.u_pair_buffer.u_pair_buffer_checks``
+
+The simulator starts registers unknown, so without its reset lane 0's flag,
+and with it the port A enable, is unknown at the first edge in reset. The
+lane's checker fails every run there. Sign-off's bench starts the flag at
+0, and only the core resets that cut a row show the mutant. The check takes
+about 10 s on the RTL and the fixture about 20 s.
+
+ECO revision
+------------
+
+The ECO revision (both patches applied by ``make eco-source``) was checked
+with its own cases:
+
+.. code-block:: text
+
+   signoff run signoff/slsc_eco.toml --only lock,design,bench,mutants,coverage \
+       --out build/eco-rtl/function
+
+The bench caught 30 of 30 mutants over all modules and 19 of 20 in control
+logic; ``select_active`` never reset is the one survivor, and the lag 6 bit
+was not drawn. Three mutants fell in the new logic (the input of
+``saturated_seen`` stuck at 1, the clear strobe of bit 1 stuck at 0 and
+``saturated_set`` stuck at 0), and the ``saturation`` run caught each. Coverage was 100% of 494
+lines and 98.3% of 177 branches. The new branch not taken is the hold at
+65535 in the align stage, which no rows can reach (specification, section
+Numeric formats).
