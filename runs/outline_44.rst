@@ -197,3 +197,10 @@ the settings:
 
     fail: die 2580.48 x 1735.02 um with a 1020.00 x 680.40 um notch (3:2 less 40% by 40%)
     fail: utilization 40.97% of the L core (plan 44.0% within 0.5; cells 653529 um2, macros 860227 um2)
+
+``make signoff`` from a clean clone of commit 2abab32, with an empty build
+folder, rebuilt the layout and gave the same verdict in 9 minutes 36
+seconds: SIGNOFF PASS (29 checks, the lock not applicable outside the
+project's home), SCAN SHIFT PASS on all eight chains, RESET X PASS on the
+RTL and the netlist, CLOCK CHECK PASS (and the fixture's expected failure)
+and FLOORPLAN CHECK PASS on the routed design.
