@@ -96,11 +96,19 @@ class Netlist:
             net = pins.get("SCD", "")
 
 
-def read_record(path):
+# Chains from the stitch log, and flops that a later change spliced in, each
+# right before a flop already in the chain.
+def read_record(paths):
     record = {}
-    for match in re.finditer(r"scan: chain (\d+) on (\w+), (\d+) flops", Path(path).read_text()):
-        record[int(match[1])] = (match[2], int(match[3]))
-    return record
+    splices = []
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"scan: chain (\d+) on (\w+), (\d+) flops", text):
+            record[int(match[1])] = (match[2], int(match[3]))
+        for match in re.finditer(r"scan: spliced (\S+) into chain (\d+) before (\S+)", text):
+            flop, index, before = (name.replace("\\", "") for name in match.groups())
+            splices.append((flop, int(index), before))
+    return record, splices
 
 
 def simulate(netlist_path, models, cycles, work):
@@ -118,7 +126,8 @@ def simulate(netlist_path, models, cycles, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--record", required=True, help="stitch stage log")
+    parser.add_argument("--record", action="append", required=True,
+                        help="stitch stage log, then the records of later splices")
     parser.add_argument("--model", action="append", default=[], help="memory and cell models")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -136,9 +145,13 @@ def check(args):
 
     # chains from the netlist
     netlist = Netlist(args.netlist)
-    record = read_record(args.record)
+    record, splices = read_record(args.record)
     if sorted(record) != list(range(CHAINS)):
-        failures.append(f"stitch record {args.record} lists chains {sorted(record)}")
+        failures.append(f"stitch record {args.record[0]} lists chains {sorted(record)}")
+    for flop, index, before in splices:
+        if index in record:
+            clock, length = record[index]
+            record[index] = (clock, length + 1)
     chains = {}
     for index in range(CHAINS):
         try:
@@ -156,6 +169,12 @@ def check(args):
             if flop in placed:
                 failures.append(f"{flop} on chains {placed[flop]} and {index}")
             placed[flop] = index
+    for flop, index, before in splices:
+        members = chains.get(index, [])
+        if flop not in members:
+            failures.append(f"{flop} is not on chain {index}, where it was spliced")
+        elif members[members.index(flop) + 1:members.index(flop) + 2] != [before]:
+            failures.append(f"{flop} is not right before {before} on chain {index}")
     loose = [flop for flop in netlist.scan_flops() if flop not in placed]
     if loose:
         failures.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
