@@ -107,6 +107,10 @@ FLOORPLAN_STAGE ?= detail
 check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).odb
 	CHECK_DEF=$(BUILD)/$(FLOORPLAN_STAGE)/$(TOP).def $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | grep -v '^read\|^\[INFO'
 
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(ECO_FLOW)/ab/$(TOP).odb
+	CHECK_DEF=$(ECO_FLOW)/ab/$(TOP).def $(PNR_RUN) checks/floorplan_check.tcl 2>&1 | grep -v '^read\|^\[INFO'
+
 # the same check must refuse a floorplan that breaks its rules
 check-floorplan-fixture:
 	@if CHECK_DEF=tests/cases/bad_floorplan.def $(PNR_RUN) checks/floorplan_check.tcl > $(BUILD)/fixture.log 2>&1; then \
@@ -177,6 +181,12 @@ check-reset-x: $(BUILD)/synth/$(TOP).v
 	$(RESET_X) --label rtl --work $(CHECKS)/reset_x/rtl $(RTL_FILES)
 	$(RESET_X) --label "synthesized netlist" --work $(CHECKS)/reset_x/synth --netlist $(BUILD)/synth/$(TOP).v
 
+.PHONY: check-reset-x-eco
+check-reset-x-eco: $(ECO_FLOW)/synth/$(TOP).v
+	$(RESET_X) --label "ECO rtl" --work $(CHECKS)/reset_x/eco_rtl \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/ab/design.json"))["files"]))')
+	$(RESET_X) --label "ECO synthesized netlist" --work $(CHECKS)/reset_x/eco_synth --netlist $<
+
 # the reset check must refuse an RTL copy in which read_valid has no reset
 check-reset-x-fixture:
 	bash checks/reset_x_break.sh rtl/slsc_reg_if.sv $(CHECKS)/reset_x_bad
@@ -241,40 +251,119 @@ check-cases:
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
-# hand-off views of the routed block for the chip
+# hand-off views of the routed block for the chip, one folder for each revision
+# A revision's views are built from its routed database as it stands and never
+# start its layout, because the ECO's database is built by its own scripts.
 # Each corner gets a session of its own for its SPEF and timing view, with
 # only that corner's libraries loaded.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.lef .v .sdc .gds) $(HANDOFF_TIMING) $(HANDOFF_TIMING:.lib=.spef)
+HANDOFF_INPUTS := flow/handoff.tcl flow/spef_scale.py constraints/func.sdc constraints/margins.sdc $(COMMON)
+HANDOFF_SOURCE_base := $(BUILD)/final
+HANDOFF_SOURCE_eco := build/eco/flow/ab
 
-.PHONY: handoff
+.PHONY: handoff handoff-base handoff-eco views check-sdc-fixture
 
-$(eval $(call stamp,handoff,$(BUILD)/final/$(TOP).odb flow/handoff.tcl flow/spef_scale.py constraints/func.sdc constraints/margins.sdc $(COMMON)))
+# revision, folder of its routed database and GDS
+define handoff_views
+HANDOFF_TIMING_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).sdc &: $(HANDOFF)/inputs.md5
-	STAGE_IN=$(BUILD)/final/$(TOP).odb STAGE_OUT=$(HANDOFF) \
-	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/log.txt 2>&1 || (grep -v '^read' $(HANDOFF)/log.txt | tail -20; exit 1)
+$(HANDOFF)/$(1)/inputs.md5: $(2)/$(TOP).gds FORCE
+	@for file in $(2)/$(TOP).odb $(2)/$(TOP).gds; do test -s $$$$file || \
+	    { echo "handoff-$(1): $$$$file does not exist, so the $(1) revision has no views yet"; exit 1; }; done
+	@mkdir -p $$(@D)
+	@md5sum $(2)/$(TOP).odb $(2)/$(TOP).gds $(HANDOFF_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff-$(1): inputs changed"; fi
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/inputs.md5
-	STAGE_IN=$(BUILD)/final/$(TOP).odb STAGE_OUT=$(HANDOFF) HANDOFF_CORNER=$* \
-	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || (grep -v '^read' $(HANDOFF)/$*.log | tail -20; exit 1)
+$(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP).sdc &: $(HANDOFF)/$(1)/inputs.md5
+	STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) \
+	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/log.txt 2>&1 || (grep -v '^read' $(HANDOFF)/$(1)/log.txt | tail -20; exit 1)
+	python3 checks/sdc_alone.py $(HANDOFF)/$(1)/$(TOP).sdc
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
-	cp $< $@
+$(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_%.spef: $(HANDOFF)/$(1)/inputs.md5
+	STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=$$* \
+	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/$$*.log 2>&1 || (grep -v '^read' $(HANDOFF)/$(1)/$$*.log | tail -20; exit 1)
 
-handoff: $(HANDOFF_VIEWS)
-	@for view in $^; do test -s $$view || { echo "$$view is empty"; exit 1; }; done
-	@python3 flow/views_summary.py m_pix_tvalid $(HANDOFF_TIMING) | tee $(HANDOFF)/summary.txt
+$(HANDOFF)/$(1)/$(TOP).gds: $(HANDOFF)/$(1)/inputs.md5
+	cp $(2)/$(TOP).gds $$@
 
-# the whole sign-off of the routed block, and the project's own checks of it
-.PHONY: signoff
-signoff: $(BUILD)/final/$(TOP).gds
+handoff-$(1): $(addprefix $(HANDOFF)/$(1)/$(TOP),.lef .v .sdc .gds) $$(HANDOFF_TIMING_$(1)) $$(HANDOFF_TIMING_$(1):.lib=.spef)
+	@for view in $$^; do test -s $$$$view || { echo "$$$$view is empty"; exit 1; }; done
+	@python3 flow/views_summary.py m_pix_tvalid $$(HANDOFF_TIMING_$(1)) | tee $(HANDOFF)/$(1)/summary.txt
+
+# The committed timing views start at the library group, without the
+# writer's stamp above it.
+views/$(1)/$(TOP)_%.lib: $(HANDOFF)/$(1)/$(TOP)_%.lib
+	@mkdir -p $$(@D)
+	sed -n '/^library (/,$$$$p' $$< > $$@
+endef
+
+$(eval $(call handoff_views,base,$(HANDOFF_SOURCE_base)))
+$(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
+
+handoff: handoff-base handoff-eco
+
+views: $(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+
+# the SDC check must refuse a hand-off SDC that sources a file
+check-sdc-fixture: $(HANDOFF)/base/$(TOP).sdc
+	@mkdir -p $(CHECKS)/sdc_bad
+	@{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(CHECKS)/sdc_bad/$(TOP).sdc
+	@if python3 checks/sdc_alone.py $(CHECKS)/sdc_bad/$(TOP).sdc > $(CHECKS)/sdc_bad/check.log 2>&1; then \
+	    echo "SDC check passed an SDC that sources a file"; exit 1; fi
+	@grep -q '^SDC CHECK FAIL' $(CHECKS)/sdc_bad/check.log && \
+	    grep -q '^fail: .* sources a file: source /opt/signoff/sdc.tcl' $(CHECKS)/sdc_bad/check.log || \
+	    (tail $(CHECKS)/sdc_bad/check.log; exit 1)
+	@cat $(CHECKS)/sdc_bad/check.log
+	@echo "SDC check refused the sourced file, as it should"
+
+# pin order of the routed layout, committed as doc/pin_order.rst
+PIN_ORDER_DEF := $(HANDOFF_SOURCE_base)/$(TOP).def
+PIN_ORDER := $(CHECKS)/pin_order
+
+.PHONY: pin-order check-pin-order check-pin-order-fixture
+
+pin-order:
+	python3 flow/pin_order.py $(PIN_ORDER_DEF) doc/pin_order.rst
+
+# the committed order against the routed layout and the abstract of each revision
+check-pin-order: $(HANDOFF)/base/$(TOP).lef $(HANDOFF)/eco/$(TOP).lef
+	@mkdir -p $(PIN_ORDER)
+	python3 flow/pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER)/pin_order.rst
+	python3 checks/pin_order.py doc/pin_order.rst --layout $(PIN_ORDER)/pin_order.rst \
+	    --lef base=$(HANDOFF)/base/$(TOP).lef --lef eco=$(HANDOFF)/eco/$(TOP).lef
+
+# the check must refuse an abstract with one pin moved
+check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
+	python3 checks/pin_order_break.py $< $(PIN_ORDER)/bad/$(TOP).lef
+	@if python3 checks/pin_order.py doc/pin_order.rst --lef moved=$(PIN_ORDER)/bad/$(TOP).lef \
+	    > $(PIN_ORDER)/bad/check.log 2>&1; then \
+	    echo "pin order check passed a moved pin"; exit 1; fi
+	@grep -q '^PIN ORDER CHECK FAIL: 1 failed$$' $(PIN_ORDER)/bad/check.log && \
+	    grep -q '^fail: moved: s_chan_tdata\[3\] ' $(PIN_ORDER)/bad/check.log || \
+	    (tail $(PIN_ORDER)/bad/check.log; exit 1)
+	@grep '^fail:\|^PIN' $(PIN_ORDER)/bad/check.log
+	@echo "pin order check refused the moved pin, as it should"
+
+# the whole sign-off of both revisions, and the project's own checks of them
+# The hand-off views come first, since sign-off holds the committed timing
+# views to them.
+.PHONY: signoff signoff-checks-base signoff-checks-eco
+signoff: handoff $(ECO_FLOW)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_FLOW)/signoff
+	$(MAKE) --no-print-directory signoff-checks-base
+	$(MAKE) --no-print-directory signoff-checks-eco
+
+signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory check-reset-x check-clocks check-clocks-fixture
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final
+
+signoff-checks-eco:
+	$(MAKE) --no-print-directory eco-compare eco-equiv eco-scan-shift eco-nets-fixture
+	$(MAKE) --no-print-directory check-reset-x-eco check-clocks-eco check-floorplan-eco
+	$(MAKE) --no-print-directory check-pin-order check-pin-order-fixture check-sdc-fixture
 
 # clock trees of the routed block
 # Each corner is timed in a session of its own with only its libraries and
@@ -294,6 +383,12 @@ check-clocks: $(BUILD)/final/$(TOP).odb
 	@rm -rf $(CLOCKS)/final && mkdir -p $(CLOCKS)/final
 	@$(call clock_corners,$<,$(CLOCKS)/final)
 	@CHECK_WORK=$(CLOCKS)/final $(PNR_RUN) checks/clock_check.tcl
+
+.PHONY: check-clocks-eco
+check-clocks-eco: $(ECO_FLOW)/ab/$(TOP).odb
+	@rm -rf $(CLOCKS)/eco && mkdir -p $(CLOCKS)/eco
+	@$(call clock_corners,$<,$(CLOCKS)/eco)
+	@CHECK_WORK=$(CLOCKS)/eco $(PNR_RUN) checks/clock_check.tcl
 
 # the check must refuse a copy with two delay cells at the root of reg_clk
 check-clocks-fixture: $(BUILD)/final/$(TOP).odb
@@ -319,3 +414,18 @@ report-routed: $(BUILD)/final/$(TOP).odb
 	STAGE_IN=$< STAGE_OUT=$(BUILD)/routed_report \
 	$(PNR_RUN) flow/report_hold.tcl > $(BUILD)/routed_report/hold.log 2>&1 || (tail -20 $(BUILD)/routed_report/hold.log; exit 1)
 	@cat $(BUILD)/routed_report/lag_stages.txt $(BUILD)/routed_report/memory_reads.txt $(BUILD)/routed_report/hold_fast.txt
+
+# the kit's full DRC deck, extra and density rules included, outside sign-off and CI
+DRC_RUN := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+define drc_full
+.PHONY: drc-full-$(1)
+drc-full-$(1): $(2)
+	rm -rf $(BUILD)/drc_full/$(1) && mkdir -p $(BUILD)/drc_full/$(1)
+	$(PYTHON_EXE) $(DRC_RUN) --path=$(2) --topcell=$(TOP) --run_dir=$(BUILD)/drc_full/$(1) --mp=$(THREADS) \
+	    > $(BUILD)/drc_full/$(1)/log.txt 2>&1 || (tail -20 $(BUILD)/drc_full/$(1)/log.txt; exit 1)
+	python3 checks/drc_summary.py $(BUILD)/drc_full/$(1) | tee $(BUILD)/drc_full/$(1)/summary.txt
+endef
+$(eval $(call drc_full,base,$(BUILD)/final/$(TOP).gds))
+$(eval $(call drc_full,eco,build/eco/flow/ab/$(TOP).gds))
+
+include eco/layout.mk

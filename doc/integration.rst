@@ -143,3 +143,49 @@ the ``reg_clk`` flops, chains 1 to 7 the ``core_clk`` flops in chains of
 about equal length. Shift uses one 40 ns test clock on both clock ports with
 ``test_mode`` and ``scan_en`` at 1. Every clock gate is held open while
 ``scan_en`` is 1.
+
+Hand-off views
+--------------
+
+The block is handed off in two revisions: the base layout and the ECO
+revision (rounding and saturation flag), which keeps the outline, pins,
+power grid and clock structure of the base. The views of each revision are
+written from its routed database into ``build/handoff/base/`` or
+``build/handoff/eco/`` by ``make handoff-base`` or ``make handoff-eco``, and
+``make handoff`` builds both. ``make handoff-eco`` stops with a message
+while the ECO revision has no routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``slsc.gds``
+     - layout of the block, with the kit's cells and memories merged in
+   * - ``slsc.lef``
+     - abstract; SIZE is the bounding box and the L is drawn on the OVERLAP
+       layer, with no obstruction in the notch
+   * - ``slsc.v``
+     - netlist without supply pins
+   * - ``slsc.sdc``
+     - functional constraints as the timer writes them, with no file sourced;
+       port delays count from the clock ports
+   * - ``slsc_slow_1p08V_125C.lib``, ``slsc_typ_1p20V_25C.lib``,
+       ``slsc_fast_1p32V_m40C.lib``
+     - timing views, each written with only its own corner's libraries and
+       without the port drivers of the constraints
+   * - ``slsc_slow_1p08V_125C.spef``, ``slsc_typ_1p20V_25C.spef``,
+       ``slsc_fast_1p32V_m40C.spef``
+     - parasitics, the slow and fast ones at 1.12 and 0.88 times the nominal
+       capacitance
+
+The timing views of both revisions are also committed in ``views/base/``
+and ``views/eco/``, which ``make views`` regenerates.
+
+The pins of the routed layout are listed edge by edge in
+``doc/pin_order.rst``, with their direction, layer and position in die
+coordinates. ``make pin-order`` generates that page, and ``make
+check-pin-order`` compares it with the routed layout and with the abstract
+of each revision. Pins are frozen for the ECOs, so both revisions have the
+same pin order.

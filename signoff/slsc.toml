@@ -104,3 +104,7 @@ names = [
 ]
 reason = "address bits 1:0 are not decoded, and write data bits 31:9 and their strobes fall on reserved bits"
 
+# timing views for the chip, committed by make views
+[[rebuilt]]
+committed = "views/base/slsc_*.lib"
+built = "build/handoff/base/slsc_*.lib"

@@ -4,11 +4,27 @@ design = "build/eco/source/ab/design.json"
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# views of the ECO revision's layout
+# the patched RTL synthesized as the base is, and the layout of both ECOs
 [files]
 synth = "build/eco/flow/synth/slsc.v"
-def = "build/eco/flow/final/slsc.def"
-gds = "build/eco/flow/final/slsc.gds"
+def = "build/eco/flow/ab/slsc.def"
+gds = "build/eco/flow/ab/slsc.gds"
+
+# Both ECOs start from the base's routed layout: its pins, outline, cell
+# placement, clock tree and TopMetal1 grid stay as they are. The three new
+# flops are added sinks of existing leaves.
+[frozen]
+start = "build/flow/final/slsc.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_status.saturated$_DFFE_PP_", "u_status.saturated_seen$_SDFF_PP0_", "u_reg_if.status_clear[1]$_SDFF_PP1_"]
+reason = "the saturated flag, its seen flop and its clear strobe join existing clock-gate and clock leaves"
+
+# both ECOs together: at most 300 cells each, so 600 added, removed, resized or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 600
 
 [[mode]]
 name = "func"
@@ -105,3 +121,7 @@ names = [
 ]
 reason = "address bits 1:0 are not decoded, and write data bits 31:9 and their strobes fall on reserved bits"
 
+# timing views for the chip, committed by make views
+[[rebuilt]]
+committed = "views/eco/slsc_*.lib"
+built = "build/handoff/eco/slsc_*.lib"
