@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include eco/source.mk
+ECO_FLOW := build/eco/flow
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -232,16 +233,19 @@ check-assertions-fixture:
 
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CHECKS_CI := check-function check-cases ci-flow check-scan-shift check-scan-shift-fixture \
+CHECKS_CI := check-function check-function-eco check-cases ci-flow check-scan-shift check-scan-shift-fixture \
              check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
 
-.PHONY: check check-function check-cases
+.PHONY: check check-function check-function-eco check-cases
 
 check:
 	@bash checks/run_checks.sh $(CHECKS_CI)
 
 check-function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function
+
+check-function-eco: eco-source
+	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-eco
 
 # the committed cases of both revisions are what the model generates now
 check-cases:

@@ -14,3 +14,19 @@ slsc,setup_slack_ns,1.06811
 slsc,synth_cells,38242
 slsc,timed_endpoints,18668
 slsc,wire_length_um,3.68593e+06
+slsc_eco,bench_cycles_per_pixel,32
+slsc_eco,bench_pixel_latency_cycles,64
+slsc_eco,cell_area_um2,657989
+slsc_eco,core_area_um2,4.10253e+06
+slsc_eco,die_area_um2,4.19794e+06
+slsc_eco,eco_cells_changed,304
+slsc_eco,excepted_endpoints,14
+slsc_eco,exceptions,9
+slsc_eco,hold_slack_ns,0.031505
+slsc_eco,max_delays_ns,3
+slsc_eco,period_ns,7.518
+slsc_eco,power_mw,95.2267
+slsc_eco,setup_slack_ns,0.618697
+slsc_eco,synth_cells,38416
+slsc_eco,timed_endpoints,18680
+slsc_eco,wire_length_um,3.70643e+06
