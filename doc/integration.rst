@@ -144,6 +144,37 @@ about equal length. Shift uses one 40 ns test clock on both clock ports with
 ``test_mode`` and ``scan_en`` at 1. Every clock gate is held open while
 ``scan_en`` is 1.
 
+Revisions
+---------
+
+The ECO revision differs from the base in function only where the two ECOs
+say: the lag units round their aligned pair sums to nearest, so some pixel
+values differ by one least significant bit or more, and STATUS bit 1 is the
+``saturated`` flag (see the interface). Outline, pins, power grid, clock
+trees and every base cell stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO revision
+   * - scan chain lengths, chains 0 to 7
+     - 30, 600, 600, 600, 600, 600, 600, 598
+     - 31, 600, 600, 600, 601, 601, 600, 598
+   * - standard cells, routed (fill excluded)
+     - 45,097
+     - 45,401
+   * - setup slack, slow corner (sign-off)
+     - +1.068 ns
+     - +0.619 ns
+   * - port register insertion delay, core_clk and reg_clk, slow
+     - 1.876, 1.828 ns
+     - 1.878, 1.831 ns
+   * - power on the full-rate workload
+     - 95.1 mW
+     - 95.2 mW
+
 Hand-off views
 --------------
 

@@ -436,6 +436,17 @@ gate leaf keeps a free sink and their scan chain has room for one more
 flop. The flag reads as STATUS bit 1. SRAM placement, pins, power grid and
 clock tree are frozen for both ECOs.
 
+Both ECOs were taken as scripts on the routed base. ECO A adds 276 cells
+and costs 1.85 to 2.10 ns of the align stage, more than its 1.5 ns
+reserve, so the stage keeps at least 0.57 ns. ECO B adds 28 cells, among
+them three flops rather than one: the flag, a registered copy of its set
+for the rule that a set at the accepting edge or the edge after wins, and
+a second clear strobe in the register block, because a clear's write data
+exists only in the accepting ``reg_clk`` cycle. The flag joins the status
+flags' gated leaf and scan chain 5, its copy of the set a ``core_clk`` leaf
+and chain 4, and the strobe a ``reg_clk`` leaf and chain 0. No cell of the
+base moves, changes or goes.
+
 Hold is the tighter margin. In the closing sign-off run the fast corner's
 five worst hold endpoints have 32 to 38 ps (the scheduler's step register
 and the pair buffer's delay line), and the layout's own extraction puts its

@@ -137,3 +137,21 @@ holds the run's RTL and scripts.
      - 2
      - 0
      - 654,151
+   * - :doc:`eco_a`
+     - 4fa5ed5
+     - routed ECO, flow's extraction
+     - +0.572
+     - 0
+     - +0.039
+     - 
+     - 0
+     - 654,151 + 276 cells
+   * - :doc:`eco_b` (both ECOs)
+     - a8819e6
+     - SIGNOFF PASS
+     - +0.619
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 657,990
