@@ -120,13 +120,14 @@ check-floorplan-fixture:
 	@grep '^fail:' $(BUILD)/fixture.log
 	@echo "floorplan check refused the bad fixture, as it should"
 
-# placed netlist against the RTL
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
-equiv: $(BUILD)/detail/$(TOP).odb
+# placed netlist against the RTL, or with EQUIV_STAGE=final the routed one
+EQUIV_STAGE ?= detail
+equiv: $(BUILD)/$(EQUIV_STAGE)/$(TOP).odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REF) --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	$(EQUIV_STRIP) $(BUILD)/detail/$(TOP).v $(EQUIV_DIR)/in/net.v scan_out
+	$(EQUIV_STRIP) $(BUILD)/$(EQUIV_STAGE)/$(TOP).v $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's#@LIBS@#$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)#; s#,]#]#; s#@THREADS@#$(THREADS)#' \
 	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
@@ -363,6 +364,7 @@ signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory check-reset-x check-clocks check-clocks-fixture
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
 
 signoff-checks-eco:
 	$(MAKE) --no-print-directory eco-compare eco-equiv eco-scan-shift eco-nets-fixture
