@@ -58,6 +58,15 @@ Within a group the pins are spread evenly in name order (dictionary order,
 so ``s_chan_tdata[2]`` precedes ``s_chan_tdata[10]``), from the lower or
 left end of the span.
 
+The notch belongs to the beamformer's output stage, and the abstract
+leaves it open on every layer. The channel stream pins lie on Metal3 at
+the notch's inner vertical edge, but stop 0.24 um short of it, the Metal3
+spacing, because the router treats the notch as an obstruction. The
+neighbour's wires must therefore reach 0.24 um into the block's edge to
+meet them, on Metal3, at the pin positions of the pin order. The block's
+cells keep the core margin from the notch edges (10.08 um in x, 10.50 um
+in y).
+
 Clocks and resets
 -----------------
 
