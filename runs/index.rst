@@ -155,3 +155,21 @@ holds the run's RTL and scripts.
      - 
      - 0
      - 657,990
+   * - :doc:`release` (clean rebuild, both revisions)
+     - 1870df9
+     - SIGNOFF PASS, both
+     - +1.068 / +0.619
+     - 0
+     - +0.032
+     - 2
+     - 0
+     - 654,151 / 657,990
+   * - :doc:`release` (release runs)
+     - 2ec93f4
+     - SIGNOFF PASS, both, --release
+     - +1.068 / +0.619
+     - 0
+     - +0.032
+     - 2
+     - 0
+     - 654,151 / 657,990
