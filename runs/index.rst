@@ -173,3 +173,12 @@ holds the run's RTL and scripts.
      - 2
      - 0
      - 654,151 / 657,990
+   * - :doc:`drc_full` (both revisions)
+     - 2ec93f4
+     - the kit's whole DRC deck
+     -
+     -
+     -
+     -
+     - density and memory markers only
+     -

@@ -1,0 +1,48 @@
+Full DRC deck on the released layouts
+=====================================
+
+Sign-off runs the kit's main DRC rules. The kit's whole deck, with the
+extra rules and the density rules, was run once on each released GDS
+outside sign-off and CI (``make drc-full-base``, ``make drc-full-eco``,
+two threads, the extra rules on one core). The base took 75 minutes and
+the ECO revision 81; both gave the same markers in the same places.
+
+::
+
+    Number of DRC errors for maximum rule set: 4
+    Violated rules are : {'TM1.c', 'M1.j', 'M5.j', 'M2.j', 'M3Fil.h', 'M4Fil.h', 'AFil.g2', 'M3.j', 'M4.j',
+                          'AFil.g', 'M2.c1', 'M2Fil.h', 'M5Fil.h', 'metal1_pin_Offgrid', 'TM2.c', 'M1Fil.h'}
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Rules
+     - Base
+     - ECO revision
+     - Cause and action
+   * - AFil.g, M1.j to M5.j, TM1.c, TM2.c (global minimum density of
+       Activ, Metal1 to Metal5, TopMetal1 and TopMetal2)
+     - 1 each
+     - 1 each
+     - The block carries no fill shapes and no TopMetal2. Listed: the
+       chip's fill step fills the block together with the rest of the die,
+       and TopMetal2 belongs to the chip.
+   * - AFil.g2, M1Fil.h to M5Fil.h (coverage in every 800 x 800 um window)
+     - 7, 20, 24, 23, 23, 24
+     - 7, 20, 24, 23, 23, 24
+     - The same cause, window by window. Listed, as above.
+   * - M2.c1 (Metal2 end-cap enclosure of Via1)
+     - 4
+     - 4
+     - Inside the kit's two-port memory, in ``RM_IHPSG13_2P_ROWDEC6``;
+       sign-off treats the kit's memories as black boxes. Listed.
+   * - metal1_pin_Offgrid
+     - 2,048
+     - 2,048
+     - Inside the kit's two single-port memories, 1,024 in each, as seen
+       before on the trial outline. Listed.
+
+No marker lies in the block's own cells, wires or vias: every violation is
+either a density rule, which the block cannot meet without fill, or inside
+the kit's memory layouts.
