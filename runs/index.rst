@@ -137,6 +137,42 @@ holds the run's RTL and scripts.
      - 2
      - 0
      - 654,151
+   * - :doc:`outline_44` (routed tree evened, dropped)
+     - d3e5f76 with the trial step
+     - GDS, clock check failed
+     - +0.986 (flow)
+     - 0
+     - +0.054 (flow)
+     - 13
+     - 0
+     - 655,100
+   * - :doc:`outline_44` (hold margin 0.08, dropped)
+     - 8e17f89 with the trial margin
+     - GDS
+     - +1.101 (flow)
+     - 0
+     - +0.038 (flow)
+     - 2
+     - 0
+     - 654,115
+   * - :doc:`outline_44` (clean rebuild, base)
+     - 2abab32
+     - SIGNOFF PASS, own checks pass
+     - +1.068
+     - 0
+     - +0.032
+     - 2
+     - 0
+     - 654,151
+   * - :doc:`mutants` (bound checkers)
+     - e2e68d5
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`eco_a`
      - 4fa5ed5
      - routed ECO, flow's extraction
