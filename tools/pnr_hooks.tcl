@@ -17,3 +17,14 @@ proc repair_held_inputs {} {
 proc estimate_by_rules {rules} {
     set_extraction_rules_file -flow $rules
 }
+
+# The tree builder realizes latencies set on clock pins as skew.
+proc latency_as_skew {} {
+    list -latency_as_skew
+}
+
+# Repair on extracted wires of a routed design, which routes each round
+# again and undoes a round that made timing worse.
+proc repair_on_routes {setup_margin hold_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
