@@ -1,6 +1,6 @@
 THREADS ?= 8
 TOP := slsc
-BUILD := build/flow
+BUILD ?= build/flow
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -8,7 +8,8 @@ include tools/tools.mk
 include eco/source.mk
 ECO_FLOW := build/eco/flow
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,8 +18,16 @@ SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach m,$(MEMORIES),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach m,$(MEMORIES),$(SRAM)/lef/$(m).lef)
 
-CONSTRAINTS := constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
-COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS)
+# A speed grade sets its core period, its settings file, and its own
+# constraints for synthesis and placement.
+SYNTH_SDC ?= constraints/func.sdc constraints/reserve.sdc
+CONSTRAINTS ?= constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
+ifdef CORE_PERIOD_NS
+export CORE_PERIOD_NS
+endif
+COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 
 .PHONY: all synth floorplan place report image doc-image cts route gds layout check-floorplan \
         check-floorplan-fixture equiv signoff-early ci-flow clean FORCE
@@ -37,10 +46,10 @@ $(BUILD)/$(1)/inputs.md5: $(2) FORCE
 endef
 
 # synthesis
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(sort $(CONSTRAINTS) $(SYNTH_SDC))))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.md5
 	SYNTH_DIR=$(BUILD)/synth DESIGN_TOP=$(TOP) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
-	SYNTH_SDC="constraints/func.sdc constraints/reserve.sdc" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_SDC="$(SYNTH_SDC)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
 	$(SYNTH_RUN) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; exit 1)
 	@grep -E 'FLOW-040' $(BUILD)/synth/log.txt
 
@@ -60,13 +69,19 @@ $(eval $(call layout_stage,grid,flow/grid.tcl,flow/grid.tcl,floorplan))
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,flow/scan_swap.tcl flow/settings/scan.tcl,grid))
 $(eval $(call layout_stage,global,flow/place_global.tcl,flow/place_global.tcl flow/settings/place.tcl flow/settings/route.tcl $(CONSTRAINTS),scan))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/settings/scan.tcl $(CONSTRAINTS),global))
-$(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),stitch))
+# A speed grade adds spare gates to the placed design before legalization.
+DETAIL_FROM ?= stitch
+$(eval $(call layout_stage,spares,flow/spares.tcl,flow/spares.tcl flow/settings/spares.tcl,stitch))
+$(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),$(DETAIL_FROM)))
 $(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/settings/route.tcl $(CONSTRAINTS),detail))
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS),detail))
 $(eval $(call layout_stage,repair,flow/repair.tcl,flow/repair.tcl flow/settings/repair.tcl $(CONSTRAINTS),cts))
 $(eval $(call layout_stage,route,flow/route.tcl,flow/route.tcl flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,repair))
-$(eval $(call layout_stage,final,flow/final.tcl,flow/final.tcl flow/settings/route.tcl constraints/func.sdc constraints/margins.sdc,route))
+# A speed grade closes timing on extracted wires before the final stage.
+FINAL_FROM ?= route
+$(eval $(call layout_stage,closure,flow/closure.tcl,flow/closure.tcl flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,route))
+$(eval $(call layout_stage,final,flow/final.tcl,flow/final.tcl flow/settings/route.tcl constraints/func.sdc constraints/margins.sdc,$(FINAL_FROM)))
 
 floorplan: $(BUILD)/scan/$(TOP).odb
 
@@ -151,7 +166,7 @@ clean:
 # Both simulate with the kit's memory and cell models. The scan check reads
 # the placed netlist (SCAN_NETLIST) and the chain lengths that the stitch
 # stage wrote into its log.
-CHECKS := build/checks
+CHECKS ?= build/checks
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS := $(foreach m,$(MEMORIES),$(SRAM)/verilog/$(m).v) \
               $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -269,7 +284,8 @@ HANDOFF_SOURCE_eco := build/eco/flow/ab
 
 .PHONY: handoff handoff-base handoff-eco views check-sdc-fixture
 
-# revision, folder of its routed database and GDS
+# revision, folder of its routed database and GDS, and the environment and
+# settings of its grade
 define handoff_views
 HANDOFF_TIMING_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(TOP)_$(corner).lib)
 
@@ -277,16 +293,16 @@ $(HANDOFF)/$(1)/inputs.md5: $(2)/$(TOP).gds FORCE
 	@for file in $(2)/$(TOP).odb $(2)/$(TOP).gds; do test -s $$$$file || \
 	    { echo "handoff-$(1): $$$$file does not exist, so the $(1) revision has no views yet"; exit 1; }; done
 	@mkdir -p $$(@D)
-	@md5sum $(2)/$(TOP).odb $(2)/$(TOP).gds $(HANDOFF_INPUTS) > $$@.new
+	@md5sum $(2)/$(TOP).odb $(2)/$(TOP).gds $(HANDOFF_INPUTS) $(4) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff-$(1): inputs changed"; fi
 
 $(HANDOFF)/$(1)/$(TOP).lef $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP).sdc &: $(HANDOFF)/$(1)/inputs.md5
-	STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) \
+	$(3) STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) \
 	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/log.txt 2>&1 || (grep -v '^read' $(HANDOFF)/$(1)/log.txt | tail -20; exit 1)
 	python3 checks/sdc_alone.py $(HANDOFF)/$(1)/$(TOP).sdc
 
 $(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_%.spef: $(HANDOFF)/$(1)/inputs.md5
-	STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=$$* \
+	$(3) STAGE_IN=$(2)/$(TOP).odb STAGE_OUT=$(HANDOFF)/$(1) HANDOFF_CORNER=$$* \
 	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/$$*.log 2>&1 || (grep -v '^read' $(HANDOFF)/$(1)/$$*.log | tail -20; exit 1)
 
 $(HANDOFF)/$(1)/$(TOP).gds: $(HANDOFF)/$(1)/inputs.md5
@@ -308,7 +324,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # the SDC check must refuse a hand-off SDC that sources a file
 check-sdc-fixture: $(HANDOFF)/base/$(TOP).sdc
@@ -421,6 +437,50 @@ report-routed: $(BUILD)/final/$(TOP).odb
 	$(PNR_RUN) flow/report_hold.tcl > $(BUILD)/routed_report/hold.log 2>&1 || (tail -20 $(BUILD)/routed_report/hold.log; exit 1)
 	@cat $(BUILD)/routed_report/lag_stages.txt $(BUILD)/routed_report/memory_reads.txt $(BUILD)/routed_report/hold_fast.txt
 
+# spare gates of a routed layout that carries them, listed in doc/spare_cells.rst
+SPARES := $(CHECKS)/spares
+SPARES_LEFS := $(addprefix --lef ,$(LEFS))
+
+.PHONY: spare-list check-spares check-spares-fixture
+
+spare-list: $(BUILD)/final/$(TOP).odb
+	python3 flow/spare_list.py $(BUILD)/final/$(TOP).def doc/spare_cells.rst $(SPARES_LEFS)
+
+check-spares: $(BUILD)/final/$(TOP).odb
+	python3 checks/spares_check.py $(BUILD)/final/$(TOP).def $(SPARES_LEFS)
+
+# the check must refuse a layout with one spare gone and one output joined
+check-spares-fixture: $(BUILD)/final/$(TOP).odb
+	python3 checks/spares_break.py $(BUILD)/final/$(TOP).def $(SPARES)/bad/$(TOP).def
+	@if python3 checks/spares_check.py $(SPARES)/bad/$(TOP).def $(SPARES_LEFS) \
+	    > $(SPARES)/bad/check.log 2>&1; then \
+	    echo "spares check passed a bad layout"; exit 1; fi
+	@grep -q '^SPARES CHECK FAIL: 3 failed$$' $(SPARES)/bad/check.log && \
+	    grep -q '^fail: group g00 holds 0 nand of 1$$' $(SPARES)/bad/check.log && \
+	    grep -q '^fail: spare_g01_inv0/Y is connected to ' $(SPARES)/bad/check.log || \
+	    (tail $(SPARES)/bad/check.log; exit 1)
+	@grep '^fail:\|^SPARES' $(SPARES)/bad/check.log
+	@echo "spares check refused the bad layout, as it should"
+
+# the scan enable's tree in shift mode, each corner in a session of its own,
+# on the routed base and sign-off's extraction of it
+SCAN_ENABLE_DB ?= $(BUILD)/final/$(TOP).odb
+SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
+SCAN_ENABLE_SPEFS ?= $(BUILD)/signoff
+SCAN_ENABLE_CORNERS ?= slow typ fast
+SCAN_ENABLE_SPEF_slow = $(SCAN_ENABLE_SPEFS)/parasitics/slow_1p08V_125C.spef
+SCAN_ENABLE_SPEF_typ = $(SCAN_ENABLE_SPEFS)/parasitics/typ_1p20V_25C.spef
+SCAN_ENABLE_SPEF_fast = $(SCAN_ENABLE_SPEFS)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: report-scan-enable
+report-scan-enable: $(foreach corner,$(SCAN_ENABLE_CORNERS),$(SCAN_ENABLE_OUT)/scan_enable_$(corner).txt)
+
+$(SCAN_ENABLE_OUT)/scan_enable_%.txt: $(SCAN_ENABLE_DB) flow/report_scan_enable.tcl constraints/shift.sdc constraints/margins.sdc FORCE
+	@mkdir -p $(@D)
+	STAGE_IN=$(SCAN_ENABLE_DB) STAGE_OUT=$(@D) CORNER=$* SPEF=$(SCAN_ENABLE_SPEF_$*) \
+	$(PNR_RUN) flow/report_scan_enable.tcl > $(@D)/$*.log 2>&1 || (tail -5 $(@D)/$*.log; exit 1)
+	@grep -E '^(sinks|insertion|setup slack|hold slack|slew limits)' $@
+
 # the kit's full DRC deck, extra and density rules included, outside sign-off and CI
 DRC_RUN := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 define drc_full
@@ -435,3 +495,4 @@ $(eval $(call drc_full,base,$(BUILD)/final/$(TOP).gds))
 $(eval $(call drc_full,eco,build/eco/flow/ab/$(TOP).gds))
 
 include eco/layout.mk
+include speed/g160.mk

@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/settings/cts.tcl
+grade_settings
 
 set work $::env(CHECK_WORK)
 set corners {slow fast}
@@ -132,6 +134,20 @@ foreach pin [concat [get_pins -of_objects $memories -filter "name == A_CLK"] \
     puts [format "%s %s %.3f" $corner $name [dict get $found core_clk]]
 }
 if {[llength $times]} { figures core_clk memories $times }
+
+# memory clock lead
+# Where the memories' clock pins lead the registers on purpose, each pin must
+# arrive ahead of the registers' mean at every corner, by no more than the
+# lead and 0.15 ns, and at the slow corner by at least the lead less 0.1 ns.
+if {$memory_clock_lead > 0 && [dict exists $means core_clk]} {
+    set leads [lmap time $times { expr {[dict get $means core_clk] - $time} }]
+    set low [tcl::mathfunc::min {*}$leads]
+    set high [tcl::mathfunc::max {*}$leads]
+    set floor [expr {$corner eq "slow" ? $memory_clock_lead - 0.1 : 0.0}]
+    result [expr {$low > $floor && $high <= $memory_clock_lead + 0.15}] \
+        [format "memory clock pins lead core_clk's registers by %.3f to %.3f ns (set %.2f, bounds %.2f to %.2f)" \
+             $low $high $memory_clock_lead $floor [expr {$memory_clock_lead + 0.15}]]
+}
 result [expr {[llength $times] && ![llength $astray]}] \
     "[llength $times] memory clock pins of [llength $memories] memories on core_clk's tree[expr {[llength $astray] ? ", not [listed $astray]" : ""}]"
 

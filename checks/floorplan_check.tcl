@@ -2,6 +2,7 @@ source flow/settings/kit.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/route.tcl
 source flow/settings/scan.tcl
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
 
 # planned targets, which the settings and the layout must both meet
 set plan_chains 8
@@ -118,7 +119,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set band 0.005
+set band [expr {[info exists utilization_band] ? $utilization_band : 0.005}]
 if {$routed} {
     set ok [expr {abs($utilization - $plan_utilization) <= $band}]
     set bound [format "plan %.1f%% within %.1f" [expr {100 * $plan_utilization}] [expr {100 * $band}]]

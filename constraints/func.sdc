@@ -1,12 +1,17 @@
 set here [file dirname [info script]]
 
-# core clock
-create_clock -name core_clk -period 7.518 [get_ports core_clk]
+# core clock: 133 MHz, or a speed grade's period given in CORE_PERIOD_NS
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 7.518
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# register clock, divided from core_clk outside the block
+# register clock, divided by two from core_clk outside the block
 # Both clocks are phase-locked at the ports and rise together every other
 # core_clk edge, so paths between them are timed as synchronous.
-create_clock -name reg_clk -period 15.036 [get_ports reg_clk]
+create_clock -name reg_clk -period [expr {2 * $core_period}] [get_ports reg_clk]
 
 # test controls held off
 # case analysis: the chip ties test_mode low in functional operation

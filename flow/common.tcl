@@ -2,6 +2,19 @@ source flow/settings/kit.tcl
 source flow/settings/floorplan.tcl
 if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 
+# Setup reserves that placement and repair keep for later changes.
+set reserve_sdc constraints/reserve.sdc
+
+# A speed grade's settings file changes some of the above and of the stage's
+# own settings. It is read here and again as each stage opens, after the
+# stage has read its settings.
+proc grade_settings {} {
+    if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(GRADE_SETTINGS)]
+    }
+}
+grade_settings
+
 proc read_libraries {} {
     foreach lib $::slow_libs { read_liberty $lib }
 }
@@ -34,6 +47,7 @@ proc read_constraints {file} {
 }
 
 proc open_stage {{corners slow}} {
+    grade_settings
     read_db $::env(STAGE_IN)
     if {$corners eq "both"} { read_corners } else { read_libraries }
     read_constraints constraints/func.sdc
@@ -44,7 +58,7 @@ proc open_stage {{corners slow}} {
 
 # The stages that place and repair also keep the setup reserves.
 proc keep_reserves {} {
-    read_constraints constraints/reserve.sdc
+    if {$::reserve_sdc ne ""} { read_constraints $::reserve_sdc }
 }
 
 # Once port budgets follow the tree, the timer lists inputs that drive

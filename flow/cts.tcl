@@ -5,8 +5,17 @@ keep_reserves
 estimate_parasitics -placement
 
 # trees
-clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter \
-    {*}[tree_limits $clock_slew $clock_skew]
+# A memory clock lead is built as skew: the memories' clock pins get a
+# latency that much below the registers', which the tree builder realizes
+# and then removes.
+set tree_options [tree_limits $clock_slew $clock_skew]
+if {$memory_clock_lead > 0} {
+    set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+    set_clock_latency -$memory_clock_lead [concat [get_pins -of_objects $memories -filter "name == A_CLK"] \
+                                                  [get_pins -of_objects $memories -filter "name == B_CLK"]]
+    lappend tree_options {*}[latency_as_skew]
+}
+clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter {*}$tree_options
 
 follow_tree
 keep_reserves

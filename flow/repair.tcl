@@ -13,6 +13,16 @@ repair_timing -setup
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 
+# scan enable tree and shift paths
+# Where shift mode times scan_en, its tree is repaired, and hold on the chain
+# hops is repaired, with the enable free.
+if {$scan_enable_timed} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 detailed_placement
 check_placement
 global_connect

@@ -20,6 +20,7 @@ report_corners $out/timing_global.txt
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     global_route -start_incremental
     repair_timing -setup
+    if {$design_repair_on_routes} { repair_design }
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

@@ -8,3 +8,6 @@ set clock_skew 0.15
 # reg_clk is delayed at its root to core_clk's insertion delay
 set delay_buffer sg13g2_buf_2
 
+
+# memories' clock pins ahead of the registers, slow corner, ns
+set memory_clock_lead 0

@@ -2,3 +2,10 @@
 # added to their clock pins' hold uncertainty in the flow alone.
 set hold_margin 0.05
 set memory_hold_margin 0.1
+
+# Setup repair on global routes can leave slew and load misses behind, which
+# design repair then mends.
+set design_repair_on_routes 0
+
+# where shift mode times scan_en
+set scan_enable_timed 0

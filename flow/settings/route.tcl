@@ -7,3 +7,9 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 10
 # Fill cells alone: the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# closure on extracted wires
+# Sign-off's slow corner takes the extraction's capacitance times 1.12 and
+# its fast corner times 0.88, so repair aims beyond zero at both.
+set closure_setup_margin 0.1
+set closure_hold_margin 0.05

@@ -1,0 +1,48 @@
+# the 160 MHz speed grade of the ECO revision: the same function, outline and
+# pins, its own synthesis and layout at a 6.25 ns core clock
+G160 := build/g160
+G160_FLOW := $(G160)/flow
+G160_DESIGN := $(ECO_SOURCE)/ab/design.json
+G160_PERIOD := 6.25
+G160_MAKE = $(MAKE) --no-print-directory BUILD=$(G160_FLOW) DESIGN_JSON=$(G160_DESIGN) \
+    CORE_PERIOD_NS=$(G160_PERIOD) GRADE_SETTINGS=flow/settings/g160.tcl \
+    SYNTH_SDC=constraints/func.sdc CONSTRAINTS="constraints/func.sdc constraints/margins.sdc constraints/reserve_g160.sdc" \
+    DETAIL_FROM=$(G160_DETAIL_FROM) FINAL_FROM=closure CHECKS=$(G160)/checks
+G160_DETAIL_FROM ?= spares
+
+.PHONY: g160-synth g160-place g160-layout g160-checks g160-spare-list
+
+g160-synth: $(G160_DESIGN)
+	$(G160_MAKE) synth
+
+g160-place: $(G160_DESIGN)
+	$(G160_MAKE) place
+
+g160-layout: $(G160_DESIGN)
+	$(G160_MAKE) layout
+
+# hand-off views, from the routed layout that g160-layout builds
+G160_ENV := CORE_PERIOD_NS=$(G160_PERIOD) GRADE_SETTINGS=flow/settings/g160.tcl
+$(eval $(call handoff_views,g160,$(G160_FLOW)/final,$(G160_ENV),flow/settings/g160.tcl))
+
+# 133 MHz layouts' setup paths at the speed grade's period, by class
+# The ECO revision's routed layout is timed on sign-off's slow extraction.
+.PHONY: g160-plan-paths
+g160-plan-paths: $(ECO_FLOW)/ab/$(TOP).odb
+	@mkdir -p $(G160)/plan_paths
+	STAGE_IN=$< STAGE_OUT=$(G160)/plan_paths STAGE_SPEF=$(ECO_FLOW)/signoff/parasitics/slow_1p08V_125C.spef \
+	CORE_PERIOD_NS=$(G160_PERIOD) $(PNR_RUN) flow/report_paths.tcl > $(G160)/plan_paths/log.txt 2>&1 \
+	    || (tail -20 $(G160)/plan_paths/log.txt; exit 1)
+	@cat $(G160)/plan_paths/path_classes.txt
+
+# the project's own checks of the routed speed grade
+g160-checks: $(G160_DESIGN)
+	$(G160_MAKE) check-scan-shift SCAN_NETLIST=$(G160_FLOW)/final/$(TOP).v
+	$(G160_MAKE) check-reset-x check-clocks
+	$(G160_MAKE) check-floorplan FLOORPLAN_STAGE=final
+	$(G160_MAKE) equiv EQUIV_STAGE=final
+	$(G160_MAKE) check-spares check-spares-fixture
+
+# the spare gates' list, committed
+g160-spare-list: $(G160_DESIGN)
+	$(G160_MAKE) spare-list
