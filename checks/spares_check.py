@@ -1,0 +1,248 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("layout", help="routed DEF")
+parser.add_argument("--settings", default="flow/settings/spares.tcl")
+parser.add_argument("--lef", action="append", default=[], help="cell LEF, once per file")
+parser.add_argument("--groups", type=int, help="group count, in place of the settings' own")
+arguments = parser.parse_args()
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"fail: {message}")
+
+
+def finish():
+    if failures:
+        print(f"SPARES CHECK FAIL: {len(failures)} failed")
+        sys.exit(1)
+    print("SPARES CHECK PASS")
+    sys.exit(0)
+
+
+# settings, read by Tcl itself
+def read_settings(path):
+    script = (f"if {{[catch {{source {{{path}}}\n"
+              "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\nputs \"groups $spare_groups\"\n"
+              "foreach {kind master count} $spare_mix { puts \"mix $kind $master $count\" }\n"
+              "} message]} { puts stderr $message; exit 1 }\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise RuntimeError(f"{path}: {result.stderr.strip()}")
+    settings = {"mix": []}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[0] == "mix":
+            settings["mix"].append((words[1], words[2], int(words[3])))
+        else:
+            settings[words[0]] = words[1]
+    settings["groups"] = int(settings["groups"])
+    return settings
+
+
+# pins of each master, with direction and use
+def read_lef(paths):
+    masters = {}
+    name = pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                masters[name] = {"class": "", "pins": {}}
+            elif name and words[:1] == ["CLASS"] and pin is None:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+                masters[name]["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+            elif pin and words[:1] == ["DIRECTION"]:
+                masters[name]["pins"][pin]["direction"] = words[1]
+            elif pin and words[:1] == ["USE"]:
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+                pin = None
+            elif words[:1] == ["END"] and name and words[1:2] == [name]:
+                name = None
+    return masters
+
+
+def signal_pins(master, direction):
+    return [pin for pin, info in master["pins"].items()
+            if info["use"] not in ("POWER", "GROUND") and info["direction"].startswith(direction)]
+
+
+# statements of one DEF section, each from its dash to its semicolon
+def statements(text, section):
+    found = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+    if not found:
+        raise RuntimeError(f"no {section} section")
+    return [" ".join(body.split()) for body in re.split(r"^\s*- ", found.group(1), flags=re.M) if body.strip()]
+
+
+def read_layout(path):
+    text = open(path).read()
+    components = {}
+    for body in statements(text, "COMPONENTS"):
+        found = re.match(r"(\S+) (\S+)(?: .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \))?.*;$", body)
+        if not found:
+            raise RuntimeError(f"component not understood: {body[:80]}")
+        name, master, status = found.group(1), found.group(2), found.group(3) or "UNPLACED"
+        components[name] = (master, status)
+    nets = {}
+    for body in statements(text, "NETS"):
+        name, _, rest = body.partition(" ")
+        head = re.split(r" \+ |;$", rest)[0]
+        pins = re.findall(r"\( (\S+) (\S+) \)", head)
+        if not pins and head.strip():
+            raise RuntimeError(f"net not understood: {body[:80]}")
+        nets[name] = {"pins": pins, "clock": "+ USE CLOCK" in body}
+    return components, nets
+
+
+try:
+    settings = read_settings(arguments.settings)
+    lefs = arguments.lef or [os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
+    masters = read_lef(lefs)
+    components, nets = read_layout(arguments.layout)
+except (OSError, KeyError, RuntimeError, ValueError, IndexError) as error:
+    fail(f"cannot read the inputs: {error}")
+    finish()
+
+prefix = settings["prefix"]
+groups = arguments.groups if arguments.groups is not None else settings["groups"]
+mix = {kind: (master, count) for kind, master, count in settings["mix"]}
+for master in [settings["tie"]] + [master for master, _ in mix.values()]:
+    if master not in masters:
+        fail(f"{master} is in no LEF given")
+if failures:
+    finish()
+
+# spares by group and kind
+spares = {}
+by_group = {}
+name_pattern = re.compile(rf"{re.escape(prefix)}_g(\d+)_(tie|[a-z]+?)(\d*)$")
+for name, (master, status) in components.items():
+    if not name.startswith(f"{prefix}_"):
+        continue
+    found = name_pattern.match(name)
+    if not found or (found.group(2) != "tie" and found.group(2) not in mix):
+        fail(f"{name} ({master}) has the prefix but no group and kind of the mix")
+        continue
+    group, kind = found.group(1), found.group(2)
+    spares[name] = (group, kind, master)
+    by_group.setdefault(group, {}).setdefault(kind, []).append(name)
+    expected = settings["tie"] if kind == "tie" else mix[kind][0]
+    if master != expected:
+        fail(f"{name} is {master}, not {expected}")
+    if status not in ("PLACED", "FIXED", "FIRM"):
+        fail(f"{name} is {status.lower()}")
+
+# counts by kind against the mix
+cells = sum(1 for master, _ in components.values()
+            if master in masters and masters[master]["class"] not in ("BLOCK", "CORE SPACER"))
+unknown = sorted({master for master, _ in components.values() if master not in masters})
+if unknown:
+    fail(f"masters in no LEF given, so cells cannot be counted: {', '.join(unknown[:5])}")
+print(f"{'kind':<6} {'master':<22} {'found':>6} {'expected':>8}")
+short = []
+for kind, (master, count) in list(mix.items()) + [("tie", (settings["tie"], int(settings["ties"])))]:
+    found = sum(len(kinds.get(kind, [])) for kinds in by_group.values())
+    print(f"{kind:<6} {master:<22} {found:>6} {count * groups:>8}")
+    if found != count * groups:
+        short.append(f"{found} {kind} spares ({master}), the mix asks for {count} in each of {groups} groups, {count * groups}")
+for message in short:
+    fail(message)
+if len(by_group) != groups:
+    fail(f"{len(by_group)} groups found, {groups} expected")
+for group in sorted(by_group):
+    for kind, (master, count) in list(mix.items()) + [("tie", (settings["tie"], int(settings["ties"])))]:
+        found = len(by_group[group].get(kind, []))
+        if found != count:
+            fail(f"group g{group} holds {found} {kind} of {count}")
+print(f"spares: {len(spares)} cells in {len(by_group)} groups, of {cells} cells "
+      f"({100 * len(spares) / max(cells, 1):.2f}%)")
+
+# connections of each spare pin
+pin_net = {}
+for net, info in nets.items():
+    for inst, pin in info["pins"]:
+        pin_net.setdefault((inst, pin), []).append(net)
+
+
+def is_tie(inst):
+    master = masters.get(components.get(inst, ("", ""))[0])
+    return bool(master) and not signal_pins(master, "INPUT") and bool(signal_pins(master, "OUTPUT"))
+
+
+def drivers(net):
+    found = []
+    for inst, pin in nets[net]["pins"]:
+        master = masters.get(components.get(inst, ("", ""))[0])
+        if inst != "PIN" and master and pin in signal_pins(master, "OUTPUT"):
+            found.append(inst)
+    return found
+
+
+for name, (group, kind, master) in sorted(spares.items()):
+    for pin in signal_pins(masters[master], "OUTPUT"):
+        joined = pin_net.get((name, pin), [])
+        if kind == "tie" and not joined:
+            fail(f"{name}/{pin} drives no net")
+        elif kind == "tie" and len(nets[joined[0]]["pins"]) - 1 > 8:
+            fail(f"{name}/{pin} drives {len(nets[joined[0]]['pins']) - 1} pins, over the fanout limit of 8")
+        elif kind != "tie" and joined:
+            fail(f"{name}/{pin} is connected to {joined[0]}")
+    for pin in signal_pins(masters[master], "INPUT"):
+        joined = pin_net.get((name, pin), [])
+        if not joined:
+            fail(f"{name}/{pin} is open")
+            continue
+        sources = drivers(joined[0])
+        if len(sources) != 1 or not is_tie(sources[0]):
+            fail(f"{name}/{pin} is on {joined[0]}, driven by {', '.join(sources) or 'nothing'}, not by a tie cell")
+    for pin in masters[master]["pins"]:
+        for net in pin_net.get((name, pin), []):
+            if nets[net]["clock"]:
+                fail(f"{name}/{pin} is on the clock net {net}")
+
+# scan chains, from each scan input through flops' SCD to Q and through
+# buffers, inverters and delay cells
+starts = [net for net, info in nets.items() if any(inst == "PIN" and pin.startswith("scan_in") for inst, pin in info["pins"])]
+if not starts:
+    fail("no net of a scan_in port, so the chains cannot be traced")
+on_chain = set()
+seen = set()
+front = list(starts)
+while front:
+    net = front.pop()
+    if net in seen:
+        continue
+    seen.add(net)
+    for inst, pin in nets[net]["pins"]:
+        if inst == "PIN" or inst not in components:
+            continue
+        master_name = components[inst][0]
+        master = masters.get(master_name)
+        if not master:
+            continue
+        passes = pin == "SCD" or (pin in signal_pins(master, "INPUT") and re.match(r"sg13g2_(buf|inv|dlygate)", master_name))
+        if not passes:
+            continue
+        on_chain.add(inst)
+        for out in signal_pins(master, "OUTPUT"):
+            front.extend(pin_net.get((inst, out), []))
+print(f"scan chains: {len(on_chain)} cells reached from {len(starts)} scan inputs")
+for name in sorted(on_chain & set(spares)):
+    fail(f"{name} is on a scan chain")
+for name, (group, kind, master) in sorted(spares.items()):
+    if {"SCD", "SCE"} & set(masters[master]["pins"]):
+        fail(f"{name} is a scan flop ({master})")
+
+finish()

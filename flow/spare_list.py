@@ -1,0 +1,172 @@
+import argparse
+import re
+import subprocess
+import sys
+import textwrap
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("layout", help="routed DEF")
+parser.add_argument("target", help="page to write")
+parser.add_argument("--settings", default="flow/settings/spares.tcl")
+parser.add_argument("--lef", action="append", required=True, help="cell LEF, once per file")
+arguments = parser.parse_args()
+
+
+def stop(message):
+    print(f"spare list: {message}")
+    sys.exit(1)
+
+
+# mix and prefix, read by Tcl itself
+script = (f"if {{[catch {{source {{{arguments.settings}}}\n"
+          "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\n"
+          "foreach {kind master count} $spare_mix { puts \"mix $kind $master $count\" }\n"
+          "} message]} { puts stderr $message; exit 1 }\n")
+result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+if result.returncode:
+    stop(f"{arguments.settings}: {result.stderr.strip()}")
+mix = {}
+for line in result.stdout.splitlines():
+    words = line.split()
+    if words[0] == "mix":
+        mix[words[1]] = (words[2], int(words[3]))
+    elif words[0] == "prefix":
+        prefix = words[1]
+    elif words[0] == "tie":
+        tie = words[1]
+    elif words[0] == "ties":
+        ties = int(words[1])
+mix["tie"] = (tie, ties)
+
+# sizes, classes and output pins of the masters
+masters = {}
+for path in arguments.lef:
+    name = pin = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            name = words[1]
+            masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
+        elif name and pin is None and words[:1] == ["CLASS"]:
+            masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+        elif name and pin is None and words[:1] == ["SIZE"]:
+            masters[name]["size"] = (float(words[1]), float(words[3]))
+        elif name and words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+            masters[name]["outputs"].add(pin)
+        elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+            pin = None
+        elif words[:1] == ["END"] and name and words[1:2] == [name]:
+            name = None
+
+# components and the pins on nets
+text = open(arguments.layout).read()
+unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text).group(1))
+sections = {}
+for section in ("COMPONENTS", "NETS"):
+    found = re.search(rf"^{section} \d+ ;\n(.*?)^END {section}", text, re.S | re.M)
+    if not found:
+        stop(f"{arguments.layout} has no {section} section")
+    sections[section] = [" ".join(body.split()) for body in re.split(r"^\s*- ", found.group(1), flags=re.M) if body.strip()]
+components = {}
+for body in sections["COMPONENTS"]:
+    found = re.match(r"(\S+) (\S+)(?: .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", body)
+    if not found:
+        stop(f"component not understood: {body[:80]}")
+    components[found.group(1)] = found.groups()[1:]
+connected = set()
+for body in sections["NETS"]:
+    head = re.split(r" \+ |;$", body.partition(" ")[2])[0]
+    connected.update(re.findall(r"\( (\S+) (\S+) \)", head))
+
+# spares by group
+groups = {}
+problems = []
+pattern = re.compile(rf"{re.escape(prefix)}_g(\d+)_(tie|[a-z]+?)(\d*)$")
+for name, (master, x, y, orient) in components.items():
+    if not name.startswith(f"{prefix}_"):
+        continue
+    found = pattern.match(name)
+    if not found or found.group(2) not in mix:
+        problems.append(f"{name} has the prefix but no kind of the mix")
+        continue
+    if master not in masters or x is None:
+        problems.append(f"{name} ({master}) is unplaced or in no LEF given")
+        continue
+    kind = found.group(2)
+    if kind != "tie" and any((name, pin) in connected for pin in masters[master]["outputs"]):
+        problems.append(f"{name} has a connected output")
+    width, height = masters[master]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    left, bottom = int(x) / unit, int(y) / unit
+    groups.setdefault(found.group(1), []).append((kind, master, left, bottom, left + width, bottom + height))
+for group, members in sorted(groups.items()):
+    for kind, (master, count) in mix.items():
+        found = sum(1 for member in members if member[0] == kind)
+        if found < count:
+            problems.append(f"group g{group} lacks {count - found} {kind} ({master})")
+if not groups:
+    problems.append(f"no instance named {prefix}_g*")
+if problems:
+    for problem in problems:
+        print(f"spare list: {problem}")
+    sys.exit(1)
+
+cells = sum(1 for master, *_ in components.values()
+            if master in masters and masters[master]["class"] not in ("BLOCK", "CORE SPACER"))
+spares = sum(len(members) for members in groups.values())
+
+
+def table(header, rows):
+    widths = [max(len(str(value)) for value in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{value:<{width}}" for value, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{str(value):<{width}}" for value, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+by_master = [(kind, f"``{master}``", count, sum(1 for members in groups.values() for member in members if member[0] == kind))
+             for kind, (master, count) in mix.items()]
+locations = []
+for group, members in sorted(groups.items()):
+    left = min(member[2] for member in members)
+    bottom = min(member[3] for member in members)
+    right = max(member[4] for member in members)
+    top = max(member[5] for member in members)
+    locations.append((f"g{group}", f"{(left + right) / 2:.1f}", f"{(bottom + top) / 2:.1f}", len(members)))
+
+summary = textwrap.fill(
+    f"The routed layout of ``slsc`` contains {spares} spare cells in {len(groups)} groups, "
+    f"{100 * spares / cells:.2f}% of its {cells} cells, for fixes in the metal layers alone. "
+    "Every input of a spare, clocks and resets included, is tied to a tie-low cell of its group, "
+    "and every output is open. Spares are on no clock tree and no scan chain, and are marked "
+    "dont_touch so that repair keeps them.", 76)
+page = f""".. generated by flow/spare_list.py from the routed layout, do not edit
+
+Spare cells
+===========
+
+{summary}
+
+A spare is named ``{prefix}_g<group>_<kind><n>``, and the tie cells of a group
+``{prefix}_g<group>_tie<n>``, each driving the net ``{prefix}_g<group>_low<n>``.
+
+Cells by master
+---------------
+
+{table(("Kind", "Master", "Per group", "Cells"), by_master)}
+
+Groups
+------
+
+A group stands at the centre of the box around its cells, in die
+coordinates with the origin at the lower left corner of the die.
+
+{table(("Group", "x (um)", "y (um)", "Cells"), locations)}
+"""
+Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
+Path(arguments.target).write_text(page)
+print(f"spare list: {spares} cells in {len(groups)} groups written to {arguments.target}")
