@@ -10,6 +10,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # closure on extracted wires
 # Sign-off's slow corner takes the extraction's capacitance times 1.12 and
-# its fast corner times 0.88, so repair aims beyond zero at both.
-set closure_setup_margin 0.1
+# its fast corner times 0.88, so repair aims beyond zero at both. Setup on
+# the lag weight paths read 0.095 ns lower in sign-off than here.
+set closure_setup_margin 0.2
 set closure_hold_margin 0.05
