@@ -7,6 +7,25 @@ require_constrained
 memory_hold_margin $memory_hold_margin
 set out $::env(STAGE_OUT)
 
+# Metal1 blockage round the memories
+if {$macro_metal1_keepout > 0} {
+    set block [ord::get_db_block]
+    set width [expr {round($macro_metal1_keepout * [$block getDbUnitsPerMicron])}]
+    set metal1 [[ord::get_db_tech] findLayer Metal1]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        odb::dbObstruction_create $block $metal1 [expr {$x0 - $width}] [expr {$y0 - $width}] $x0 [expr {$y1 + $width}]
+        odb::dbObstruction_create $block $metal1 $x1 [expr {$y0 - $width}] [expr {$x1 + $width}] [expr {$y1 + $width}]
+        odb::dbObstruction_create $block $metal1 $x0 [expr {$y0 - $width}] $x1 $y0
+        odb::dbObstruction_create $block $metal1 $x0 $y1 $x1 [expr {$y1 + $width}]
+    }
+}
+
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {

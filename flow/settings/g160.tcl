@@ -28,6 +28,10 @@ set utilization_band 0.01
 # slow corner, so their clock pins lead the registers by this much.
 set memory_clock_lead 0.35
 
+# routing
+# Closure rerouted a Metal1 wire 0.2 um along a bank's edge (M1.e).
+set macro_metal1_keepout 0.5
+
 # repair
 # Sign-off's fast corner reads hold at the register interface's outputs
 # 50 to 70 ps below the flow's own estimate, so repair keeps 0.1 ns.

@@ -14,3 +14,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # the lag weight paths read 0.095 ns lower in sign-off than here.
 set closure_setup_margin 0.2
 set closure_hold_margin 0.05
+
+# A Metal1 wire that runs along a memory's edge must keep 0.22 um from the
+# memory's wide Metal1, more than the spacing that the router keeps. Where
+# this is set, a Metal1 blockage of this width runs round each memory.
+set macro_metal1_keepout 0
