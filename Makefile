@@ -366,15 +366,18 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 	@grep '^fail:\|^PIN' $(PIN_ORDER)/bad/check.log
 	@echo "pin order check refused the moved pin, as it should"
 
-# the whole sign-off of both revisions, and the project's own checks of them
+# the whole sign-off of both revisions and the speed grade, and the
+# project's own checks of each
 # The hand-off views come first, since sign-off holds the committed timing
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
-signoff: handoff $(ECO_FLOW)/synth/$(TOP).v
+signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
 	signoff run signoff/$(TOP)_eco.toml --out $(ECO_FLOW)/signoff
+	signoff run signoff/$(TOP)_160.toml --out $(G160_FLOW)/signoff
 	$(MAKE) --no-print-directory signoff-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco
+	$(MAKE) --no-print-directory g160-checks
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v

@@ -1,14 +1,18 @@
 source flow/common.tcl
 set out $::env(STAGE_OUT)
 
-# fast corner alone, on its own extraction
+# fast corner alone, on its own extraction or on STAGE_SPEF
 read_db $::env(STAGE_IN)
 define_corners fast
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/fast.spef
-read_spef -corner fast $out/fast.spef
+if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef -corner fast $::env(STAGE_SPEF)
+} else {
+    source $platform_dir/setRC.tcl
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/fast.spef
+    read_spef -corner fast $out/fast.spef
+}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]

@@ -14,6 +14,21 @@ slsc,setup_slack_ns,1.06811
 slsc,synth_cells,38242
 slsc,timed_endpoints,18668
 slsc,wire_length_um,3.68593e+06
+slsc_160,bench_cycles_per_pixel,32
+slsc_160,bench_pixel_latency_cycles,64
+slsc_160,cell_area_um2,671624
+slsc_160,core_area_um2,4.10253e+06
+slsc_160,die_area_um2,4.19794e+06
+slsc_160,excepted_endpoints,14
+slsc_160,exceptions,8
+slsc_160,hold_slack_ns,0.074027
+slsc_160,max_delays_ns,3
+slsc_160,period_ns,6.25
+slsc_160,power_mw,115.948
+slsc_160,setup_slack_ns,0.11733
+slsc_160,synth_cells,37953
+slsc_160,timed_endpoints,22974
+slsc_160,wire_length_um,3.54128e+06
 slsc_eco,bench_cycles_per_pixel,32
 slsc_eco,bench_pixel_latency_cycles,64
 slsc_eco,cell_area_um2,657989

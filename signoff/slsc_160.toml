@@ -17,6 +17,11 @@ start = "build/eco/flow/ab/slsc.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the speed grade is a new layout on all layers in release 1.0's outline and pins"
 
+# The workload runs at the speed grade's clocks: the bench takes the core
+# period as a plusarg and divides reg_clk from it.
+[power]
+workload = "test=workload,cases=eco +period_ns=6.25"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

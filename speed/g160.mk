@@ -10,7 +10,7 @@ G160_MAKE = $(MAKE) --no-print-directory BUILD=$(G160_FLOW) DESIGN_JSON=$(G160_D
     DETAIL_FROM=$(G160_DETAIL_FROM) FINAL_FROM=closure CHECKS=$(G160)/checks
 G160_DETAIL_FROM ?= spares
 
-.PHONY: g160-synth g160-place g160-layout g160-checks g160-spare-list
+.PHONY: g160-synth g160-place g160-layout g160-checks g160-spare-list g160-handoff
 
 g160-synth: $(G160_DESIGN)
 	$(G160_MAKE) synth
@@ -35,8 +35,14 @@ g160-plan-paths: $(ECO_FLOW)/ab/$(TOP).odb
 	    || (tail -20 $(G160)/plan_paths/log.txt; exit 1)
 	@cat $(G160)/plan_paths/path_classes.txt
 
-# the project's own checks of the routed speed grade
+# the layout first, in a make of its own, then its views
+g160-handoff: g160-layout
+	$(MAKE) --no-print-directory handoff-g160
+
+# the project's own checks of the routed speed grade, its pin order against
+# release 1.0's included
 g160-checks: $(G160_DESIGN)
+	python3 checks/pin_order.py doc/pin_order.rst --lef g160=$(HANDOFF)/g160/$(TOP).lef
 	$(G160_MAKE) check-scan-shift SCAN_NETLIST=$(G160_FLOW)/final/$(TOP).v
 	$(G160_MAKE) check-reset-x check-clocks
 	$(G160_MAKE) check-floorplan FLOORPLAN_STAGE=final
@@ -46,3 +52,11 @@ g160-checks: $(G160_DESIGN)
 # the spare gates' list, committed
 g160-spare-list: $(G160_DESIGN)
 	$(G160_MAKE) spare-list
+
+# ten worst hold endpoints at the fast corner, on sign-off's extraction
+.PHONY: g160-report-hold
+g160-report-hold: $(G160_FLOW)/signoff/parasitics/fast_1p32V_m40C.spef
+	@mkdir -p $(G160)/hold_report
+	STAGE_IN=$(G160_FLOW)/final/$(TOP).odb STAGE_OUT=$(G160)/hold_report STAGE_SPEF=$< $(G160_ENV) \
+	$(PNR_RUN) flow/report_hold.tcl > $(G160)/hold_report/log.txt 2>&1 || (tail -20 $(G160)/hold_report/log.txt; exit 1)
+	@cat $(G160)/hold_report/hold_fast.txt
