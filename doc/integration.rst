@@ -184,16 +184,72 @@ trees and every base cell stay as they are.
      - 95.1 mW
      - 95.2 mW
 
+Speed grade
+-----------
+
+The 160 MHz speed grade has the ECO revision's function, outline, pins and
+pin order, so the chip can take it in that revision's place, but its
+layout is new on all layers. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ECO revision
+     - Speed grade
+   * - ``core_clk`` / ``reg_clk`` period
+     - 7.518 / 15.036 ns
+     - 6.25 / 12.5 ns
+   * - pixel rate at 32 cycles a pixel
+     - 4.16 Mpixel/s
+     - 5.0 Mpixel/s
+   * - port register insertion delay, core_clk and reg_clk, slow
+     - 1.878, 1.831 ns
+     - 2.101, 2.072 ns
+   * - typical, fast
+     - 1.227, 1.138 ns; 0.846, 0.760 ns
+     - 1.331, 1.290 ns; 0.887, 0.868 ns
+   * - power on the full-rate workload
+     - 95.2 mW
+     - 115.9 mW
+   * - static IR drop, worst rail
+     - 0.12%
+     - 0.11%
+   * - scan chain lengths, chains 0 to 7
+     - 31, 600, 600, 600, 601, 601, 600, 598
+     - 31, 600, 600, 600, 600, 600, 600, 600
+   * - spare gates
+     - none
+     - 504 cells in 36 groups (``doc/spare_cells.rst``)
+
+The port budgets are the same in nanoseconds (3.0 ns on the channel
+stream, 3.8 ns on the pixel stream, 7.5 ns on the register interface), so
+the chip keeps the same time outside each port and the block's side gets
+3.25, 2.45 and 5.0 ns of the shorter cycles. The memories' clock pins lead the block's registers by
+about 0.35 ns at the slow corner; this is inside the block and does not
+show at the ports, but the timing views give ``core_clk`` a minimum
+insertion delay of 1.438 ns (slow) against a maximum of 1.980 ns for that
+reason. In shift mode ``scan_en`` is timed as a scan input on the test
+clock (8.0 ns before the edge, 0 ns after), so the tester must hold it
+steady across each shift edge like ``scan_in``.
+
+Spare gates are tied low through tie cells of their own and their outputs
+are open. A metal-only fix joins a spare's inputs and output to the nets
+it needs and leaves the tie cell on the rest.
+
 Hand-off views
 --------------
 
-The block is handed off in two revisions: the base layout and the ECO
-revision (rounding and saturation flag), which keeps the outline, pins,
-power grid and clock structure of the base. The views of each revision are
-written from its routed database into ``build/handoff/base/`` or
-``build/handoff/eco/`` by ``make handoff-base`` or ``make handoff-eco``, and
-``make handoff`` builds both. ``make handoff-eco`` stops with a message
-while the ECO revision has no routed database.
+The block is handed off in two revisions and a speed grade: the base
+layout, the ECO revision (rounding and saturation flag), which keeps the
+outline, pins, power grid and clock structure of the base, and the 160 MHz
+speed grade of the ECO revision. The views of each are written from its
+routed database into ``build/handoff/base/``, ``build/handoff/eco/`` or
+``build/handoff/g160/`` by ``make handoff-base``, ``make handoff-eco`` or
+``make handoff-g160``, and ``make handoff`` builds the two revisions.
+``make handoff-eco`` stops with a message while the ECO revision has no
+routed database. The speed grade's SDC sets the 6.25 ns period.
 
 .. list-table::
    :header-rows: 1
@@ -220,12 +276,13 @@ while the ECO revision has no routed database.
      - parasitics, the slow and fast ones at 1.12 and 0.88 times the nominal
        capacitance
 
-The timing views of both revisions are also committed in ``views/base/``
-and ``views/eco/``, which ``make views`` regenerates.
+The timing views are also committed in ``views/base/``, ``views/eco/`` and
+``views/g160/``, which ``make views`` regenerates.
 
 The pins of the routed layout are listed edge by edge in
 ``doc/pin_order.rst``, with their direction, layer and position in die
 coordinates. ``make pin-order`` generates that page, and ``make
 check-pin-order`` compares it with the routed layout and with the abstract
 of each revision. Pins are frozen for the ECOs, so both revisions have the
-same pin order.
+same pin order, and the speed grade's abstract is checked against the same
+page (``make g160-checks``).

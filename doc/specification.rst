@@ -560,3 +560,155 @@ notch within one site and one row of 40%, is:
 The closing layout's routed cells take 654,151 um2, so its utilization is
 44.02%, which the project's floorplan check measures on the routed design.
 
+
+160 MHz speed grade
+-------------------
+
+The speed grade is the ECO revision (rounding before the weighting
+multiply, the sticky saturation flag) with ``core_clk`` at 6.25 ns
+(160 MHz) and ``reg_clk`` divided from it at 12.5 ns, so a pixel every 32
+cycles gives 5.0 Mpixel/s. Outline, pins and pin order are the ECO
+revision's, so the chip can take it in that revision's place. Its layout
+is its own on all layers: synthesis, floorplan, placement, clock tree and
+routing are redone at the new period. Every other target holds as for the
+base.
+
+Timing plan
+~~~~~~~~~~~
+
+The ECO revision's routed layout, timed at 6.25 ns on sign-off's slow
+extraction (``make g160-plan-paths``), misses in six path classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 34 30
+
+   * - Class
+     - Worst slack (ns)
+     - Endpoints that miss
+     - Cause
+     - Fix
+   * - lag align stage
+     - -0.649
+     - 67
+     - ECO A's rounding as added cells: a five-cell ripple carry, and a
+       single-strength XNOR driving 80 fF at 1.04 ns slew, on top of the
+       1.27 ns shorter period
+     - synthesis of the patched RTL, which merges the increment into the
+       align logic (+0.57 ns at placement)
+   * - channel ready port
+     - -0.242
+     - 2
+     - ``s_chan_tready`` follows the core reset's release flop through the
+       test-mode bypass and 2.6 ns of reset buffering, against a 3.0 ns
+       output budget
+     - repair at the new period
+   * - ring read data
+     - -0.204
+     - 144
+     - read arc 5.49 ns, scan-flop setup 0.35 ns and up to 0.15 ns of wire
+       on ring 1's 1.1 mm nets, with ring clock pins 0.22 ns after the
+       capturing flops
+     - capture flops in strips along the rings' pin edges, and the
+       memories' clock pins ahead of the registers
+   * - lag weight
+     - -0.198
+     - 33
+     - reciprocal to weight multiply, sized for 7.518 ns
+     - repair at the new period
+   * - lane operand select
+     - -0.175
+     - 21
+     - single-strength buffers on the select's fanout (0.77 ns slew)
+     - repair at the new period
+   * - bank read data
+     - -0.061
+     - 25
+     - read arc 5.58 ns and scan-flop setup 0.30 ns leave 0.07 ns at
+       zero skew
+     - the memories' clock pins ahead of the registers
+
+Paths into the memories (-0.023 ns, two endpoints) miss only through the
+1.2 ns of hold delay cells in front of them, which an earlier memory clock
+makes unneeded. The read arcs alone leave 0.3 to 0.5 ns of the period
+after OCV and uncertainty, and placement can win back only the wire, at
+most 0.15 ns, so the memories' clock pins lead the registers. No class
+calls for an RTL change: the pixel latency stays at its bound of 64 cycles
+and the accumulate loop stays in one cycle.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The memories' clock pins (A_CLK of the rings, A_CLK and B_CLK of the
+banks) are built 0.35 ns ahead of ``core_clk``'s mean register arrival at
+the slow corner. The tree builder takes the lead as a latency on those
+pins and realizes it as skew. The lead shrinks with the tree's delays
+toward the fast corner. It costs the paths into the memories 0.35 ns of
+their setup margin, which stays above 2 ns, and gains the same on hold
+into them. The project's clock check holds every memory clock pin ahead
+of the register mean at every corner, by at most the lead plus 0.15 ns,
+and at the slow corner by at least the lead less 0.1 ns.
+
+Scan enable
+~~~~~~~~~~~
+
+In shift mode ``scan_en`` is an input on ``scan_clk`` with the scan ports'
+budget (8.0 ns before the edge, 0 ns after), not a constant, so its tree
+to the scan muxes and the clock gates' test enables is held to the 40 ns
+shift period. Functional mode still holds it at 0. The flow repairs the
+tree's slews and the chain hops' hold with the enable free.
+
+Spare gates
+~~~~~~~~~~~
+
+The speed grade's layout carries 36 groups of spare gates for metal-only
+fixes after first silicon: 20 on a coarse grid over the L and 16 beside the
+lag units, the status flags and the register interface. A group holds two
+flops (``sg13g2_dfrbpq_1``, not a scan master), NAND, NOR, AND and OR
+gates, two inverters, a mux, a buffer and a delay cell, 14 cells with
+three tie-low cells. Every input is tied low, so each spare flop is held in
+reset, and every output is open. Spares are added after the scan chains
+are stitched and before legalization, so they are on no chain and no clock
+tree, and are marked dont_touch so that repair keeps them. They count in
+the cells and in the utilization. ``doc/spare_cells.rst`` lists them with
+their places, generated from the routed layout.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 133 MHz ECO revision
+     - 160 MHz speed grade
+   * - core_clk / reg_clk period
+     - 7.518 / 15.036 ns
+     - 6.25 / 12.5 ns
+   * - setup slack, slow corner
+     - +0.619 ns
+     - +0.117 ns
+   * - hold slack, fast corner
+     - +0.032 ns
+     - +0.074 ns
+   * - cells synthesized / routed (fill excluded)
+     - 38,416 / 45,401
+     - 37,953 / 46,647, 504 of them spares
+   * - utilization of the L-shaped core
+     - 44.13%
+     - 44.53%
+   * - power on the full-rate workload
+     - 95.2 mW
+     - 115.9 mW
+   * - static IR drop
+     - 0.12%
+     - 0.11%
+
+The speed grade's RTL is the ECO revision's, unchanged, so the function is
+shown the same by construction; its bench, mutants and coverage run on that
+RTL, and its routed netlist is proved equal to it. The path class that
+limits the period is the lag weight (reciprocal to weight multiply,
++0.116 ns by class on sign-off's extraction, ``make g160-paths``), ahead of
+ring read data (+0.149 ns), the pixel unit's lag sums (+0.177 ns) and bank
+read data (+0.189 ns).

@@ -218,3 +218,30 @@ holds the run's RTL and scripts.
      -
      - density and memory markers only
      -
+   * - :doc:`scan_enable` (133 MHz base, shift mode)
+     - aca5cd7
+     - scan enable tree timed
+     - +19.67 (shift)
+     - 0
+     - +0.180
+     -
+     -
+     -
+   * - :doc:`g160_timing` runs 1 to 7 (speed grade)
+     - d7e6af7 to ec86793
+     - routed, sign-off timing
+     - -0.096 to +0.097
+     -
+     - -0.009 to +0.075
+     -
+     - 0
+     - 660,318 to 671,615
+   * - :doc:`g160_signoff` (speed grade, run 8)
+     - 6656dbc
+     - SIGNOFF PASS
+     - +0.117
+     - 0
+     - +0.074
+     -
+     - 0
+     - 671,624

@@ -60,3 +60,16 @@ g160-report-hold: $(G160_FLOW)/signoff/parasitics/fast_1p32V_m40C.spef
 	STAGE_IN=$(G160_FLOW)/final/$(TOP).odb STAGE_OUT=$(G160)/hold_report STAGE_SPEF=$< $(G160_ENV) \
 	$(PNR_RUN) flow/report_hold.tcl > $(G160)/hold_report/log.txt 2>&1 || (tail -20 $(G160)/hold_report/log.txt; exit 1)
 	@cat $(G160)/hold_report/hold_fast.txt
+
+# the speed grade's own setup paths by class, on sign-off's slow extraction
+.PHONY: g160-paths
+g160-paths: $(G160_FLOW)/signoff/parasitics/slow_1p08V_125C.spef
+	@mkdir -p $(G160)/paths
+	STAGE_IN=$(G160_FLOW)/final/$(TOP).odb STAGE_OUT=$(G160)/paths STAGE_SPEF=$< $(G160_ENV) \
+	$(PNR_RUN) flow/report_paths.tcl > $(G160)/paths/log.txt 2>&1 || (tail -20 $(G160)/paths/log.txt; exit 1)
+	@cat $(G160)/paths/path_classes.txt
+
+# the scan enable's tree, which shift mode times here
+.PHONY: g160-scan-enable
+g160-scan-enable: $(G160_DESIGN)
+	$(G160_MAKE) report-scan-enable SCAN_ENABLE_TIMED=1 SCAN_ENABLE_OUT=$(G160)/scan_enable
