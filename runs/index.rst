@@ -245,3 +245,12 @@ holds the run's RTL and scripts.
      -
      - 0
      - 671,624
+   * - :doc:`release` (release 1.1, clean rebuild of all three)
+     - 21221b4
+     - SIGNOFF PASS, all three; --release on the speed grade
+     - +1.068 / +0.619 / +0.117
+     - 0
+     - +0.032 / +0.032 / +0.074
+     -
+     - 0
+     - 654,151 / 657,990 / 671,624

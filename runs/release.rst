@@ -1,5 +1,5 @@
-Release 1.0
-===========
+Releases
+========
 
 Release 1.0 hands over both revisions: the base and the ECO revision with
 both ECOs. Three runs decided it.
@@ -57,3 +57,49 @@ checks of both revisions, the regeneration of both revisions' cases, the
 flow through placement with its floorplan, equivalence and early checks,
 scan shift and reset checks and the bound assertion checkers, each with
 its fixture.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 160 MHz speed grade and leaves release 1.0's two
+revisions as they were.
+
+``make signoff`` from a clean clone of commit 21221b4, with an empty build
+folder and HOME, rebuilt the base, the ECO revision and the speed grade to
+GDS with their hand-off views, signed off all three and ran the project's
+own checks of each, in 33 minutes 42 seconds on this machine (15 cores,
+48 GiB), with the flow's default of eight threads and, for its first five
+minutes, a CI run beside it. Every fixture failed as it should.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 30 600 600 600 600 600 600 598
+    SCAN SHIFT PASS: 8 chains, lengths 31 600 600 600 601 601 600 598
+    SCAN SHIFT PASS: 8 chains, lengths 31 600 600 600 600 600 600 600
+    RESET X PASS: rtl / synthesized netlist / ECO rtl / ECO synthesized netlist (and the grade's)
+    CLOCK CHECK PASS (base, ECO revision, speed grade)
+    FLOORPLAN CHECK PASS (base, ECO revision, speed grade)
+    Verdict: EQUIVALENT (base routed netlist, ECO A, both ECOs, speed grade)
+    LAYOUT COMPARE PASS (ECO A, ECO B)
+    PIN ORDER CHECK PASS (both revisions; speed grade)
+    SDC CHECK PASS (base, ECO revision, speed grade)
+    SPARES CHECK PASS
+
+The rebuilt base and ECO revision are byte for byte the layouts of release
+1.0 (their routed DEFs equal those of the working build, and their hand-off
+timing views equal the committed ones), so the constraints' period
+variable and the flow's new settings leave both unchanged. The speed
+grade's routed DEF equals the one signed off in ``runs/g160_signoff.rst``.
+
+``signoff run signoff/slsc_160.toml --release`` (``build/release/g160``)
+on that layout, commit 92b42f7:
+
+::
+
+    SIGNOFF PASS slsc_160: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 21221b4 with an
+empty HOME passed 10 checks in 4 minutes 20 seconds.
