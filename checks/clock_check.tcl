@@ -136,9 +136,10 @@ foreach pin [concat [get_pins -of_objects $memories -filter "name == A_CLK"] \
 if {[llength $times]} { figures core_clk memories $times }
 
 # memory clock lead
-# Where the memories' clock pins lead the registers on purpose, each pin must
-# arrive ahead of the registers' mean at every corner, by no more than the
-# lead and 0.15 ns, and at the slow corner by at least the lead less 0.1 ns.
+# Where the memories' clock pins are set ahead of the registers on purpose,
+# each pin must arrive ahead of the registers' mean at every corner, by no
+# more than the set advance and 0.15 ns, and at the slow corner by at least
+# that advance less 0.1 ns.
 if {$memory_clock_lead > 0 && [dict exists $means core_clk]} {
     set leads [lmap time $times { expr {[dict get $means core_clk] - $time} }]
     set low [tcl::mathfunc::min {*}$leads]

@@ -641,13 +641,13 @@ Memory clock lead
 
 The memories' clock pins (A_CLK of the rings, A_CLK and B_CLK of the
 banks) are built 0.35 ns ahead of ``core_clk``'s mean register arrival at
-the slow corner. The tree builder takes the lead as a latency on those
-pins and realizes it as skew. The lead shrinks with the tree's delays
-toward the fast corner. It costs the paths into the memories 0.35 ns of
-their setup margin, which stays above 2 ns, and gains the same on hold
-into them. The project's clock check holds every memory clock pin ahead
-of the register mean at every corner, by at most the lead plus 0.15 ns,
-and at the slow corner by at least the lead less 0.1 ns.
+the slow corner. The tree builder takes this advance as a latency on
+those pins and realizes it as skew. The advance shrinks with the tree's
+delays toward the fast corner. It costs the paths into the memories
+0.35 ns of their setup margin, which stays above 2 ns, and gains the same
+on hold into them. The project's clock check holds every memory clock pin
+ahead of the register mean at every corner, by at most the set advance
+plus 0.15 ns, and at the slow corner by at least that advance less 0.1 ns.
 
 Scan enable
 ~~~~~~~~~~~
