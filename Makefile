@@ -252,7 +252,7 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-function-eco check-cases ci-flow check-scan-shift check-scan-shift-fixture \
              check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
 
-.PHONY: check check-function check-function-eco check-cases
+.PHONY: check check-function check-function-eco check-function-eco-c check-cases
 
 check:
 	@bash checks/run_checks.sh $(CHECKS_CI)
@@ -263,12 +263,16 @@ check-function:
 check-function-eco: eco-source
 	signoff run signoff/$(TOP)_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-eco
 
-# the committed cases of both revisions are what the model generates now
+check-function-eco-c: eco-source
+	signoff run signoff/$(TOP)_160c.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-eco-c
+
+# the committed cases of every revision are what the model generates now
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
-	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt
+	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt $(CHECKS)/cases/tests/cases/eco_c/*.txt
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
+	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_c > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
 # hand-off views of the routed block for the chip, one folder for each revision

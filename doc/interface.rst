@@ -162,6 +162,16 @@ Reserved bits read 0 and ignore writes. A byte lane is written only when its
        written.
    * - 0x00
      - CTRL
+     - ``truncate``
+     - 4
+     - 0
+     - Reserved in the base and ECO revisions; reads 0. In the ECO C
+       revision read/write in the byte lane of ``max_lag``. 1 makes the lag
+       units' align stage truncate as in the base revision, and 0 keeps the
+       ECO revision's rounding. Taken at every row start with ``max_lag``
+       (:doc:`specification`, section ECO C revision).
+   * - 0x00
+     - CTRL
      - ``window_16``
      - 8
      - 1

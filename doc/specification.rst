@@ -712,3 +712,71 @@ limits the period is the lag weight (reciprocal to weight multiply,
 +0.116 ns by class on sign-off's extraction, ``make g160-paths``), ahead of
 ring read data (+0.149 ns), the pixel unit's lag sums (+0.177 ns) and bank
 read data (+0.189 ns).
+
+ECO C revision
+--------------
+
+The ECO C revision is the ECO revision with one more register bit, CTRL bit
+4 ``truncate``, which selects for each row how the lag units' align stage
+drops bits. One part can then give the pixels of either revision. The
+saturated flag, the other registers, the pixel rate of one pixel every 32
+cycles and the latency of at most 64 cycles are the ECO revision's. The
+bit's access and reset value are given in :doc:`interface`, section
+Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - ``truncate``
+     - Align stage, for sh < 0
+     - Pixels
+   * - 0 (reset)
+     - A = min(65535, (S + 2^(-sh-1)) >> -sh), rounded to nearest
+     - As in the ECO revision
+   * - 1
+     - A = S >> -sh, truncated
+     - As in the base revision
+
+With the bit at 1 the increment is held at 0, and a truncated value never
+exceeds 65535, so the saturating increment leaves it as it is. The pixels
+are then bit-exact with the base revision, and the saturated flag is still
+set by any accumulator clip.
+
+Row setting
+~~~~~~~~~~~
+
+A row takes ``truncate`` at its row start, as it takes ``max_lag``, and every
+lag of its pixel uses that value. A write that changes the register at the
+edge that starts a row is seen from the next row on. The value follows the
+row through two core-domain flops, which clear with the scheduler's
+asynchronous reset:
+
+* ``row_truncate`` in ``slsc_sched`` is loaded beside ``row_max_lag`` at
+  row start.
+* ``align_truncate`` in the top level is loaded from ``row_truncate`` in
+  every cycle in which lag 1's pair valid is 0, and feeds all six lag units.
+
+Lag 1's pair valid is 0 at step 0 of every row and between rows, and 1
+without a gap for steps 1 to 31. With the row start at cycle 1 of the table
+in Pipeline and latency, ``align_truncate`` takes the row's value at the
+edge of cycle 10 and holds it up to cycle 41. The align stage registers the
+row's steps at cycles 12 to 42, using the value that stood in the cycle
+before. A next row starts at cycle 33 at the earliest, so ``row_truncate``
+changes no earlier than that, long after cycle 10, and ``align_truncate``
+changes no earlier than the edge of cycle 42, which registers the row's
+last align with the value from before it. A write therefore never gives one pixel both settings, even
+when rows follow each other at the full rate. The staging adds no pipeline
+stage.
+
+Resets
+~~~~~~
+
+``truncate`` is part of the gated register file and resets through its D
+input with ``max_lag``, ``window_16`` and ``active``, at the same
+``reg_clk`` edge. A row that starts around a register reset takes either
+both CTRL fields from before the reset or both defaults, and a row that
+starts after the reset has taken effect rounds, with ``max_lag`` 6. A core reset
+clears the two staging flops but leaves the register, and every row that
+starts after it takes the register's value, because both flops are loaded
+again before the row's first pair reaches the align stage.

@@ -26,14 +26,20 @@ bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
 
 # every case of the revision is a run, the base revision's first
-cases = os.path.join(copy, "tests", "cases", "eco")
+# A case is taken from the first folder that holds it, so a later revision's
+# folder, named first, replaces some cases of the one before.
+folders = [os.path.join(copy, "tests", "cases", name) for name in sys.argv[2:] or ["eco"]]
 names = [arg.split("=", 1)[1] for arg in bench["plusargs"]]
-names += sorted(name[:-4] for name in os.listdir(cases)
-                if name.endswith(".txt") and name[:-4] not in names)
-missing = [name for name in names if not os.path.exists(os.path.join(cases, name + ".txt"))]
+found = {}
+for folder in reversed(folders):
+    for name in os.listdir(folder):
+        if name.endswith(".txt"):
+            found[name[:-4]] = folder
+names += sorted(name for name in found if name not in names)
+missing = [name for name in names if name not in found]
 if missing or len(names) > MAX_RUNS:
-    sys.exit(f"{cases}: missing {' '.join(missing) or 'nothing'}, {len(names)} runs")
-bench["plusargs"] = [f"+test={name} +cases={cases}" for name in names]
+    sys.exit(f"{' '.join(folders)}: missing {' '.join(missing) or 'nothing'}, {len(names)} runs")
+bench["plusargs"] = [f"+test={name} +cases={found[name]}" for name in names]
 
 with open(path, "w") as out:
     json.dump(design, out, indent=2)

@@ -1,8 +1,9 @@
-# sources of the ECO revisions: a (rounding) and ab (rounding and saturated flag)
+# sources of the ECO revisions: a (rounding), ab (rounding and saturated flag)
+# and abc (ab with the rounding select)
 ECO_SOURCE := build/eco/source
 ECO_INPUTS := rtl tb model tests design.json
 
-# copy, patches in order, design.json
+# copy, patches in order, design.json with the revision's case folders
 # A patch that needs an offset or fuzz to apply is refused as well, because the
 # base files it was made against have changed.
 define eco_copy
@@ -16,7 +17,7 @@ for patch in $(2); do \
     patch -d $(ECO_SOURCE)/$(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch >> $$log 2>&1 \
         || { cat $$log; echo "eco-source: $$patch failed on $(ECO_SOURCE)/$(1)"; exit 1; }; \
 done
-python3 eco/copy_design.py $(ECO_SOURCE)/$(1)
+python3 eco/copy_design.py $(ECO_SOURCE)/$(1) $(3)
 endef
 
 .PHONY: eco-source
@@ -24,3 +25,4 @@ endef
 eco-source:
 	$(call eco_copy,a,eco/a_rounding.patch)
 	$(call eco_copy,ab,eco/a_rounding.patch eco/b_saturation_flag.patch)
+	$(call eco_copy,abc,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch,eco_c eco)

@@ -18,6 +18,10 @@ OUTPUT = os.path.join(HERE, "..", "tests", "cases")
 CTRL, LINES, STATUS = 0x00, 0x04, 0x08
 OKAY, SLVERR = 0, 2
 CTRL_RESET, LINES_RESET = 0x106, 0xFF
+# CTRL fields: max_lag and window_16, and truncate (bit 4) in the ECO C revision
+CTRL_FIELDS, CTRL_FIELDS_ECO_C = 0x107, 0x117
+# fields that a row takes at its start
+ROW_FIELDS = 0x17
 
 
 def pack(samples, beat):
@@ -38,15 +42,15 @@ def line_state(engine):
     return state
 
 
-def register_write(ctrl, lines, addr, data, strb):
+def register_write(ctrl, lines, addr, data, strb, fields=CTRL_FIELDS):
     """New CTRL and LINES, whether frame_error is cleared, and the response."""
     word = (addr >> 2) & 0x3F
     clear = False
     if word == 0:
-        if strb & 1:
-            ctrl = (ctrl & ~0x7) | (data & 0x7)
-        if strb & 2:
-            ctrl = (ctrl & ~0x100) | (data & 0x100)
+        for lane in range(4):
+            if strb >> lane & 1:
+                mask = fields & (0xFF << 8 * lane)
+                ctrl = (ctrl & ~mask) | (data & mask)
     elif word == 1:
         if strb & 1:
             lines = data & 0xFF
@@ -81,6 +85,8 @@ def register_write(ctrl, lines, addr, data, strb):
 class Case:
     # the ECO revision: rounding in the align stage and the saturated flag
     eco = False
+    # ECO C: the ECO revision with CTRL bit 4, truncate
+    eco_c = False
 
     def __init__(self, name, seed, title):
         self.name = name
@@ -104,6 +110,9 @@ class Case:
         self.ties = [0, 0]
         self.largest = 0
         self.rounded = 0
+        # rows whose pixel tells truncate apart, and loud rows that could not
+        self.truncated = 0
+        self.untold = 0
 
     # records
     def emit(self, text):
@@ -117,6 +126,7 @@ class Case:
 
     def sync_registers(self, engine):
         engine.max_lag = self.ctrl & 7
+        engine.truncate = (self.ctrl >> 4) & 1
         engine.window_16 = (self.ctrl >> 8) & 1
         engine.lines_active = self.lines
 
@@ -135,16 +145,16 @@ class Case:
 
     # channel stream
     def beats(self, line, first, samples, gaps, entry, race, length=4, last_at=3, start_race=0,
-              fourth=0):
+              fourth=0, race_margin=0):
         """Beats of one run; a race group on the first beat compares the write with
-        that beat's edge, one on the last beat with the row start an edge later.
-        The fourth beat's hold class is 1 on an active line, 0 on an inactive one
-        and 2 where a race decides."""
+        that beat's edge plus race_margin, one on the last beat with the row start
+        an edge later. The fourth beat's hold class is 1 on an active line, 0 on an
+        inactive one and 2 where a race decides."""
         for beat in range(length):
             user = line | (8 if first else 0) if beat == 0 else self.rng.randrange(16)
             group, margin = 0, 0
             if beat == 0 and race:
-                group = race
+                group, margin = race, race_margin
             if beat == length - 1 and start_race:
                 group, margin = start_race, 1
             last = int(beat == last_at)
@@ -154,22 +164,28 @@ class Case:
             hold = fourth if beat == 3 else 0
             self.emit(f"B {gap} {user:x} {last} {data:016x} {tag} {group} {margin} {hold}")
 
-    def row(self, line, samples, first=False, gaps=(0, 0, 0, 0), lag_alt=None, race=0):
-        """One complete row; returns its entry number or 0."""
+    def row(self, line, samples, first=False, gaps=(0, 0, 0, 0), lag_alt=None, race=0,
+            truncate_alt=None, group=0, race_margin=0):
+        """One complete row; returns its entry number or 0. A row with lag_alt or
+        truncate_alt may take those settings instead, in its own group or the
+        one given."""
         self.idle = False
         self.first_run = False
-        if lag_alt is not None:
+        alternative = lag_alt is not None or truncate_alt is not None
+        if alternative:
             assert len(self.worlds) == 1
             probe = copy.deepcopy(self.worlds[0])
-            value1 = probe.row(line, first, samples, max_lag=lag_alt)
+            value1 = probe.row(line, first, samples, max_lag=lag_alt, truncate=truncate_alt)
+        if self.eco_c:
+            self.note_truncation(self.worlds[0], line, first, samples)
         values = [engine.row(line, first, samples) for engine in self.worlds]
         self.note_clips([engine.clips for engine in self.worlds])
         if self.eco and values[0] is not None:
             self.note_rounding(self.worlds[0], line)
         entry = 0
-        if lag_alt is not None:
+        if alternative:
             if values[0] is not None:
-                entry = self.add_entry(line, values[0], value1, self.new_group(), 3)
+                entry = self.add_entry(line, values[0], value1, group or self.new_group(), 3)
         elif len(values) == 1 or values[0] == values[1]:
             if values[0] is not None:
                 entry = self.add_entry(line, values[0], values[0], 0, 3)
@@ -178,7 +194,7 @@ class Case:
             entry = self.add_entry(line, values[0] or 0, values[1] or 0, self.group, mask)
         active = {value is not None for value in values}
         fourth = 2 if len(active) > 1 else int(active.pop())
-        self.beats(line, first, samples, gaps, entry, race, fourth=fourth)
+        self.beats(line, first, samples, gaps, entry, race, fourth=fourth, race_margin=race_margin)
         self.collapse()
         return entry
 
@@ -209,8 +225,8 @@ class Case:
         assert len(self.worlds) == 1
         group = self.new_group()
         old = self.worlds[0]
-        ctrl, lines, _, _ = register_write(self.ctrl, self.lines, addr, data, 0xF)
-        assert (ctrl & 7) == (self.ctrl & 7)
+        ctrl, lines, _, _ = self.register_write(addr, data, 0xF)
+        assert (ctrl & ROW_FIELDS) == (self.ctrl & ROW_FIELDS)
         new = copy.deepcopy(old)
         new.window_16 = (ctrl >> 8) & 1
         new.lines_active = lines
@@ -230,7 +246,7 @@ class Case:
         group = self.new_group()
         engine = self.worlds[0]
         probe = copy.deepcopy(engine)
-        value1 = probe.row(line, False, samples, max_lag=ctrl & 7)
+        value1 = probe.row(line, False, samples, max_lag=ctrl & 7, truncate=(ctrl >> 4) & 1)
         value0 = engine.row(line, False, samples)
         self.note_clips([engine.clips])
         entry = self.add_entry(line, value0, value1, group, 3) if value0 is not None else 0
@@ -276,6 +292,24 @@ class Case:
         rounded, _ = pixel_of(energies, pairs, engine.max_lag, True)
         self.rounded += truncated != rounded
 
+    def note_truncation(self, engine, line, first, samples):
+        probes = [copy.deepcopy(engine) for _ in range(2)]
+        values = [probe.row(line, first, samples, truncate=setting)
+                  for setting, probe in enumerate(probes)]
+        self.truncated += values[0] != values[1]
+
+    def telling(self, line, settings, first=False, tries=40):
+        """Loud samples whose pixel differs under each (max_lag, truncate) setting,
+        so that a pixel shows which of them its row took."""
+        for _ in range(tries):
+            samples = self.speckle(amplitude=127)
+            values = {copy.deepcopy(self.worlds[0]).row(line, first, samples, lag, truncate)
+                      for lag, truncate in settings}
+            if len(values) == len(settings):
+                return samples
+        self.untold += 1
+        return samples
+
     def clip_trial(self, line, samples, offset, phase):
         """A clear of saturated offered against the last clip of one row."""
         self.drain()
@@ -293,9 +327,13 @@ class Case:
         self.write(STATUS, 2)
 
     # register interface
+    def register_write(self, addr, data, strb):
+        fields = CTRL_FIELDS_ECO_C if self.eco_c else CTRL_FIELDS
+        return register_write(self.ctrl, self.lines, addr, data, strb, fields)
+
     def write(self, addr, data, strb=0xF, bready_delay=0, aw_delay=0, w_delay=0):
-        ctrl, lines, clear, resp = register_write(self.ctrl, self.lines, addr, data, strb)
-        if (ctrl & 7) != (self.ctrl & 7) and not self.idle:
+        ctrl, lines, clear, resp = self.register_write(addr, data, strb)
+        if (ctrl & ROW_FIELDS) != (self.ctrl & ROW_FIELDS) and not self.idle:
             self.drain()
         self.emit(f"W {addr:x} {data:x} {strb:x} {resp} {bready_delay} {aw_delay} {w_delay}")
         self.ctrl, self.lines = ctrl, lines
@@ -306,7 +344,7 @@ class Case:
 
     def async_write(self, addr, data, delay, sync=True):
         """A write that overlaps the stream; the caller marks the rows it may reach."""
-        ctrl, lines, clear, resp = register_write(self.ctrl, self.lines, addr, data, 0xF)
+        ctrl, lines, clear, resp = self.register_write(addr, data, 0xF)
         self.emit(f"A {addr:x} {data:x} f {resp} {delay}")
         self.ctrl, self.lines = ctrl, lines
         if clear:
@@ -321,7 +359,7 @@ class Case:
     def expected_read(self, addr):
         word = (addr >> 2) & 0x3F
         if word == 0:
-            return self.ctrl & 0x107, OKAY
+            return self.ctrl & (CTRL_FIELDS_ECO_C if self.eco_c else CTRL_FIELDS), OKAY
         if word == 1:
             return self.lines, OKAY
         if word == 2:
@@ -343,8 +381,8 @@ class Case:
             second_data, _ = self.expected_read(second_addr)
         else:
             for addr, data in ((first_addr, first_data), (second_addr, second_data)):
-                ctrl, lines, clear, _ = register_write(self.ctrl, self.lines, addr, data, 0xF)
-                assert (ctrl & 7) == (self.ctrl & 7) or self.idle
+                ctrl, lines, clear, _ = self.register_write(addr, data, 0xF)
+                assert (ctrl & ROW_FIELDS) == (self.ctrl & ROW_FIELDS) or self.idle
                 self.ctrl, self.lines = ctrl, lines
                 if clear:
                     self.frame_error = 0
@@ -359,8 +397,8 @@ class Case:
     def write_read(self, waddr, wdata, wstrb, raddr):
         assert self.saturated_known()
         old, _ = self.expected_read(raddr)
-        ctrl, lines, clear, _ = register_write(self.ctrl, self.lines, waddr, wdata, wstrb)
-        if (ctrl & 7) != (self.ctrl & 7) and not self.idle:
+        ctrl, lines, clear, _ = self.register_write(waddr, wdata, wstrb)
+        if (ctrl & ROW_FIELDS) != (self.ctrl & ROW_FIELDS) and not self.idle:
             self.drain()
         self.ctrl, self.lines = ctrl, lines
         if clear:
@@ -425,7 +463,7 @@ class Case:
 
     def save(self, folder):
         path = os.path.join(folder, self.name + ".txt")
-        revision = " --revision eco" if self.eco else ""
+        revision = " --revision eco_c" if self.eco_c else " --revision eco" if self.eco else ""
         with open(path, "w") as out:
             out.write(f"# generated by model/gen_cases.py{revision} from model/slsc_model.py: "
                       f"{self.title}\n")
@@ -545,7 +583,57 @@ def lines():
         case.row(line, case.speckle(), first=True)
     interleave(case, [7, 3, 4], 10, first_rows=False, gap=small_gaps)
     case.read_all()
+    if case.eco_c:
+        case.title += ", truncate switched at the full rate"
+        truncate_switches(case)
     return case
+
+
+def truncate_switches(case):
+    """CTRL writes that switch truncate, and max_lag in every other trial, while
+    rows of all eight lines arrive at the full rate. Each row near a write is
+    checked for one setting or the other, and where the write may land the row
+    is judged by the next row's first beat, which is accepted one edge after
+    the row starts."""
+    case.write(CTRL, CTRL_RESET)
+    case.write(LINES, LINES_RESET)
+    for index in range(8):
+        for line in range(8):
+            case.row(line, case.full_scale(), first=index == 0)
+
+    # The write is offered as the last beat of the first row below is
+    # accepted, 18 edges before that row starts, and the delays move it over
+    # one row time. Two passes with one cycle between them give both register
+    # clock phases against the row starts.
+    line = 0
+    trial = 0
+    for gap in (0, 1):
+        case.drain()
+        for index in range(2):
+            case.row(line, case.speckle(amplitude=127), gaps=(gap if index == 0 else 0, 0, 0, 0))
+            line = (line + 1) % 8
+        for delay in range(37):
+            old = (case.ctrl & 7, (case.ctrl >> 4) & 1)
+            new = (4 if trial // 2 % 2 else 6, 1 - old[1])
+            settings = [old, new] if old[0] == new[0] else [old, new, (old[0], new[1]),
+                                                            (new[0], old[1])]
+            ctrl = (case.ctrl & 0x100) | new[1] << 4 | new[0]
+            groups = [case.new_group() for _ in range(2)]
+            race = 0
+            for index, group in enumerate(groups):
+                samples = case.telling(line, settings)
+                case.row(line, samples, lag_alt=new[0], truncate_alt=new[1], group=group,
+                         race=race, race_margin=-1)
+                if index == 0:
+                    case.async_write(CTRL, ctrl, delay, sync=False)
+                race = group
+                line = (line + 1) % 8
+            case.sync_all()
+            case.row(line, case.speckle(amplitude=127), race=race, race_margin=-1)
+            line = (line + 1) % 8
+            case.join()
+            trial += 1
+    case.read_all()
 
 
 def windows():
@@ -800,6 +888,30 @@ def core_reset():
     case.read(STATUS)
     case.write(STATUS, 1)
     interleave(case, range(8), 3, first_rows=False)
+
+    # truncate is a register field, kept through core resets
+    if case.eco_c:
+        case.title += ", truncate kept through them"
+        case.write(CTRL, 0x116)
+        for index in range(8):
+            for line in range(8):
+                case.row(line, case.full_scale())
+        for delay in (0, 7, 19, 33):
+            case.row(delay % 8, case.full_scale())
+            case.core_reset(delay, 3)
+            case.read(CTRL)
+            for index in range(8):
+                for line in range(4):
+                    case.row(line, case.full_scale())
+
+        # a write during a core reset reaches the first rows after it
+        case.core_reset(1, 12, join=False)
+        case.write(CTRL, 0x106)
+        case.emit("K")
+        for index in range(8):
+            for line in range(4, 8):
+                case.row(line, case.full_scale())
+        case.read_all()
     return case
 
 
@@ -878,6 +990,29 @@ def reg_reset():
         case.collapse()
         assert len(case.worlds) == 1
     case.read_all()
+
+    # reset around a row start with truncate set: the row takes both fields
+    # from before the reset or both defaults
+    if case.eco_c:
+        case.title += ", truncate reset with max_lag"
+        case.drain()
+        for index in range(8):
+            for line in range(8):
+                case.row(line, case.full_scale())
+        settings = [(6, 0), (2, 1), (6, 1), (2, 0)]
+        for index, (gap, delay) in enumerate(trials):
+            line = index % 8
+            case.drain()
+            case.write(CTRL, 0x112)
+            case.row(line, case.speckle(amplitude=127))
+            case.read(CTRL)
+            case.drain()
+            case.reg_reset(delay, 2 + index % 4, join=False)
+            samples = case.telling(line, settings)
+            case.row(line, samples, gaps=(gap, 0, 0, 0), lag_alt=2, truncate_alt=1)
+            case.emit("K")
+            case.row(line, case.telling(line, settings[:2]))
+        case.read_all()
     return case
 
 
@@ -961,7 +1096,41 @@ def axi():
             case.row(index, case.speckle(), first=True)
     case.write(CTRL, 0x106)
     case.read_all()
+    if case.eco_c:
+        case.title += ", truncate and the reserved bits beside it"
+        truncate_register(case)
     return case
+
+
+def truncate_register(case):
+    # truncate with its byte lane and the reserved bits beside it
+    for data, strb in ((0x10, 0x1), (0xFFFFFFEF, 0xE), (0xFFFFFFFF, 0xE), (0xEF, 0x1),
+                       (0xFFFFFFEF, 0xF), (0x18, 0x1), (0xFFFFFFFF, 0x1), (0x00000100, 0xF)):
+        case.write(CTRL, data, strb)
+        case.read(CTRL)
+    case.write(0x03, 0x116)
+    case.read(CTRL)
+    case.write(0x01, 0x006, 0x1)
+    case.read(0x02)
+    case.write_read(CTRL, 0x112, 0x1, CTRL)
+    case.write_read(CTRL, 0x105, 0xF, CTRL)
+    case.write_read(CTRL, 0x116, 0xF, LINES)
+    case.request_behind(1, CTRL, 0x006, CTRL, 0x11F)
+    case.read_all()
+    case.request_behind(0, CTRL, 0, STATUS, 0)
+    case.write(CTRL, 0x106)
+
+    # the value reaches the rows, loud enough for it to tell
+    for line in (1, 5):
+        for index in range(8):
+            case.row(line, case.full_scale(), first=index == 0)
+    for ctrl in (0x116, 0x106, 0x014, 0x104, 0x116):
+        case.write(CTRL, ctrl)
+        for line in (1, 5):
+            for _ in range(2):
+                case.row(line, case.telling(line, [(ctrl & 7, 0), (ctrl & 7, 1)]))
+    case.write(CTRL, 0x106)
+    case.read_all()
 
 
 def rounding():
@@ -1088,8 +1257,41 @@ def saturation():
     return case
 
 
+def truncation():
+    case = Case("truncation", 23, "truncate set on eight interleaved lines at the full input rate")
+    assert case.eco_c
+    case.write(CTRL, 0x116)
+    case.read(CTRL)
+
+    # loud lines, where truncation changes pixels, beside the workload's rows
+    for index in range(25):
+        for line in range(8):
+            amplitude = 127 if line % 2 else None
+            case.row(line, case.speckle(amplitude=amplitude), first=index == 0)
+
+    # the saturated flag works as before
+    coherent = [clipping_value()] * CHANNELS
+    case.drain()
+    case.read(STATUS)
+    case.row(2, coherent, first=True)
+    assert case.clipping == "sure"
+    case.drain()
+    case.read(STATUS)
+    case.write(STATUS, 2)
+    case.read(STATUS)
+
+    # rounding again from the next row on
+    case.write(CTRL, 0x106)
+    for index in range(4):
+        for line in range(1, 8, 2):
+            case.row(line, case.speckle(amplitude=127))
+    case.read_all()
+    return case
+
+
 CASES = [workload, basic, lines, windows, stalls, framing, core_reset, reg_reset, axi]
 ECO_CASES = [rounding, saturation]
+ECO_C_CASES = [axi, lines, core_reset, reg_reset, truncation]
 
 
 def check_rounding():
@@ -1103,21 +1305,27 @@ def check_rounding():
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench cases from the model.")
-    parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                        help="eco writes the cases of the ECO revision to tests/cases/eco")
+    parser.add_argument("--revision", choices=("base", "eco", "eco_c"), default="base",
+                        help="eco writes the cases of the ECO revision to tests/cases/eco, "
+                             "eco_c the ECO C revision's own cases to tests/cases/eco_c")
     args = parser.parse_args()
-    Case.eco = args.revision == "eco"
+    Case.eco = args.revision in ("eco", "eco_c")
+    Case.eco_c = args.revision == "eco_c"
     if Case.eco:
         check_rounding()
-    folder = os.path.join(OUTPUT, "eco") if Case.eco else OUTPUT
+    folder = OUTPUT if args.revision == "base" else os.path.join(OUTPUT, args.revision)
+    builds = {"base": CASES, "eco": CASES + ECO_CASES, "eco_c": ECO_C_CASES}[args.revision]
     os.makedirs(folder, exist_ok=True)
-    for build in CASES + (ECO_CASES if Case.eco else []):
+    for build in builds:
         case = build()
         case.save(folder)
         print(f"{case.name}: {len(case.entries)} pixels, {len(case.records)} records")
         if Case.eco:
             print(f"  ties {case.ties[0]} above zero and {case.ties[1]} below, largest aligned "
                   f"value {case.largest}, {case.rounded} pixels changed by rounding")
+        if Case.eco_c:
+            print(f"  {case.truncated} pixels changed by truncate, {case.untold} loud rows "
+                  f"that tell no setting apart")
 
 
 if __name__ == "__main__":

@@ -108,6 +108,8 @@ class Engine:
     def __init__(self, rounding=False):
         self.rounding = rounding
         self.max_lag = 6
+        # the ECO C revision's CTRL bit 4, which turns rounding off
+        self.truncate = 0
         self.window_16 = 1
         self.lines_active = 0xFF
         self.lines = [Line() for _ in range(8)]
@@ -120,9 +122,10 @@ class Engine:
     def restart_line(self, number):
         self.lines[number].restart = True
 
-    def row(self, number, first, samples, max_lag=None):
+    def row(self, number, first, samples, max_lag=None, truncate=None):
         """One whole row; returns the pixel or None for an inactive line.
-        The steps at which the row clipped an accumulator are left in clips."""
+        The steps at which the row clipped an accumulator are left in clips.
+        max_lag and truncate replace the register values for this row."""
         line = self.lines[number]
         self.clips = []
         if first or line.restart:
@@ -140,6 +143,8 @@ class Engine:
             for i in range(CHANNELS - lag):
                 pair_sums[(i, i + lag)] = sum(r[i] * r[i + lag] for r in line.rows)
         lag_setting = self.max_lag if max_lag is None else max_lag
-        pixel, _ = pixel_of(energies, pair_sums, lag_setting, self.rounding)
-        self.clips = clip_steps(energies, pair_sums, self.rounding)
+        truncate_setting = self.truncate if truncate is None else truncate
+        rounding = self.rounding and not truncate_setting
+        pixel, _ = pixel_of(energies, pair_sums, lag_setting, rounding)
+        self.clips = clip_steps(energies, pair_sums, rounding)
         return pixel
