@@ -469,6 +469,89 @@ check-spares-fixture: $(BUILD)/final/$(TOP).odb
 	@grep '^fail:\|^SPARES' $(SPARES)/bad/check.log
 	@echo "spares check refused the bad layout, as it should"
 
+# checks of a metal-only change on the routed grade: the spares that it used,
+# the layers and power grid that it must leave alone, and a splice through a
+# spare mux that the scan check must follow or refuse
+ECO_BEFORE ?= build/g160/flow/final/$(TOP)
+ECO_AFTER ?= build/g160c/eco/$(TOP)
+ECO_USED ?= build/g160c/eco/used.txt
+ECO_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+LAYERS := $(CHECKS)/gds_layers
+GRID := $(CHECKS)/grid
+SPLICE := $(CHECKS)/scan_splice
+
+.PHONY: spare-list-eco-c check-spares-used check-spares-used-fixture check-gds-layers check-gds-layers-fixture \
+        check-grid check-grid-fixture check-scan-splice-fixture
+
+spare-list-eco-c:
+	python3 flow/spare_list.py $(ECO_AFTER).def doc/spare_cells_eco_c.rst $(SPARES_LEFS) --used $(ECO_USED) \
+	    --title "Spare cells after ECO C"
+
+check-spares-used:
+	python3 checks/spares_check.py $(ECO_AFTER).def $(SPARES_LEFS) --used $(ECO_USED)
+
+# the check must refuse a used spare still tied off, and pass once it is off the list
+check-spares-used-fixture:
+	python3 checks/spares_break.py $(BUILD)/final/$(TOP).def $(SPARES)/used/$(TOP).def --eco $(SPARES)/used/used.txt
+	@if python3 checks/spares_check.py $(SPARES)/used/$(TOP).def $(SPARES_LEFS) --used $(SPARES)/used/used.txt \
+	    > $(SPARES)/used/check.log 2>&1; then \
+	    echo "spares check passed a used spare still tied off"; exit 1; fi
+	@grep -q '^fail: spare_g03_nand0 is on the used list, but is still tied off in group g03$$' $(SPARES)/used/check.log || \
+	    (tail $(SPARES)/used/check.log; exit 1)
+	@grep '^fail:\|^SPARES' $(SPARES)/used/check.log
+	grep -v spare_g03_nand0 $(SPARES)/used/used.txt > $(SPARES)/used/used_good.txt
+	python3 checks/spares_check.py $(SPARES)/used/$(TOP).def $(SPARES_LEFS) --used $(SPARES)/used/used_good.txt \
+	    > $(SPARES)/used/good.log 2>&1 || (tail $(SPARES)/used/good.log; exit 1)
+	@grep '^used\|^SPARES' $(SPARES)/used/good.log
+	@echo "spares check refused the used spare still tied off, as it should"
+
+check-gds-layers:
+	$(PYTHON_EXE) checks/gds_layers.py $(ECO_BEFORE).gds $(ECO_AFTER).gds --allow $(ECO_LAYERS)
+
+# the layer check must pass a Metal2 box and refuse a widened gate or a moved cell
+check-gds-layers-fixture:
+	@mkdir -p $(LAYERS)
+	$(PYTHON_EXE) checks/gds_layers_break.py $(ECO_BEFORE).gds $(LAYERS)/metal.gds --change metal
+	$(PYTHON_EXE) checks/gds_layers.py $(ECO_BEFORE).gds $(LAYERS)/metal.gds --allow $(ECO_LAYERS)
+	$(PYTHON_EXE) checks/gds_layers_break.py $(ECO_BEFORE).gds $(LAYERS)/poly.gds --change poly
+	$(PYTHON_EXE) checks/gds_layers_break.py $(ECO_BEFORE).gds $(LAYERS)/move.gds --change move
+	@if $(PYTHON_EXE) checks/gds_layers.py $(ECO_BEFORE).gds $(LAYERS)/poly.gds --allow $(ECO_LAYERS) \
+	    > $(LAYERS)/poly.log 2>&1; then echo "layer check passed a widened gate"; exit 1; fi
+	@if $(PYTHON_EXE) checks/gds_layers.py $(ECO_BEFORE).gds $(LAYERS)/move.gds --allow $(ECO_LAYERS) \
+	    > $(LAYERS)/move.log 2>&1; then echo "layer check passed a moved cell"; exit 1; fi
+	@grep -q '^GDS LAYERS FAIL: not allowed to differ: GatPoly.drawing,' $(LAYERS)/poly.log && \
+	    grep -q '^fail: sg13g2_.* is only in the second layout' $(LAYERS)/move.log || \
+	    (tail $(LAYERS)/poly.log $(LAYERS)/move.log; exit 1)
+	@grep -h '^fail:\|^GDS' $(LAYERS)/poly.log $(LAYERS)/move.log
+	@echo "layer check refused the widened gate and the moved cell, as it should"
+
+check-grid:
+	python3 checks/grid_unchanged.py $(ECO_BEFORE).def $(ECO_AFTER).def
+
+# the grid check must refuse a TopMetal1 strap moved by 1 um
+check-grid-fixture:
+	python3 checks/grid_unchanged_break.py $(ECO_BEFORE).def $(GRID)/bad/$(TOP).def
+	@if python3 checks/grid_unchanged.py $(ECO_BEFORE).def $(GRID)/bad/$(TOP).def > $(GRID)/bad/check.log 2>&1; then \
+	    echo "grid check passed a moved strap"; exit 1; fi
+	@grep -q '^fail: VDD TopMetal1 .* is only in the second layout$$' $(GRID)/bad/check.log || \
+	    (tail $(GRID)/bad/check.log; exit 1)
+	@grep '^fail:\|^GRID' $(GRID)/bad/check.log
+	@echo "grid check refused the moved strap, as it should"
+
+# the scan check must follow a logged splice through a spare mux on scan_en,
+# and refuse one whose mux selects on test_mode
+check-scan-splice-fixture:
+	python3 checks/scan_shift_break.py --splice good $(SCAN_NETLIST) $(SPLICE)/good/$(TOP).v
+	$(SCAN_SHIFT) --record $(SPLICE)/good/splice.txt --work $(SPLICE)/good $(SPLICE)/good/$(TOP).v
+	python3 checks/scan_shift_break.py --splice select $(SCAN_NETLIST) $(SPLICE)/bad/$(TOP).v
+	@if $(SCAN_SHIFT) --record $(SPLICE)/bad/splice.txt --work $(SPLICE)/bad $(SPLICE)/bad/$(TOP).v \
+	    > $(SPLICE)/bad/check.log 2>&1; then \
+	    echo "scan shift check passed a splice whose mux selects on test_mode"; exit 1; fi
+	@grep -q '^fail: chain 0: spare_g00_mux0 before spare_g00_flop0 selects on test_mode, not on scan_en$$' \
+	    $(SPLICE)/bad/check.log || (tail $(SPLICE)/bad/check.log; exit 1)
+	@grep '^fail:\|^SCAN' $(SPLICE)/bad/check.log
+	@echo "scan shift check refused the splice through a mux off scan_en, as it should"
+
 # the scan enable's tree in shift mode, each corner in a session of its own,
 # on the routed base and sign-off's extraction of it
 SCAN_ENABLE_DB ?= $(BUILD)/final/$(TOP).odb

@@ -39,9 +39,10 @@ def read_netlist(path):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, muxes=None):
         self.cells, self.drivers, self.statements = read_netlist(path)
         self.roots = {}
+        self.muxes = muxes or {}
 
     # follow buffers and inverters back, and clock gates too if asked
     def source(self, net, through_gates=False):
@@ -87,17 +88,45 @@ class Netlist:
                     raise ValueError(f"chain {index} starts at {net or 'an open input'}")
                 return flops[::-1], net
             master, pins, _ = self.cells[cell]
-            if "SCD" not in pins or self.drivers[net][1] != "Q":
+            if self.drivers[net][1] != "Q" or not ("SCD" in pins or "D" in pins):
                 raise ValueError(f"chain {index} runs into {master} {cell}")
             if cell in seen:
                 raise ValueError(f"chain {index} loops at {cell}")
             seen.add(cell)
             flops.append(cell)
-            net = pins.get("SCD", "")
+            if "SCD" in pins:
+                net = pins["SCD"]
+            elif cell in self.muxes:
+                net = self.scan_mux(index, cell, self.muxes[cell], seen)
+            else:
+                raise ValueError(f"chain {index} runs into {master} {cell}, a flop without a scan input "
+                                 "that no log splices through a mux")
+
+    # a plain flop's D back to the logged mux, which must select A1 on scan_en
+    def scan_mux(self, index, flop, logged, seen):
+        net, inverted, mux = self.source(self.cells[flop][1]["D"])
+        master, pins, _ = self.cells[mux] if mux else ("", {}, None)
+        if mux is None or not master.startswith("sg13g2_mux2_") or self.drivers[net][1] != "X":
+            raise ValueError(f"chain {index}: {flop} was spliced through {logged}, "
+                             f"but its D comes from {master + ' ' + mux if mux else net or 'nothing'}")
+        if mux != logged:
+            raise ValueError(f"chain {index}: {flop} was spliced through {logged}, but its D comes from {mux}")
+        if inverted:
+            raise ValueError(f"chain {index} inverts between {mux} and {flop}")
+        if mux in seen:
+            raise ValueError(f"chain {index} passes {mux} twice")
+        seen.add(mux)
+        select, inverted, cell = self.source(pins.get("S", ""))
+        if cell is not None or select != "scan_en" or inverted:
+            driver = f"{self.cells[cell][0]} {cell}" if cell else select or "nothing"
+            raise ValueError(f"chain {index}: {mux} before {flop} selects on {'inverted ' if inverted else ''}"
+                             f"{driver}, not on scan_en")
+        return pins.get("A1", "")
 
 
 # Chains from the stitch log, and flops that a later change spliced in, each
-# right before a flop already in the chain.
+# right before a flop already in the chain. A plain flop is spliced through
+# a mux, which the log names.
 def read_record(paths):
     record = {}
     splices = []
@@ -105,9 +134,9 @@ def read_record(paths):
         text = Path(path).read_text()
         for match in re.finditer(r"scan: chain (\d+) on (\w+), (\d+) flops", text):
             record[int(match[1])] = (match[2], int(match[3]))
-        for match in re.finditer(r"scan: spliced (\S+) into chain (\d+) before (\S+)", text):
-            flop, index, before = (name.replace("\\", "") for name in match.groups())
-            splices.append((flop, int(index), before))
+        for match in re.finditer(r"scan: spliced (\S+) into chain (\d+) before (\S+)(?: through (\S+))?", text):
+            flop, index, before, mux = (name.replace("\\", "") if name else None for name in match.groups())
+            splices.append((flop, int(index), before, mux))
     return record, splices
 
 
@@ -144,14 +173,19 @@ def check(args):
     failures = []
 
     # chains from the netlist
-    netlist = Netlist(args.netlist)
     record, splices = read_record(args.record)
+    netlist = Netlist(args.netlist, {flop: mux for flop, _, _, mux in splices if mux})
     if sorted(record) != list(range(CHAINS)):
         failures.append(f"stitch record {args.record[0]} lists chains {sorted(record)}")
-    for flop, index, before in splices:
+    for flop, index, before, mux in splices:
         if index in record:
             clock, length = record[index]
             record[index] = (clock, length + 1)
+        for name in (flop, before, mux):
+            if name and name not in netlist.cells:
+                failures.append(f"{name}, logged in the splice of {flop} into chain {index}, is not in the netlist")
+        if mux and "SCD" in netlist.cells.get(flop, ("", {}))[1]:
+            failures.append(f"{flop} has a scan input, but was logged as spliced through {mux}")
     chains = {}
     for index in range(CHAINS):
         try:
@@ -169,7 +203,7 @@ def check(args):
             if flop in placed:
                 failures.append(f"{flop} on chains {placed[flop]} and {index}")
             placed[flop] = index
-    for flop, index, before in splices:
+    for flop, index, before, _ in splices:
         members = chains.get(index, [])
         if flop not in members:
             failures.append(f"{flop} is not on chain {index}, where it was spliced")

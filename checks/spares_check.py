@@ -3,12 +3,14 @@ import os
 import re
 import subprocess
 import sys
+from collections import Counter
 
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", help="routed DEF")
 parser.add_argument("--settings", default="flow/settings/spares.tcl")
 parser.add_argument("--lef", action="append", default=[], help="cell LEF, once per file")
 parser.add_argument("--groups", type=int, help="group count, in place of the settings' own")
+parser.add_argument("--used", help="spares that an ECO connected, an instance a line with its function after it")
 arguments = parser.parse_args()
 
 failures = []
@@ -106,7 +108,17 @@ def read_layout(path):
     return components, nets
 
 
+def read_used(path):
+    used = {}
+    for line in open(path):
+        words = line.split("#", 1)[0].split(None, 1)
+        if words:
+            used[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return used
+
+
 try:
+    used = read_used(arguments.used) if arguments.used else {}
     settings = read_settings(arguments.settings)
     lefs = arguments.lef or [os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
     masters = read_lef(lefs)
@@ -190,7 +202,57 @@ def drivers(net):
     return found
 
 
+# A spare is connected once one of its pins leaves the tie nets of its
+# group, and a tie cell once its net reaches beyond the group.
+tie_nets = {}
+for name, (group, kind, master) in spares.items():
+    if kind == "tie":
+        for pin in signal_pins(masters[master], "OUTPUT"):
+            tie_nets.setdefault(group, set()).update(pin_net.get((name, pin), []))
+
+
+def connections(name):
+    group, kind, master = spares[name]
+    found = []
+    for pin in masters[master]["pins"]:
+        for net in pin_net.get((name, pin), []):
+            if net not in tie_nets.get(group, set()):
+                found.append(net)
+            elif kind == "tie" and any(inst not in spares or spares[inst][0] != group for inst, _ in nets[net]["pins"]):
+                found.append(net)
+    return found
+
+
+for name in sorted(set(used) - set(spares)):
+    fail(f"{name} is on the used list, but is no spare of the layout")
+
+# spares that an ECO connected
+for name in sorted(set(used) & set(spares)):
+    group, kind, master = spares[name]
+    print(f"used: {name} ({master}) {used[name]}".rstrip())
+    if not connections(name):
+        fail(f"{name} is on the used list, but is still tied off in group g{group}")
+    for pin in signal_pins(masters[master], "OUTPUT"):
+        joined = pin_net.get((name, pin), [])
+        if not joined or len(nets[joined[0]]["pins"]) < 2:
+            fail(f"{name}/{pin} is on the used list, but drives nothing")
+    for pin in signal_pins(masters[master], "INPUT"):
+        joined = pin_net.get((name, pin), [])
+        if not joined:
+            fail(f"{name}/{pin} is open")
+        elif joined[0] in tie_nets.get(group, set()):
+            print(f"used: {name}/{pin} stays on {joined[0]}")
+if arguments.used:
+    listed = [spares[name] for name in used if name in spares]
+    for label, keys in (("kind", [kind for _, kind, _ in listed]), ("group", [f"g{group}" for group, _, _ in listed])):
+        counts = ", ".join(f"{key} {count}" for key, count in sorted(Counter(keys).items()))
+        print(f"used spares by {label}: {counts or 'none'}")
+
+# unused spares
 for name, (group, kind, master) in sorted(spares.items()):
+    if name in used:
+        continue
+    before = len(failures)
     for pin in signal_pins(masters[master], "OUTPUT"):
         joined = pin_net.get((name, pin), [])
         if kind == "tie" and not joined:
@@ -211,6 +273,9 @@ for name, (group, kind, master) in sorted(spares.items()):
         for net in pin_net.get((name, pin), []):
             if nets[net]["clock"]:
                 fail(f"{name}/{pin} is on the clock net {net}")
+    joined = connections(name)
+    if joined and len(failures) == before:
+        fail(f"{name} is connected to {joined[0]}, beyond the tie nets of group g{group}, but is not on the used list")
 
 # scan chains, from each scan input through flops' SCD to Q and through
 # buffers, inverters and delay cells
@@ -239,7 +304,7 @@ while front:
         for out in signal_pins(master, "OUTPUT"):
             front.extend(pin_net.get((inst, out), []))
 print(f"scan chains: {len(on_chain)} cells reached from {len(starts)} scan inputs")
-for name in sorted(on_chain & set(spares)):
+for name in sorted(on_chain & set(spares) - set(used)):
     fail(f"{name} is on a scan chain")
 for name, (group, kind, master) in sorted(spares.items()):
     if {"SCD", "SCE"} & set(masters[master]["pins"]):
