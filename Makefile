@@ -328,7 +328,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # the SDC check must refuse a hand-off SDC that sources a file
 check-sdc-fixture: $(HANDOFF)/base/$(TOP).sdc
@@ -583,6 +583,8 @@ drc-full-$(1): $(2)
 endef
 $(eval $(call drc_full,base,$(BUILD)/final/$(TOP).gds))
 $(eval $(call drc_full,eco,build/eco/flow/ab/$(TOP).gds))
+$(eval $(call drc_full,g160,build/g160/flow/final/$(TOP).gds))
 
 include eco/layout.mk
 include speed/g160.mk
+include speed/g160c.mk

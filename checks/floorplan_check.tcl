@@ -227,6 +227,43 @@ proc clock_port {iterm} {
     return ""
 }
 
+# the port that drives a net through buffers and inverters, with the
+# count of inversions
+proc net_port {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $inverted] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {1 - $inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# A flop without a scan input joins a chain behind a mux that scan_en
+# selects, whose selected input is the chain's bit.
+proc spliced_flop {iterm} {
+    set mux [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "A1" || ![string match sg13g2_mux2_* [[$mux getMaster] getName]]} { return "" }
+    if {[net_port [[$mux findITerm S] getNet]] ne {scan_en 0}} { return "" }
+    set out [[$mux findITerm X] getNet]
+    if {$out eq "NULL"} { return "" }
+    foreach load [$out getITerms] {
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [$flop findITerm SCD] eq "NULL" && [$flop findITerm Q] ne "NULL"} {
+            return $flop
+        }
+    }
+    return ""
+}
+
 # The chain goes from each SCD on a net to that flop's Q, and through
 # buffers, inverters and delay cells alone, which repair may have put there,
 # to the next SCD or to the scan output.
@@ -237,6 +274,8 @@ proc chain_step {net} {
         foreach net $front {
             foreach iterm [$net getITerms] {
                 if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+                set flop [spliced_flop $iterm]
+                if {$flop ne ""} { return [list flop $flop] }
             }
             foreach bterm [$net getBTerms] {
                 if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }

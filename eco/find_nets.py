@@ -566,6 +566,160 @@ def status_task(design, seed):
     return found
 
 
+# ECO C: where truncation enters each lag unit's align stage
+# A net that carries the rounding bit alone is forced to round nothing. Where
+# synthesis folded the bit into the shifter's last level, the bit sits in two
+# nets, one for even shifts and one for odd, each forced under its own shift
+# parity.
+def truncate_task(design, unit, lag, seed):
+    task = Task(design, seed)
+    rng = random.Random(seed)
+    exponents = [(index // 16, index % 16) for index in range(256)]
+    exponents += [(rng.randrange(16), rng.randrange(16)) for _ in range(WIDTH - 256)]
+    sums = [rng.getrandbits(20) for _ in range(WIDTH)]
+    task.field("read_sum", [f"{unit}.read_sum[{k}]" for k in range(20)], sums)
+    task.field("exp_i", [f"u_recip.g_lag[{lag}].exponent_i[{k}]" for k in range(4)], [e[0] for e in exponents])
+    task.field("exp_j", [f"u_recip.current_exponent[{k}]" for k in range(4)], [e[1] for e in exponents])
+    flops = {k: design.register(f"{unit}.align_sum[{k}]") for k in range(17)}
+    endpoints = {k: design.pin_net(flop, "D") for k, flop in flops.items()}
+    simulation = task.run(endpoints.values())
+
+    shifts = [i + j for i, j in exponents]
+    shifted = [((signed(value, 20) << shift) & ((1 << 21) - 1)) for value, shift in zip(sums, shifts)]
+    rounded = [min(signed(x >> 4, 17) + ((x >> 3) & 1), 65535) & 0x1FFFF for x in shifted]
+    for k, net in endpoints.items():
+        task.check(f"{unit} align_sum[{k}] D", net, [(x >> k) & 1 for x in rounded])
+    truncated = {k: pack([(x >> (k + 4)) & 1 for x in shifted]) for k in endpoints}
+
+    def truncates(forced):
+        fields = dict(task.fields)
+        fields.update(forced)
+        trial = Simulation(design, fields, seed)
+        return all(trial.value(net) == truncated[k] for k, net in endpoints.items())
+
+    def usable(net):
+        return design.driver.get(net, ("PIN",))[0] != "PIN" and design.loads.get(net, 0) < FANOUT_LIMIT
+
+    round_bit = pack([(x >> 3) & 1 for x in shifted])
+    for net, value in sorted(simulation.values.items()):
+        if not usable(net) or value not in (round_bit, ~round_bit & MASK):
+            continue
+        inverted = int(value != round_bit)
+        if truncates({net: MASK if inverted else 0}):
+            return {"round": (net, inverted, simulation.depth[net], 1)}
+
+    # split by shift parity, below a shift of four
+    parity = pack([s & 1 for s in shifts])
+    low = pack([s < 4 for s in shifts])
+    even = ~parity & low & MASK
+    odd = parity & low
+    not_round = ~round_bit & MASK
+    select = {}
+    for net, value in simulation.values.items():
+        if usable(net) and value in (parity, ~parity & MASK):
+            key = "odd" if value == parity else "even"
+            if key not in select or simulation.depth[net] < simulation.depth[select[key]]:
+                select[key] = net
+    if len(select) < 2:
+        raise NotFound(f"{unit}: no single rounding net and no shift parity net")
+    evens = [net for net, value in simulation.values.items() if usable(net) and value & even == not_round & even]
+    odds = [net for net, value in simulation.values.items() if usable(net) and value & odd == not_round & odd]
+    for even_net in sorted(evens, key=lambda net: simulation.depth[net]):
+        for odd_net in sorted(odds, key=lambda net: simulation.depth[net]):
+            forced = {even_net: simulation.values[even_net] | even, odd_net: simulation.values[odd_net] | odd}
+            if even_net != odd_net and truncates(forced):
+                return {"round_even": (even_net, 1, simulation.depth[even_net], len(evens)),
+                        "round_odd": (odd_net, 1, simulation.depth[odd_net], len(odds)),
+                        "shift_even": (select["even"], 0, simulation.depth[select["even"]], 1),
+                        "shift_odd": (select["odd"], 0, simulation.depth[select["odd"]], 1)}
+    raise NotFound(f"{unit}: no net pair carries the rounding bit")
+
+
+# the register bit's write, reset and read, beside max_lag's
+def register_c_task(design, seed):
+    task = Task(design, seed)
+    rng = random.Random(seed)
+
+    def word_address():
+        return (rng.choice([0, 0, 1, 2, 3, rng.randrange(64)]) << 2) | rng.randrange(4)
+
+    count = range(WIDTH)
+    task.port("araddr", [f"s_axil_araddr[{k}]" for k in range(8)], [word_address() for _ in count])
+    task.port("awaddr", [f"s_axil_awaddr[{k}]" for k in range(8)], [word_address() for _ in count])
+    for name in ("arvalid", "awvalid", "wvalid"):
+        task.port(name, [f"s_axil_{name}"], [int(rng.random() < 0.7) for _ in count])
+    task.port("wstrb", [f"s_axil_wstrb[{k}]" for k in range(4)], [rng.getrandbits(4) for _ in count])
+    task.port("wdata", [f"s_axil_wdata[{k}]" for k in range(32)], [rng.getrandbits(32) for _ in count])
+    for name in ("read_ready", "write_ready"):
+        task.field(name, [f"u_reg_if.{name}"], [int(rng.random() < 0.7) for _ in count])
+    reset_word(task, rng, "u_reg_reset", "reg_rst_n")
+    task.field("max_lag0", ["u_reg_if.max_lag[0]"], [rng.getrandbits(1) for _ in count])
+    task.field("lines4", ["u_reg_if.lines_active[4]"], [rng.getrandbits(1) for _ in count])
+    task.field("read_value4", ["u_reg_if.read_value[4]"], [rng.getrandbits(1) for _ in count])
+    lag_flop = design.register("u_reg_if.max_lag[0]")
+    read_flop = design.register("u_reg_if.read_value[4]")
+    lag_d = design.pin_net(lag_flop, "D")
+    read_d = design.pin_net(read_flop, "D")
+    others = [design.pin_net(design.register(name), "D") for name in
+              ("u_reg_if.lines_active[4]", "u_reg_if.read_value[0]", "u_reg_if.read_value[8]")]
+    task.run([lag_d, read_d] + others)
+
+    words = task.words
+    reset = words["reset"]
+    write_fire = [r & a & d for r, a, d in zip(words["write_ready"], words["awvalid"], words["wvalid"])]
+    write_low = [f & ((a >> 2) == 0) & (s & 1) for f, a, s in zip(write_fire, words["awaddr"], words["wstrb"])]
+    read_fire = [r & v for r, v in zip(words["read_ready"], words["arvalid"])]
+    read_word = [a >> 2 for a in words["araddr"]]
+
+    # max_lag[0] resets to 0 exactly as the new bit does
+    task.check("max_lag[0] D", lag_d, [r & ((d & 1) if w else q) for r, w, d, q in
+                                       zip(reset, write_low, words["wdata"], words["max_lag0"])])
+    select = [l if word == 1 else 0 for word, l in zip(read_word, words["lines4"])]
+    task.check("read_value[4] D", read_d, [r & (s if f else q) for r, f, s, q in
+                                           zip(reset, read_fire, select, words["read_value4"])])
+
+    found = {"lag_flop": lag_flop, "read_flop": read_flop, "read_d": read_d}
+    found["write_low"] = task.search("CTRL write of byte 0", write_low)
+    found["running"] = task.search("register reset released", reset)
+    found["data4"] = task.search("write data bit 4", [(d >> 4) & 1 for d in words["wdata"]])
+    read_ctrl = [r & f & (word == 0) for r, f, word in zip(reset, read_fire, read_word)]
+    found["read_ctrl"] = task.search("CTRL read accepted", read_ctrl, required=False)
+    if found["read_ctrl"] is None:
+        del found["read_ctrl"]
+        found["read_ctrl_address"] = task.search("read address of CTRL", [word == 0 for word in read_word])
+        found["read_fire"] = task.search("read accepted while running", [r & f for r, f in zip(reset, read_fire)])
+    return found
+
+
+# row start, the pair valid of lag 1, and the core reset
+def schedule_task(design, seed):
+    task = Task(design, seed)
+    rng = random.Random(seed)
+    count = range(WIDTH)
+    task.field("max_lag0", ["u_reg_if.max_lag[0]"], [rng.getrandbits(1) for _ in count])
+    task.field("row_max_lag0", ["u_sched.row_max_lag[0]"], [rng.getrandbits(1) for _ in count])
+    row_flop = design.register("u_sched.row_max_lag[0]")
+    row_d = design.pin_net(row_flop, "D")
+    simulation = task.run([row_d])
+    words = task.words
+    new, old, target = pack(words["max_lag0"]), pack(words["row_max_lag0"]), simulation.value(row_d)
+    starts = []
+    for net, value in simulation.values.items():
+        if design.driver.get(net, ("PIN",))[0] == "PIN" or design.loads.get(net, 0) >= FANOUT_LIMIT:
+            continue
+        if value not in (0, MASK) and (value & new) | (~value & old & MASK) == target:
+            starts.append((simulation.depth[net], design.loads[net], net))
+    if not starts:
+        raise NotFound("no row start net with fanout to spare loads row_max_lag[0]")
+    depth, _, start = min(starts)
+    found = {"row_flop": row_flop, "start": (start, 0, depth, len(starts))}
+    valid = design.pin_net(design.register("u_pair_buffer.delay_valid[4][0]"), "Q")
+    if design.loads.get(valid, 0) >= FANOUT_LIMIT:
+        raise NotFound(f"pair_valid[0] ({plain(valid)}) is at the fanout limit")
+    found["pair_valid0"] = valid
+    return found
+
+
 # output
 def tcl_word(text):
     return "{" + text + "}"
@@ -610,7 +764,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eco", choices=["a", "b"], action="append", required=True)
+    parser.add_argument("--eco", choices=["a", "b", "c"], action="append", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -625,6 +779,11 @@ def main():
                 found.setdefault(f"u_lag{lag}", {}).update(clip_task(design, f"u_lag{lag}", args.seed + 10 + lag))
             found["u_reg_if"] = register_task(design, args.seed + 20)
             found["u_status"] = status_task(design, args.seed + 21)
+        if "c" in args.eco:
+            for lag in range(1, 7):
+                found[f"u_lag{lag}"] = truncate_task(design, f"u_lag{lag}", lag, args.seed + 30 + lag)
+            found["u_reg_if"] = register_c_task(design, args.seed + 40)
+            found["u_sched"] = schedule_task(design, args.seed + 41)
     except NotFound as error:
         print(f"NET SEARCH FAIL: {error}")
         return 1
