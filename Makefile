@@ -249,7 +249,7 @@ check-assertions-fixture:
 
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CHECKS_CI := check-function check-function-eco check-cases ci-flow check-scan-shift check-scan-shift-fixture \
+CHECKS_CI := check-function check-function-eco check-function-eco-c check-cases ci-flow check-scan-shift check-scan-shift-fixture \
              check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
 
 .PHONY: check check-function check-function-eco check-function-eco-c check-cases
@@ -376,12 +376,15 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
 signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
+	$(MAKE) --no-print-directory g160c-handoff g160c-synth
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
 	signoff run signoff/$(TOP)_eco.toml --out $(ECO_FLOW)/signoff
 	signoff run signoff/$(TOP)_160.toml --out $(G160_FLOW)/signoff
+	signoff run signoff/$(TOP)_160c.toml --out $(G160C)/signoff
 	$(MAKE) --no-print-directory signoff-checks-base
 	$(MAKE) --no-print-directory signoff-checks-eco
 	$(MAKE) --no-print-directory g160-checks
+	$(MAKE) --no-print-directory g160c-checks g160c-fixtures g160c-masks
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -584,6 +587,7 @@ endef
 $(eval $(call drc_full,base,$(BUILD)/final/$(TOP).gds))
 $(eval $(call drc_full,eco,build/eco/flow/ab/$(TOP).gds))
 $(eval $(call drc_full,g160,build/g160/flow/final/$(TOP).gds))
+$(eval $(call drc_full,g160c,build/g160c/eco/$(TOP).gds))
 
 include eco/layout.mk
 include speed/g160.mk

@@ -160,6 +160,7 @@ write_spares $out
 check_fanout
 if {[llength $::eco_cells]} { place_new_cells ECO_C }
 route_metal $out
+lef_via_resistance
 write_results $out
 for {set round 1} {[llength [set misses [hold_misses]]] && $round <= 2} {incr round} {
     puts "eco: hold misses at [join $misses {, }]"

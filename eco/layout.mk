@@ -75,8 +75,8 @@ eco-compare: $(ECO_FLOW)/a/$(TOP).odb $(ECO_FLOW)/ab/$(TOP).odb $(ECO_FLOW)/base
 
 # each revision's routed netlist against its patched RTL
 # The base synthesis gives the hints, since the ECOs leave its logic in place.
-$(ECO_SOURCE)/a/design.json $(ECO_SOURCE)/ab/design.json &: eco/a_rounding.patch eco/b_saturation_flag.patch \
-    eco/source.mk design.json $(wildcard rtl/*.sv)
+$(ECO_SOURCE)/a/design.json $(ECO_SOURCE)/ab/design.json $(ECO_SOURCE)/abc/design.json &: eco/a_rounding.patch \
+    eco/b_saturation_flag.patch eco/c_truncate.patch eco/copy_design.py eco/source.mk design.json $(wildcard rtl/*.sv)
 	$(MAKE) --no-print-directory eco-source
 
 ECO_EQUIV := $(shell mkdir -p build/eco && realpath build/eco)/equiv

@@ -108,3 +108,21 @@ foreach neighbour $eco_neighbours {
 }
 close $report
 puts [read [open $out/touched_$corner.txt]]
+
+# the worst hold endpoints, for a side-by-side of both extractions
+if {$corner eq "fast"} {
+    set slacks {}
+    foreach inst [$block getInsts] {
+        foreach pin {D SCD} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"] slack_min]
+            if {$slack ne "INF"} { lappend slacks [list $slack "[$inst getName]/$pin"] }
+        }
+    }
+    set report [open $out/worst_fast.txt w]
+    foreach entry [lrange [lsort -real -index 0 $slacks] 0 199] {
+        puts $report [format "%-60s %9.3f" [lindex $entry 1] [lindex $entry 0]]
+    }
+    close $report
+}

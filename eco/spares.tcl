@@ -238,3 +238,28 @@ proc route_metal {out} {
     set ::eco_antenna $violations
     set ::eco_touched {}
 }
+
+# The flow's RC script leaves the cut layers at a small fraction of the
+# technology LEF's via resistance, which sign-off's extraction takes. The
+# change is timed on the LEF's values, so that its hold is judged as
+# sign-off judges it.
+proc lef_via_resistance {} {
+    set cut 0
+    set values {}
+    set lef [open $::tech_lef]
+    foreach line [split [read $lef] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set cut 0 }
+            TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            END { set cut 0 }
+            RESISTANCE { if {$cut && [string is double -strict [lindex $words 1]]} { dict set values $layer [lindex $words 1] } }
+        }
+    }
+    close $lef
+    if {![dict size $values]} { error "no via resistance in $::tech_lef" }
+    dict for {layer ohms} $values {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        puts "eco: $layer at $ohms ohm a cut"
+    }
+}

@@ -29,6 +29,22 @@ slsc_160,setup_slack_ns,0.11733
 slsc_160,synth_cells,37953
 slsc_160,timed_endpoints,22974
 slsc_160,wire_length_um,3.54128e+06
+slsc_160c,bench_cycles_per_pixel,32
+slsc_160c,bench_pixel_latency_cycles,64
+slsc_160c,cell_area_um2,671695
+slsc_160c,core_area_um2,4.10253e+06
+slsc_160c,die_area_um2,4.19794e+06
+slsc_160c,eco_cells_changed,7
+slsc_160c,excepted_endpoints,14
+slsc_160c,exceptions,8
+slsc_160c,hold_slack_ns,0.07375
+slsc_160c,max_delays_ns,3
+slsc_160c,period_ns,6.25
+slsc_160c,power_mw,115.981
+slsc_160c,setup_slack_ns,0.1225
+slsc_160c,synth_cells,38574
+slsc_160c,timed_endpoints,22982
+slsc_160c,wire_length_um,3.54938e+06
 slsc_eco,bench_cycles_per_pixel,32
 slsc_eco,bench_pixel_latency_cycles,64
 slsc_eco,cell_area_um2,657989

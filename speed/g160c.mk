@@ -58,6 +58,14 @@ g160c-report-signoff: $(foreach when,before after,$(foreach corner,slow fast,$(G
 	python3 eco/touched_table.py $^ > $(G160C_REPORT)/touched_signoff.txt
 	@cat $(G160C_REPORT)/touched_signoff.txt
 
+# The change is judged for hold on sign-off's extraction, and its worst
+# endpoints are read on both.
+.PHONY: g160c-hold
+g160c-hold: $(G160C_REPORT)/after_flow_fast/touched_fast.txt $(G160C_REPORT)/after_signoff_fast/touched_fast.txt
+	python3 eco/hold_readings.py $(G160C_REPORT)/after_flow_fast/worst_fast.txt \
+	    $(G160C_REPORT)/after_signoff_fast/worst_fast.txt > $(G160C_REPORT)/hold_readings.txt
+	@cat $(G160C_REPORT)/hold_readings.txt
+
 # the trial of a change in the metal layers alone, with spares at the
 # rounding nets too, timed as the change is
 G160C_TRIAL := $(G160C)/spares_only
@@ -143,3 +151,18 @@ g160c-floorplan-fixture: $(G160C_ECO)/$(TOP).odb
 	    (grep -v '^read' $(G160C_CHECKS)/floorplan_bad/check.log | tail; exit 1)
 	@grep '^fail:\|^FLOORPLAN' $(G160C_CHECKS)/floorplan_bad/check.log | cut -c1-160
 	@echo "floorplan check refused the splice off scan_en, as it should"
+
+# setup by path class after the change, on sign-off's slow extraction
+.PHONY: g160c-paths
+g160c-paths: $(G160C_AFTER_SIGNOFF)/$(G160C_SPEF_slow)
+	@mkdir -p $(G160C)/paths
+	STAGE_IN=$(G160C_ECO)/$(TOP).odb STAGE_OUT=$(G160C)/paths STAGE_SPEF=$< $(G160_ENV) \
+	$(PNR_RUN) flow/report_paths.tcl > $(G160C)/paths/log.txt 2>&1 || (tail -20 $(G160C)/paths/log.txt; exit 1)
+	@cat $(G160C)/paths/path_classes.txt
+
+# each check that ECO C brought must refuse its bad input
+.PHONY: g160c-fixtures
+g160c-fixtures: $(G160C_ECO)/$(TOP).gds
+	$(MAKE) --no-print-directory g160c-floorplan-fixture check-gds-layers-fixture check-grid-fixture
+	$(G160_MAKE) check-spares-used-fixture
+	$(G160_MAKE) check-scan-splice-fixture SCAN_NETLIST=$(G160_FLOW)/final/$(TOP).v
