@@ -227,3 +227,96 @@ bench runs named here use the ECO revision's cases.
      - The case generator's check of the model's rule at and above 65535.5
        (``make check-cases``); bench run ``rounding`` at 65472 and at ties of
        65408.5. The hold itself cannot be driven from the ports.
+
+ECO C plan
+----------
+
+The plan for ECO C on the speed grade's routed layout was reviewed from the
+requirements, the plan and the released speed grade (RTL, specification,
+spare list and sign-off configuration), across ordinary operation, limits
+and mode changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - A flop loaded at row start changes before its row's align stage
+       ends. Row A starts at cycle 1 with ``truncate`` 1, a write clears
+       it, row B starts at cycle 33; lag m aligns pair s at about cycle
+       10 + s, so pairs 23 to 31 of row A would be rounded. ``max_lag``'s
+       staging only serves the pixel unit, after step 31.
+     - The setting follows its row through two core stages:
+       ``row_truncate``, loaded at row start, and ``align_truncate``, loaded
+       while lag 1 has no pair, so it takes the row's value as the row's
+       first pair enters the align stage and holds it to the last.
+     - Bench run ``lines`` of the ECO C cases: ``truncate`` toggled between
+       rows at full rate with lines interleaved, writes at every phase of a
+       row on both register clock phases, two of them at the row-start
+       edge, checked pixel by pixel against the model. It fails on RTL
+       copies that give the lag units the register or ``row_truncate``
+       directly, or load ``align_truncate`` every cycle.
+   * - C2
+     - serious
+     - An asynchronous-reset spare flop on the register domain's
+       synchronized reset clears one ``reg_clk`` edge before the other CTRL
+       fields, which load their defaults through D; a row start in those
+       core cycles would take ``truncate`` 0 with the old ``max_lag``.
+     - ``truncate`` resets through D with the register file. Its spare
+       flop's reset pin is on the register file's tied-high net, which had a
+       free load, so no inverter on a tie-low was needed.
+     - Bench run ``reg_reset`` of the ECO C cases (a row right after the
+       reset takes ``truncate`` 0 with ``max_lag`` 6); the routed netlist
+       proved equal to the ECO C RTL (``make g160c-equiv``, sign-off
+       ``equiv`` and ``rtl``).
+   * - C3
+     - serious
+     - The bench allows twelve runs; the ECO revision runs eleven, and four
+       new cases would make fourteen.
+     - The register access, the bit switch and both resets go into ECO C
+       versions of ``axi``, ``lines``, ``core_reset`` and ``reg_reset``;
+       ``truncation`` is the one new run.
+     - Sign-off ``design`` and ``bench`` checks of ECO C: 12 runs, all
+       passing.
+   * - C4
+     - serious
+     - No gated leaf loads ``max_lag``, and leaves are filled to the
+       fanout limit of 8, so a ninth sink would fail the electrical check
+       and slow a leaf whose row registers hold +0.086 ns.
+     - Each new flop takes a leaf with a free sink near its spare: the
+       register on the register file's gated leaf (5 to 6 sinks), the two
+       core stages on ungated leaves (7 to 8 and 3 to 4) behind spare hold
+       muxes, one mux a group.
+     - Sign-off ``electrical`` and ``clocks`` checks; hold of the touched
+       leaves before and after (``make g160c-report-signoff``): +0.113 to
+       +0.109, +0.240 to +0.227 and +0.178 to +0.155 ns.
+   * - C5
+     - serious
+     - The scan shift check follows chains only through cells with a scan
+       input, so a spare plain flop behind a spare mux stops it.
+     - The check follows a logged splice of a plain flop whose D comes from
+       a mux selected by ``scan_en``, and the ECO stage logs each splice.
+       The floorplan check follows the same structure.
+     - Scan shift check through every chain of the ECO C netlist (lengths
+       32, 600, 600, 601, 600, 600, 601, 600); its fixture with the mux on
+       ``test_mode`` fails, as does the floorplan check's.
+
+Lesser points taken: the power grid's shapes are compared on every layer
+(58,638 shapes unchanged, ``checks/grid_unchanged.py``); ECO C's spare list
+is a page of its own and the grade's stays; the spare check tells used
+spares from unused ones and refuses a listed spare that is still tied
+off; the align stage's estimate with a single-strength spare is the
+spares-only trial (``make g160c-spares-only``), which showed the spares
+too far from the rounding nets.
+
+Release 1.1's review findings are answered in the run records: the kit's
+extra and density DRC rules on both GDS files (full DRC deck), hold judged
+on sign-off's extraction with both readings of the worst endpoints, and the
+setup and hold margins by class after the change (ECO C on the speed
+grade).

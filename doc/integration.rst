@@ -238,16 +238,72 @@ Spare gates are tied low through tie cells of their own and their outputs
 are open. A metal-only fix joins a spare's inputs and output to the nets
 it needs and leaves the tie cell on the rest.
 
+ECO C
+-----
+
+ECO C adds CTRL bit 4, ``truncate`` (read/write with ``wstrb[0]``, reset 0),
+to the speed grade. Software that leaves the bit at 0 sees the speed
+grade's pixels; at 1 the align stage truncates and the pixels are the base
+revision's. A row takes the bit at its start (:doc:`specification`,
+section ECO C revision). Outline, pins, pin order, clock tree and power
+grid are the speed grade's. What the chip must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Speed grade (release 1.1)
+     - ECO C
+   * - CTRL bit 4
+     - reserved, reads 0
+     - ``truncate``
+   * - mask layers that differ from release 1.1's GDS
+     - none
+     - Activ, GatPoly, Cont, pSD, NWell, Metal1 to Metal5, Via1 to Via4
+   * - mask layers unchanged
+     - all
+     - TopVia1, TopMetal1, and every layer the block does not draw
+   * - scan chain lengths, chains 0 to 7
+     - 31, 600, 600, 600, 600, 600, 600, 600
+     - 32, 600, 600, 601, 600, 600, 601, 600
+   * - port register insertion delay, core_clk and reg_clk, slow
+     - 2.101, 2.072 ns
+     - 2.103, 2.067 ns
+   * - typical, fast
+     - 1.331, 1.290 ns; 0.887, 0.868 ns
+     - 1.333, 1.287 ns; 0.888, 0.867 ns
+   * - power on the full-rate workload
+     - 115.9 mW
+     - 116.0 mW
+   * - spare gates left
+     - 504
+     - 488 (``doc/spare_cells_eco_c.rst``)
+
+The base layers change because seven gates are new cells beside the lag
+units' rounding nets, where no spare lay near enough. The scan chains take
+the three new flops in the middle of chains 0, 3 and 6, so a tester's
+patterns for the speed grade must be regenerated for those chains; the
+chains' ends and their ports are unchanged.
+
+ECO C's timing views are extracted with the technology LEF's via
+resistance, as sign-off extracts. The speed grade's committed views took
+the flow's value, a tenth of it, so they read ``core_clk``'s insertion
+about 0.08 ns early (minimum and maximum 1.438 and 1.980 ns at the slow
+corner, against 1.515 and 2.055 ns in ECO C's views for the same tree).
+
 Hand-off views
 --------------
 
-The block is handed off in two revisions and a speed grade: the base
-layout, the ECO revision (rounding and saturation flag), which keeps the
-outline, pins, power grid and clock structure of the base, and the 160 MHz
-speed grade of the ECO revision. The views of each are written from its
-routed database into ``build/handoff/base/``, ``build/handoff/eco/`` or
-``build/handoff/g160/`` by ``make handoff-base``, ``make handoff-eco`` or
-``make handoff-g160``, and ``make handoff`` builds the two revisions.
+The block is handed off in two revisions and a speed grade with its ECO:
+the base layout, the ECO revision (rounding and saturation flag), which
+keeps the outline, pins, power grid and clock structure of the base, the
+160 MHz speed grade of the ECO revision, and ECO C on the speed grade. The
+views of each are written from its routed database into
+``build/handoff/base/``, ``build/handoff/eco/``, ``build/handoff/g160/`` or
+``build/handoff/g160c/`` by ``make handoff-base``, ``make handoff-eco``,
+``make handoff-g160`` or ``make handoff-g160c``, and ``make handoff`` builds
+the two revisions.
 ``make handoff-eco`` stops with a message while the ECO revision has no
 routed database. The speed grade's SDC sets the 6.25 ns period.
 
@@ -276,13 +332,14 @@ routed database. The speed grade's SDC sets the 6.25 ns period.
      - parasitics, the slow and fast ones at 1.12 and 0.88 times the nominal
        capacitance
 
-The timing views are also committed in ``views/base/``, ``views/eco/`` and
-``views/g160/``, which ``make views`` regenerates.
+The timing views are also committed in ``views/base/``, ``views/eco/``,
+``views/g160/`` and ``views/g160c/``, which ``make views`` regenerates.
 
 The pins of the routed layout are listed edge by edge in
 ``doc/pin_order.rst``, with their direction, layer and position in die
 coordinates. ``make pin-order`` generates that page, and ``make
 check-pin-order`` compares it with the routed layout and with the abstract
 of each revision. Pins are frozen for the ECOs, so both revisions have the
-same pin order, and the speed grade's abstract is checked against the same
-page (``make g160-checks``).
+same pin order, and the abstracts of the speed grade and of ECO C are
+checked against the same page (``make g160-checks``, ``make
+g160c-checks``).

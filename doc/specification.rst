@@ -765,9 +765,9 @@ row's steps at cycles 12 to 42, using the value that stood in the cycle
 before. A next row starts at cycle 33 at the earliest, so ``row_truncate``
 changes no earlier than that, long after cycle 10, and ``align_truncate``
 changes no earlier than the edge of cycle 42, which registers the row's
-last align with the value from before it. A write therefore never gives one pixel both settings, even
-when rows follow each other at the full rate. The staging adds no pipeline
-stage.
+last align with the value from before it. A write therefore never gives
+one pixel both settings, even when rows follow each other at the full
+rate. The staging adds no pipeline stage.
 
 Resets
 ~~~~~~
@@ -776,7 +776,320 @@ Resets
 input with ``max_lag``, ``window_16`` and ``active``, at the same
 ``reg_clk`` edge. A row that starts around a register reset takes either
 both CTRL fields from before the reset or both defaults, and a row that
-starts after the reset has taken effect rounds, with ``max_lag`` 6. A core reset
-clears the two staging flops but leaves the register, and every row that
-starts after it takes the register's value, because both flops are loaded
-again before the row's first pair reaches the align stage.
+starts after the reset has taken effect rounds, with ``max_lag`` 6. A core
+reset clears the two staging flops but leaves the register, and every row
+that starts after it takes the register's value, because both flops are
+loaded again before the row's first pair reaches the align stage.
+
+ECO C on the speed grade
+------------------------
+
+ECO C is made on the routed layout of the speed grade (release 1.1). The
+grade's cells keep their masters and places, and its pins, pin order,
+outline, clock tree and power grid stay as they are. The register bit, its
+read and its two stages are built from the grade's spare gates and wired in
+Metal1 to Metal5. The six lag units' rounding gates are seven new cells,
+because no spare lies near enough to the rounding nets for the align
+stage's slack (see Limit of the spares), so the change also takes the base
+layers. The core period stays 6.25 ns, and every target of the speed grade
+holds.
+
+Where the change enters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets are found in the grade's routed netlist by simulating it on 4,096
+vectors against the function that each must carry. The equivalence check of
+the changed netlist against the ECO C RTL then proves the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Function
+     - Net (driver)
+     - Change
+   * - rounding bit of lags 1, 2, 3, 4 and 6, inverted
+     - ``u_lag1._2537_``, ``u_lag2._2617_``, ``u_lag3._2769_``,
+       ``u_lag4._2626_``, ``u_lag6._2660_`` (a22oi, 2 or 3 loads)
+     - forced high while ``align_truncate`` is 1, by an OR gate that takes
+       over the net's loads
+   * - rounding bit of lag 5, inverted, for even and odd shifts below 4
+     - ``u_lag5._2757_`` and ``u_lag5._2758_``, with the shift's parity on
+       ``u_lag5._2742_`` (even) and ``u_lag5._2745_`` (odd)
+     - each forced high under its own parity by an AND-OR gate, because
+       synthesis folded the rounding bit into the shifter's last level
+   * - write of CTRL byte 0, register reset released, write data bit 4
+     - ``net6628``, ``_1656_``, ``net6893``
+     - D of the ``truncate`` register, as ``max_lag[0]`` has it
+   * - CTRL read address, read accepted while released (inverted), D of
+       ``read_value[4]``
+     - ``u_reg_if._045_``, ``u_reg_if._058_``, ``u_reg_if._067_``
+     - ``read_value[4]`` also takes ``truncate`` on a CTRL read
+   * - row start, lag 1's pair valid
+     - ``_1675_`` (enable of ``row_max_lag``), ``_0681_``
+     - hold-mux selects of the row and align stages
+
+Cells
+~~~~~
+
+Each spare is the nearest free one of its kind to the pins that it joins.
+A group holds one mux, so the six muxes come from six groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Function
+     - Cells
+     - Distance to target
+   * - ``truncate`` register
+     - flop, hold mux and reset AND of group g32, scan mux of g33
+     - 17 to 59 um
+   * - CTRL read of bit 4
+     - NAND and NOR of g33, OR of g32
+     - 33 to 36 um
+   * - register bit to the scheduler, row stage to the lag units, align
+       stage to the rounding gates
+     - buffers (``sg13g2_buf_2``) of g32, g13 and g23
+     - 11 to 18 um
+   * - ``row_truncate``
+     - flop and hold mux of g13, scan mux of g07
+     - 106, 117 and 310 um
+   * - ``align_truncate``
+     - flop and hold mux of g23, scan mux of g22
+     - 116, 128 and 203 um
+   * - rounding gates
+     - five ``sg13g2_or2_1`` and two ``sg13g2_a21o_1``, new, beside each
+       net's driver
+     - at most 4 um from target
+
+The change uses 16 spares (3 flops, 6 muxes, 3 buffers, an AND, a NAND, a
+NOR and an OR) and leaves 488. The new gates take 11 fill cells' place, and
+the fill is put back around them. The list of spares used and left is
+generated from the changed layout in ``doc/spare_cells_eco_c.rst``; the
+grade's own list stays as it was.
+
+New flops
+~~~~~~~~~
+
+Every leaf of the grade is filled to the fanout limit of 8 or below it, and
+no gated leaf loads ``max_lag`` or ``row_max_lag``. Each new flop takes a
+leaf with a free sink: the register on the register file's gated leaf,
+which loads only when the register file does, and the two core stages on
+ungated leaves behind a hold mux. A spare flop has no scan input, so a
+spare mux selected from the nearest branch of the ``scan_en`` tree puts it
+on a chain, right before a scan flop of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 26 18 18
+
+   * - Register
+     - Spare
+     - Clock leaf, sinks before and after
+     - Reset pin
+     - Scan chain
+   * - ``u_reg_if.truncate``
+     - ``spare_g32_flop0``
+     - ``clknet_leaf_0_u_reg_if__001_`` (gated), 5 to 6
+     - on the register file's tied-high net, as ``max_lag`` is; reset
+       through D
+     - chain 0, before ``u_reg_if.max_lag[0]``
+   * - ``u_sched.row_truncate``
+     - ``spare_g13_flop0``
+     - ``clknet_leaf_78_core_clk``, 7 to 8
+     - the scheduler's core reset net, as ``row_max_lag`` has it
+     - chain 6, before ``u_sched.row_max_lag[0]``
+   * - ``align_truncate``
+     - ``spare_g23_flop0``
+     - ``clknet_leaf_227_core_clk``, 3 to 4
+     - the core reset net of the lag units nearby
+     - chain 3, before ``u_lag2.acc_mean[4]``
+
+The register's reset pin needs no inverter: the register file's flops hold
+theirs on a net tied high through a buffer, which had a free load. Chains
+0, 3 and 6 grow by one flop each, to 32, 601 and 601.
+
+Timing plan
+~~~~~~~~~~~
+
+Every path that the change touches is timed before and after at 6.25 ns,
+setup at the slow corner and hold at the fast corner, on sign-off's
+extraction (``make g160c-report-signoff``). The stage itself times its
+result on the technology LEF's via resistance, as sign-off's extraction
+does, and not on the tenth of it that the flow's RC script sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - Setup, grade
+     - Setup, ECO C
+     - Hold, grade
+     - Hold, ECO C
+   * - align stage, lags 1 to 6, worst
+     - +0.367
+     - +0.250 (lag 5)
+     - +0.120
+     - +0.122
+   * - through the rounding gate, lag 1 / 2 / 3
+     - +0.860 / +0.494 / +0.511
+     - +0.700 / +0.335 / +0.338
+     - +0.531 / +0.459 / +0.497
+     - +0.561 / +0.492 / +0.531
+   * - through the rounding gate, lag 4 / 5 even / 5 odd / 6
+     - +0.700 / +0.399 / +0.990 / +0.672
+     - +0.551 / +0.250 / +0.773 / +0.548
+     - +0.511 / +0.584 / +0.540 / +0.489
+     - +0.528 / +0.603 / +0.562 / +0.503
+   * - ``truncate`` D (grade: ``max_lag[0]`` D)
+     - +3.092
+     - +2.728
+     - +0.121
+     - +0.176
+   * - ``row_truncate`` D (grade: ``row_max_lag[0]`` D)
+     - +2.773
+     - +1.575
+     - +0.240
+     - +0.643
+   * - ``align_truncate`` D
+     - none
+     - +3.526
+     - none
+     - +0.304
+   * - ``read_value[4]`` D
+     - +3.019
+     - +2.803
+     - +0.233
+     - +0.247
+   * - flops of the three touched leaves, worst
+     - +1.616
+     - +1.575
+     - +0.113
+     - +0.109
+   * - scan inputs of the three neighbours, worst
+     - +5.153
+     - +5.034
+     - +0.118
+     - +0.181
+
+A rounding gate costs its path 0.12 to 0.22 ns, and the align stage keeps
++0.250 ns. The scan mux of the row stage lies 310 um away, so the row
+stage's path carries 0.6 mm of detour, which its 1.6 ns of slack covers.
+The scheduler's row-tag leaf (``clknet_leaf_78_core_clk``) lost 13 ps of
+hold and keeps +0.227 ns, and the register file's leaf keeps +0.109 ns.
+The grade's limiting path, the lag weight (+0.117 ns), is untouched and
+reads +0.1225 ns after the change.
+
+Limit of the spares
+~~~~~~~~~~~~~~~~~~~
+
+The spares cannot carry the rounding gates. The lag units' spare groups
+stand at the mean place of each unit's cells, but the align stage of a lag
+unit is placed apart from the rest of it: the rounding nets of lags 2, 5 and
+6 lie along the die's south edge at x 1950 to 2010 um, and the nearest
+spare of any kind is 180 to 280 um away (group g04), and the lag units'
+own groups are farther still. A rounding net is driven by a single-strength
+a22oi, so a detour of twice that distance through a single-strength spare
+adds 0.5 to 0.9 ns to a stage that keeps 0.37 to 0.50 ns. With spares at
+the rounding nets too (``make g160c-spares-only``, timed as the change is),
+the align stages read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Lag
+     - Spares, distance
+     - Grade
+     - Spares only
+     - New gates
+   * - 1
+     - OR of g10, 137 um
+     - +0.655
+     - +0.396
+     - +0.660
+   * - 2
+     - OR of g04, 191 um
+     - +0.450
+     - -0.103
+     - +0.335
+   * - 3
+     - OR of g34, 114 um
+     - +0.422
+     - +0.085
+     - +0.338
+   * - 4
+     - OR of g23, 147 um
+     - +0.613
+     - +0.178
+     - +0.551
+   * - 5
+     - AND of g04, 207 um; OR and AND of g31, 269 and 266 um; OR of g30,
+       351 um
+     - +0.367
+     - -0.325
+     - +0.250
+   * - 6
+     - OR of g29, 528 um
+     - +0.501
+     - -0.393
+     - +0.503
+
+Setup slack is in ns at the slow corner. The grade's and the new gates'
+columns are on sign-off's extraction, and the spares-only trial is timed
+by the ECO stage on the LEF's via resistance, which reads the adopted
+change within 0.04 ns of sign-off. The next spare plan must therefore:
+
+* place at least one OR gate, and in lag 5 two AND-OR gates, within about
+  50 um of each lag unit's align-stage registers, where a change of the
+  align arithmetic enters. Groups at a unit's mean place do not serve a
+  unit whose stages are placed apart.
+* hold two muxes a group, so that a new flop's hold mux and scan mux stand
+  beside it. With one mux a group, the scan muxes here are 60 to 310 um
+  from their flops.
+* keep a tie-high cell in each group, or a spare flop's reset pin needs an
+  inverter on a tie-low whenever no tied-high net with a free load is near.
+
+The metal-only target of ECO C is therefore missed: the change takes the
+base layers (Activ, GatPoly, Cont, pSD and NWell) as well as Metal1 to
+Metal5 and Via1 to Via4. TopVia1 and TopMetal1 are unchanged.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Speed grade (release 1.1)
+     - ECO C
+   * - setup slack, slow corner
+     - +0.117 ns
+     - +0.1225 ns
+   * - hold slack, fast corner
+     - +0.074 ns
+     - +0.0738 ns
+   * - cells placed (fill excluded)
+     - 46,647
+     - 46,654 (7 new, none removed, resized or moved)
+   * - spares used
+     - none
+     - 16 of 504
+   * - nets rerouted, wire added
+     - none
+     - 78 nets, 8.1 mm
+   * - power on the full-rate workload
+     - 115.9 mW
+     - 116.0 mW
+   * - static IR drop
+     - 0.11%
+     - 0.11%
+
+Sign-off passes on ECO C in both modes at three corners, with the
+ECO C RTL's bench runs and the routed netlist proved equal to the RTL. The
+worst hold is a scan hop into ``g_lane[1].u_lane.select_index[0]`` in
+both modes, as in the grade; the register interface's outputs are not the
+worst outputs in shift mode, which are the pixel outputs at +0.143 ns.

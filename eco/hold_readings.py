@@ -1,8 +1,8 @@
 import sys
 from pathlib import Path
 
-# the ten worst hold endpoints on sign-off's extraction, with the flow's
-# reading of the same endpoints
+# the ten worst hold endpoints on sign-off's extraction, with the other
+# readings of the same endpoints
 def read(path):
     slacks = {}
     for line in Path(path).read_text().splitlines():
@@ -15,8 +15,14 @@ def read(path):
     return slacks
 
 
-flow, signoff = read(sys.argv[1]), read(sys.argv[2])
-print(f"{'hold endpoint, fast corner (ns)':60s} {'signoff':>8s} {'flow':>8s}")
-for name, slack in sorted(signoff.items(), key=lambda item: item[1])[:10]:
-    other = f"{flow[name]:8.3f}" if name in flow else f"{'> ' + format(max(flow.values()), '.3f'):>8s}"
-    print(f"{name:60s} {slack:8.3f} {other}")
+def reading(slacks, name):
+    if name in slacks:
+        return f"{slacks[name]:8.3f}"
+    return f"{'> ' + format(max(slacks.values()), '.3f'):>8s}"
+
+
+heads = sys.argv[1::2]
+readings = [read(path) for path in sys.argv[2::2]]
+print(f"{'hold endpoint, fast corner (ns)':56s} " + " ".join(f"{head:>8s}" for head in heads))
+for name, _ in sorted(readings[0].items(), key=lambda item: item[1])[:10]:
+    print(f"{name:56s} " + " ".join(reading(slacks, name) for slacks in readings))

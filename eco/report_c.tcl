@@ -13,12 +13,16 @@ if {[info exists ::env(STAGE_SPEF)]} {
     set source signoff
 } else {
     source $platform_dir/setRC.tcl
+    if {[info exists ::env(ECO_VIAS)] && $::env(ECO_VIAS) eq "lef"} {
+        source eco/spares.tcl
+        lef_via_resistance
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/$corner.nominal.spef
     exec python3 flow/spef_scale.py $out/$corner.nominal.spef [expr {$corner eq "slow" ? 1.12 : 0.88}] $out/$corner.spef
     file delete $out/$corner.nominal.spef
     read_spef -corner $corner $out/$corner.spef
-    set source flow
+    set source [expr {[info exists ::env(ECO_VIAS)] ? "flow, $::env(ECO_VIAS) vias," : "flow"}]
 }
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -46,6 +46,7 @@ $(G160C_REPORT)/$(1)_$(2)_$(3)/touched_$(3).txt: $(4) eco/report_c.tcl $(G160C_E
 endef
 $(foreach corner,slow fast,$(eval $(call g160c_report,before,flow,$(corner),$(G160C_START),none,)))
 $(foreach corner,slow fast,$(eval $(call g160c_report,after,flow,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,)))
+$(eval $(call g160c_report,after,lef,fast,$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,ECO_VIAS=lef))
 $(foreach corner,slow fast,$(eval $(call g160c_report,before,signoff,$(corner),$(G160C_START),none,STAGE_SPEF=$(G160C_BEFORE_SIGNOFF)/$(G160C_SPEF_$(corner)))))
 $(foreach corner,slow fast,$(eval $(call g160c_report,after,signoff,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,STAGE_SPEF=$(G160C_AFTER_SIGNOFF)/$(G160C_SPEF_$(corner)))))
 
@@ -61,9 +62,10 @@ g160c-report-signoff: $(foreach when,before after,$(foreach corner,slow fast,$(G
 # The change is judged for hold on sign-off's extraction, and its worst
 # endpoints are read on both.
 .PHONY: g160c-hold
-g160c-hold: $(G160C_REPORT)/after_flow_fast/touched_fast.txt $(G160C_REPORT)/after_signoff_fast/touched_fast.txt
-	python3 eco/hold_readings.py $(G160C_REPORT)/after_flow_fast/worst_fast.txt \
-	    $(G160C_REPORT)/after_signoff_fast/worst_fast.txt > $(G160C_REPORT)/hold_readings.txt
+g160c-hold: $(foreach source,signoff lef flow,$(G160C_REPORT)/after_$(source)_fast/touched_fast.txt)
+	python3 eco/hold_readings.py signoff $(G160C_REPORT)/after_signoff_fast/worst_fast.txt \
+	    stage $(G160C_REPORT)/after_lef_fast/worst_fast.txt flow $(G160C_REPORT)/after_flow_fast/worst_fast.txt \
+	    > $(G160C_REPORT)/hold_readings.txt
 	@cat $(G160C_REPORT)/hold_readings.txt
 
 # the trial of a change in the metal layers alone, with spares at the
