@@ -168,3 +168,7 @@ g160c-fixtures: $(G160C_ECO)/$(TOP).gds
 	$(MAKE) --no-print-directory g160c-floorplan-fixture check-gds-layers-fixture check-grid-fixture
 	$(G160_MAKE) check-spares-used-fixture
 	$(G160_MAKE) check-scan-splice-fixture SCAN_NETLIST=$(G160_FLOW)/final/$(TOP).v
+
+# map of the change, committed: spares used, new gates and their nets
+doc/layout_g160c.png: $(G160C_ECO)/$(TOP).odb flow/eco_map.py
+	$(PYTHON_EXE) flow/eco_map.py $(G160C_ECO)/$(TOP).def $(G160C_ECO)/used.txt $@
