@@ -575,13 +575,15 @@ $(SCAN_ENABLE_OUT)/scan_enable_%.txt: $(SCAN_ENABLE_DB) flow/report_scan_enable.
 	@grep -E '^(sinks|insertion|setup slack|hold slack|slew limits)' $@
 
 # the kit's full DRC deck, extra and density rules included, outside sign-off and CI
+# The deck exits 1 when it finds markers; the summary lists them by rule.
 DRC_RUN := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 define drc_full
 .PHONY: drc-full-$(1)
 drc-full-$(1): $(2)
 	rm -rf $(BUILD)/drc_full/$(1) && mkdir -p $(BUILD)/drc_full/$(1)
 	$(PYTHON_EXE) $(DRC_RUN) --path=$(2) --topcell=$(TOP) --run_dir=$(BUILD)/drc_full/$(1) --mp=$(THREADS) \
-	    > $(BUILD)/drc_full/$(1)/log.txt 2>&1 || (tail -20 $(BUILD)/drc_full/$(1)/log.txt; exit 1)
+	    > $(BUILD)/drc_full/$(1)/log.txt 2>&1 || grep -q 'Violated rules are' $(BUILD)/drc_full/$(1)/log.txt || \
+	    (tail -20 $(BUILD)/drc_full/$(1)/log.txt; exit 1)
 	python3 checks/drc_summary.py $(BUILD)/drc_full/$(1) | tee $(BUILD)/drc_full/$(1)/summary.txt
 endef
 $(eval $(call drc_full,base,$(BUILD)/final/$(TOP).gds))
