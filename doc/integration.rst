@@ -226,9 +226,9 @@ layout is new on all layers. What differs for the chip:
 The port budgets are the same in nanoseconds (3.0 ns on the channel
 stream, 3.8 ns on the pixel stream, 7.5 ns on the register interface), so
 the chip keeps the same time outside each port and the block's side gets
-3.25, 2.45 and 5.0 ns of the shorter cycles. The memories' clock pins lead the block's registers by
-about 0.35 ns at the slow corner; this is inside the block and does not
-show at the ports, but the timing views give ``core_clk`` a minimum
+3.25, 2.45 and 5.0 ns of the shorter cycles. The memories' clock pins
+lead the block's registers by about 0.35 ns at the slow corner; this is
+inside the block and does not show at the ports, but the timing views give ``core_clk`` a minimum
 insertion delay of 1.438 ns (slow) against a maximum of 1.980 ns for that
 reason. In shift mode ``scan_en`` is timed as a scan input on the test
 clock (8.0 ns before the edge, 0 ns after), so the tester must hold it

@@ -4,8 +4,10 @@ Full DRC deck on the released layouts
 Sign-off runs the kit's main DRC rules. The kit's whole deck, with the
 extra rules and the density rules, was run once on each released GDS
 outside sign-off and CI (``make drc-full-base``, ``make drc-full-eco``,
-two threads, the extra rules on one core). The base took 75 minutes and
-the ECO revision 81; both gave the same markers in the same places.
+``make drc-full-g160``, ``make drc-full-g160c``, two threads, the extra
+rules on one core). The base took 75 minutes, the ECO revision 81, the
+speed grade of release 1.1 84 and ECO C 86. The two 133 MHz revisions gave
+the same markers in the same places, as did the speed grade and ECO C.
 
 ::
 
@@ -15,14 +17,18 @@ the ECO revision 81; both gave the same markers in the same places.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 26 10 10 10 10 34
 
    * - Rules
      - Base
      - ECO revision
+     - Speed grade
+     - ECO C
      - Cause and action
    * - AFil.g, M1.j to M5.j, TM1.c, TM2.c (global minimum density of
        Activ, Metal1 to Metal5, TopMetal1 and TopMetal2)
+     - 1 each
+     - 1 each
      - 1 each
      - 1 each
      - The block carries no fill shapes and no TopMetal2. Listed: the
@@ -31,13 +37,19 @@ the ECO revision 81; both gave the same markers in the same places.
    * - AFil.g2, M1Fil.h to M5Fil.h (coverage in every 800 x 800 um window)
      - 7, 20, 24, 23, 23, 24
      - 7, 20, 24, 23, 23, 24
+     - 6, 19, 24, 23, 23, 24
+     - 6, 19, 24, 23, 23, 24
      - The same cause, window by window. Listed, as above.
    * - M2.c1 (Metal2 end-cap enclosure of Via1)
+     - 4
+     - 4
      - 4
      - 4
      - Inside the kit's two-port memory, in ``RM_IHPSG13_2P_ROWDEC6``;
        sign-off treats the kit's memories as black boxes. Listed.
    * - metal1_pin_Offgrid
+     - 2,048
+     - 2,048
      - 2,048
      - 2,048
      - Inside the kit's two single-port memories, 1,024 in each, as seen

@@ -67,6 +67,12 @@ spare flops join chains 0, 6 and 3 through spare muxes on ``scan_en``:
 Detailed routing ended with no violation. The incremental global route put
 5 jumpers on 3 nets for antenna ratios, and no diode was added.
 
+The stage routed 70 nets anew: the nets of the spares and new gates, the
+loads moved off the rounding nets, and the tie nets that lost a load.
+Sign-off's comparison with the grade counts 78 nets rerouted, the router
+having moved a few neighbours as well. The wire grew by 8.1 mm, from
+3,541,276 to 3,549,376 um, and the vias by 289 to 340,859.
+
 Hold on sign-off's extraction
 -----------------------------
 

@@ -254,3 +254,39 @@ holds the run's RTL and scripts.
      -
      - 0
      - 654,151 / 657,990 / 671,624
+   * - :doc:`eco_c` (spares-only trial of ECO C)
+     - ca8f672
+     - routed, ECO stage timing
+     - -0.393
+     -
+     - +0.073
+     -
+     - 0
+     -
+   * - :doc:`eco_c` (ECO C on the speed grade)
+     - ca8f672
+     - SIGNOFF PASS
+     - +0.1225
+     - 0
+     - +0.0738
+     -
+     - 0
+     - 671,695
+   * - :doc:`drc_full` (speed grade and ECO C)
+     - ca8f672
+     - the kit's whole DRC deck
+     -
+     -
+     -
+     -
+     - density and memory markers only
+     -
+   * - :doc:`release` (release 1.2, clean rebuild of all four)
+     - ca8f672
+     - SIGNOFF PASS, all four; --release on ECO C
+     - +1.068 / +0.619 / +0.117 / +0.1225
+     - 0
+     - +0.032 / +0.032 / +0.074 / +0.074
+     -
+     - 0
+     - 654,151 / 657,990 / 671,624 / 671,695

@@ -103,3 +103,49 @@ on that layout, commit 92b42f7:
 
 ``.ci/run`` (``make check``) from a clean clone of commit 21221b4 with an
 empty HOME passed 10 checks in 4 minutes 20 seconds.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ECO C on the speed grade and leaves releases 1.0 and 1.1
+as they were.
+
+``make signoff`` from a clean clone of commit ca8f672, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade and ECO C to GDS
+with their hand-off views, signed off all four and ran the project's own
+checks of each, in 53 minutes 40 seconds on this machine (15 cores,
+48 GiB), with the flow's default of eight threads and, beside it, two runs
+of the kit's whole DRC deck on two threads each and for eight minutes a CI
+run. Every fixture failed as it should.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 32 600 600 601 600 600 601 600
+    RESET X PASS: ECO C rtl / ECO C synthesized netlist (and the other three's)
+    CLOCK CHECK PASS, FLOORPLAN CHECK PASS (all four)
+    Verdict: EQUIVALENT (base, ECO A, both ECOs, speed grade, ECO C)
+    SPARES CHECK PASS (speed grade; ECO C with 16 used)
+    GRID UNCHANGED PASS: 58638 shapes of 2 special nets
+    PIN ORDER CHECK PASS (both revisions; speed grade; ECO C)
+    SDC CHECK PASS (base, ECO revision, speed grade, ECO C)
+
+The rebuilt base, ECO revision and speed grade are byte for byte the
+layouts of releases 1.0 and 1.1 (their routed DEFs equal those of the
+release 1.1 rebuild and of the working build), and all twelve hand-off
+timing views equal the committed ones, ECO C's included. ECO C's routed
+DEF equals the one signed off in ``runs/eco_c.rst``.
+
+``signoff run signoff/slsc_160c.toml --release`` (``build/g160c/release``)
+on that layout, commit ca8f672:
+
+::
+
+    SIGNOFF PASS slsc_160c: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 4e8b700 with an
+empty HOME passed 11 checks in 7 minutes 49 seconds; ECO C's bench,
+mutation and coverage checks are the new one.
