@@ -10,7 +10,11 @@ set plan_chain_domains {reg_clk 1 core_clk 7}
 set plan_orients {R0 MX}
 set plan_top_layer Metal5
 set plan_supply_layer TopMetal1
-set plan_utilization 0.44
+# utilization plan and band are each configuration's own settings
+foreach setting {utilization_plan utilization_band} {
+    if {![info exists $setting]} { error "the settings give no $setting" }
+}
+set plan_utilization $utilization_plan
 set plan_pin_edges {s_axil_* west core_clk west reg_clk west core_rst_n west reg_rst_n west
                     test_mode west scan_en west scan_in* west scan_out* west
                     s_chan_* notch m_pix_* south}
@@ -100,7 +104,7 @@ result [expr {[whole $core_width $site_width] && [whole $notch_width $site_width
 
 # utilization of the L core
 # Fill is not counted. On a routed design the figure is the plan's within
-# half a point; a placed design has the tree and repair still to come, so
+# the settings' band; a placed design has the tree and repair still to come, so
 # it may only stay below that band.
 set cell_area 0.0
 set macro_area 0.0
@@ -119,7 +123,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set band [expr {[info exists utilization_band] ? $utilization_band : 0.005}]
+set band $utilization_band
 if {$routed} {
     set ok [expr {abs($utilization - $plan_utilization) <= $band}]
     set bound [format "plan %.1f%% within %.1f" [expr {100 * $plan_utilization}] [expr {100 * $band}]]

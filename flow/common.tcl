@@ -5,6 +5,11 @@ if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 # Setup reserves that placement and repair keep for later changes.
 set reserve_sdc constraints/reserve.sdc
 
+# Resistance of the cuts Via1 to Via4. The platform's RC script gives them
+# a tenth of the technology LEF's values; with "lef", every stage times and
+# extracts with the LEF's values, as sign-off does.
+set via_resistance platform
+
 # A speed grade's settings file changes some of the above and of the stage's
 # own settings. It is read here and again as each stage opens, after the
 # stage has read its settings.
@@ -53,7 +58,28 @@ proc open_stage {{corners slow}} {
     read_constraints constraints/func.sdc
     source $::platform_dir/setRC.tcl
     estimate_by_rules $::platform_dir/rcx_patterns.rules
+    if {$::via_resistance eq "lef"} { via_resistance_from_lef }
     set_dont_use $::dont_use
+}
+
+# the cut layers' resistance as the technology LEF gives it
+proc via_resistance_from_lef {} {
+    set cut 0
+    set values {}
+    set lef [open $::tech_lef]
+    foreach line [split [read $lef] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set cut 0 }
+            TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            END { set cut 0 }
+            RESISTANCE { if {$cut && [string is double -strict [lindex $words 1]]} { dict set values $layer [lindex $words 1] } }
+        }
+    }
+    close $lef
+    if {![dict size $values]} { error "no via resistance in $::tech_lef" }
+    dict for {layer ohms} $values { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    return $values
 }
 
 # The stages that place and repair also keep the setup reserves.

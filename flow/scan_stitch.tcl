@@ -74,6 +74,13 @@ foreach port $reset_inputs {
     }
 }
 
+proc may_end {inst} {
+    set name [$inst getName]
+    if {[dict exists $::synchronizer $name]} { return 0 }
+    foreach pattern $::scan_never_last { if {[string match $pattern $name]} { return 0 } }
+    return 1
+}
+
 # chains by clock domain
 set chains {}
 foreach {clock count} $scan_domains {
@@ -86,7 +93,7 @@ foreach {clock count} $scan_domains {
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     for {set chain 0} {$chain < $count} {incr chain} {
         set members [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-        for {set last [expr {[llength $members] - 1}]} {[dict exists $synchronizer [[lindex $members $last] getName]]} {incr last -1} {}
+        for {set last [expr {[llength $members] - 1}]} {![may_end [lindex $members $last]]} {incr last -1} {}
         if {$last < [llength $members] - 1} {
             set members [concat [lrange $members 0 $last-1] [lrange $members $last+1 end] [list [lindex $members $last]]]
         }
@@ -112,6 +119,17 @@ foreach {clock members} $chains {
     set tied [$port getNet]
     $port disconnect
     if {$tied ne "NULL"} { drop_constant $tied }
+    if {$scan_out_gate ne ""} {
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate$index]
+        set held [odb::dbNet_create $block scan_out_held$index]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+        [$gate findITerm X] connect $held
+        set previous $held
+        set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        $gate setLocation [$pin xMin] [$pin yMin]
+        $gate setPlacementStatus PLACED
+    }
     $port connect $previous
     puts "scan: chain $index on $clock, [llength $members] flops"
     incr index

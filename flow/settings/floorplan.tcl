@@ -9,6 +9,11 @@ set notch_width 1003.68
 set notch_height 669.06
 set utilization_max 0.50
 
+# planned utilization of the L core, and the band around it that the
+# floorplan check allows on the routed design
+set utilization_plan 0.44
+set utilization_band 0.005
+
 # hub between the window rings, where the row bits fan out to the lanes
 set hub_box {600 832 1482 1528}
 

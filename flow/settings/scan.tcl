@@ -8,3 +8,10 @@ set scan_flops {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set reset_inputs {core_rst_n reg_rst_n}
+
+# Flops matching these patterns never end a chain, beside the synchronizers.
+set scan_never_last {}
+
+# A gate that ands each scan output with test_mode, so that the output is
+# low in functional mode whatever its chain's last flop holds after reset.
+set scan_out_gate {}
