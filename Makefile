@@ -330,6 +330,27 @@ handoff: handoff-base handoff-eco
 
 views: $(foreach revision,base eco g160 g160c,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
+# committed timing views of a git revision against those in the tree, by
+# clock insertion and worst port arc
+# The default is release 1.2's commit. The views in the tree are read as
+# they stand, without the rules that rebuild them, since those lead back to
+# the layouts.
+VIEWS_BEFORE ?= e9ac910
+VIEWS_COMPARE := build/views-compare
+
+.PHONY: views-compare
+views-compare:
+	@rm -rf $(VIEWS_COMPARE) && mkdir -p $(VIEWS_COMPARE)
+	@for revision in base eco g160 g160c; do \
+	    mkdir -p $(VIEWS_COMPARE)/$$revision; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        git show $(VIEWS_BEFORE):views/$$revision/$(TOP)_$$corner.lib > $(VIEWS_COMPARE)/$$revision/$(TOP)_$$corner.lib || exit 1; \
+	    done; \
+	    python3 flow/views_compare.py --label $$revision \
+	        --old $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_COMPARE)/$$revision/$(TOP)_$(corner).lib) \
+	        --new $(foreach corner,$(HANDOFF_CORNERS),views/$$revision/$(TOP)_$(corner).lib) || exit 1; \
+	done | tee $(VIEWS_COMPARE)/compare.txt
+
 # the SDC check must refuse a hand-off SDC that sources a file
 check-sdc-fixture: $(HANDOFF)/base/$(TOP).sdc
 	@mkdir -p $(CHECKS)/sdc_bad

@@ -229,7 +229,7 @@ the chip keeps the same time outside each port and the block's side gets
 3.25, 2.45 and 5.0 ns of the shorter cycles. The memories' clock pins
 lead the block's registers by about 0.35 ns at the slow corner; this is
 inside the block and does not show at the ports, but the timing views give ``core_clk`` a minimum
-insertion delay of 1.438 ns (slow) against a maximum of 1.980 ns for that
+insertion delay of 1.513 ns (slow) against a maximum of 2.054 ns for that
 reason. In shift mode ``scan_en`` is timed as a scan input on the test
 clock (8.0 ns before the edge, 0 ns after), so the tester must hold it
 steady across each shift edge like ``scan_in``.
@@ -287,10 +287,12 @@ patterns for the speed grade must be regenerated for those chains; the
 chains' ends and their ports are unchanged.
 
 ECO C's timing views are extracted with the technology LEF's via
-resistance, as sign-off extracts. The speed grade's committed views took
-the flow's value, a tenth of it, so they read ``core_clk``'s insertion
+resistance, as sign-off extracts. Release 1.2's views of the speed grade
+took the flow's value, a tenth of it, so they read ``core_clk``'s insertion
 about 0.08 ns early (minimum and maximum 1.438 and 1.980 ns at the slow
 corner, against 1.515 and 2.055 ns in ECO C's views for the same tree).
+Release 1.3 extracts the speed grade's views with the LEF's values as well,
+and they give 1.513 and 2.054 ns (section Hand-off views).
 
 Hand-off views
 --------------
@@ -343,3 +345,239 @@ of each revision. Pins are frozen for the ECOs, so both revisions have the
 same pin order, and the abstracts of the speed grade and of ECO C are
 checked against the same page (``make g160-checks``, ``make
 g160c-checks``).
+
+Each hand-off session sets the cut layers to the technology LEF's
+resistance as soon as it has read the routed database, before extraction,
+and prints the values in its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut layer
+     - Resistance (ohm a cut)
+   * - Cont
+     - 22
+   * - Via1 to Via4
+     - 20
+   * - TopVia1
+     - 4.0
+   * - TopVia2
+     - 2.2
+
+The platform's RC script, which every stage of the layout flow sources,
+sets Via1 to Via4, TopVia1 and TopVia2 to a tenth of these values, and the
+routed databases keep them. Release 1.3 re-extracts the views of the base,
+the ECO revision and the speed grade from their released layouts with the
+LEF's values. Only the hand-off step changed. The layouts, their DEFs and
+their GDS are release 1.2's, and the abstracts, netlists and SDC come out
+byte for byte as before. ECO C's database was saved after its ECO stage had
+set the LEF's values, so ECO C's timing views are unchanged byte for byte.
+A chip top that was timed with release 1.2's views of the other three
+should be timed again with release 1.3's.
+
+The tables below give how the views moved from release 1.2 to release 1.3,
+as old value to new value with the change in parentheses. ``make
+views-compare`` produced them from the views committed at release 1.2's
+commit e9ac910 and those of release 1.3. Every figure is read at zero input
+slew and the smallest load. Insertion is the rising delay of the view's
+minimum and maximum clock tree path. For a port group the figure is its
+largest setup or hold constraint on an input, or its largest late
+clock-to-output delay, the larger of rise and fall in either case. The
+longer ``core_clk`` tree moves the channel and pixel streams and the scan
+outputs of the ``core_clk`` chains, while ``reg_clk`` and the register
+interface move by 13 ps at most.
+
+.. list-table:: Base
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion, minimum
+     - 1.587 to 1.641 (+0.054)
+     - 0.999 to 1.060 (+0.061)
+     - 0.666 to 0.725 (+0.059)
+   * - ``core_clk`` insertion, maximum
+     - 1.803 to 1.893 (+0.090)
+     - 1.167 to 1.269 (+0.102)
+     - 0.803 to 0.899 (+0.096)
+   * - ``reg_clk`` insertion, minimum
+     - 1.776 to 1.782 (+0.006)
+     - 1.107 to 1.112 (+0.005)
+     - 0.737 to 0.743 (+0.006)
+   * - ``reg_clk`` insertion, maximum
+     - 1.796 to 1.801 (+0.005)
+     - 1.113 to 1.118 (+0.005)
+     - 0.745 to 0.751 (+0.006)
+   * - ``s_chan_*`` setup on inputs
+     - 1.220 to 1.150 (-0.070)
+     - 0.676 to 0.595 (-0.081)
+     - 0.399 to 0.324 (-0.075)
+   * - ``s_chan_*`` hold on inputs
+     - 1.283 to 1.369 (+0.086)
+     - 0.836 to 0.931 (+0.095)
+     - 0.579 to 0.670 (+0.091)
+   * - ``s_chan_*`` clock to output
+     - 4.617 to 4.743 (+0.126)
+     - 2.852 to 2.985 (+0.133)
+     - 1.860 to 1.985 (+0.125)
+   * - ``m_pix_*`` clock to output
+     - 2.477 to 2.553 (+0.076)
+     - 1.553 to 1.635 (+0.082)
+     - 1.028 to 1.106 (+0.078)
+   * - ``s_axil_*`` setup on inputs
+     - 1.174 to 1.171 (-0.003)
+     - 0.690 to 0.687 (-0.003)
+     - 0.404 to 0.401 (-0.003)
+   * - ``s_axil_*`` hold on inputs
+     - 1.394 to 1.400 (+0.006)
+     - 0.859 to 0.865 (+0.006)
+     - 0.581 to 0.587 (+0.006)
+   * - ``s_axil_*`` clock to output
+     - 3.712 to 3.723 (+0.011)
+     - 2.256 to 2.267 (+0.011)
+     - 1.447 to 1.458 (+0.011)
+   * - ``scan_*`` setup on inputs
+     - -0.212 to -0.271 (-0.059)
+     - -0.197 to -0.262 (-0.065)
+     - -0.173 to -0.233 (-0.060)
+   * - ``scan_*`` hold on inputs
+     - 1.561 to 1.568 (+0.007)
+     - 0.966 to 0.973 (+0.007)
+     - 0.644 to 0.650 (+0.006)
+   * - ``scan_*`` clock to output
+     - 3.325 to 3.408 (+0.083)
+     - 2.054 to 2.171 (+0.117)
+     - 1.338 to 1.450 (+0.112)
+
+.. list-table:: ECO revision
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion, minimum
+     - 1.588 to 1.642 (+0.054)
+     - 1.000 to 1.061 (+0.061)
+     - 0.667 to 0.726 (+0.059)
+   * - ``core_clk`` insertion, maximum
+     - 1.815 to 1.900 (+0.085)
+     - 1.171 to 1.271 (+0.100)
+     - 0.805 to 0.900 (+0.095)
+   * - ``reg_clk`` insertion, minimum
+     - 1.776 to 1.782 (+0.006)
+     - 1.107 to 1.112 (+0.005)
+     - 0.738 to 0.744 (+0.006)
+   * - ``reg_clk`` insertion, maximum
+     - 1.797 to 1.803 (+0.006)
+     - 1.114 to 1.120 (+0.006)
+     - 0.745 to 0.751 (+0.006)
+   * - ``s_chan_*`` setup on inputs
+     - 1.219 to 1.149 (-0.070)
+     - 0.675 to 0.594 (-0.081)
+     - 0.399 to 0.323 (-0.076)
+   * - ``s_chan_*`` hold on inputs
+     - 1.284 to 1.370 (+0.086)
+     - 0.837 to 0.931 (+0.094)
+     - 0.579 to 0.671 (+0.092)
+   * - ``s_chan_*`` clock to output
+     - 4.619 to 4.745 (+0.126)
+     - 2.854 to 2.987 (+0.133)
+     - 1.861 to 1.986 (+0.125)
+   * - ``m_pix_*`` clock to output
+     - 2.479 to 2.554 (+0.075)
+     - 1.554 to 1.636 (+0.082)
+     - 1.029 to 1.107 (+0.078)
+   * - ``s_axil_*`` setup on inputs
+     - 1.359 to 1.356 (-0.003)
+     - 0.812 to 0.809 (-0.003)
+     - 0.479 to 0.476 (-0.003)
+   * - ``s_axil_*`` hold on inputs
+     - 1.394 to 1.401 (+0.007)
+     - 0.860 to 0.866 (+0.006)
+     - 0.581 to 0.587 (+0.006)
+   * - ``s_axil_*`` clock to output
+     - 3.770 to 3.782 (+0.012)
+     - 2.293 to 2.304 (+0.011)
+     - 1.471 to 1.482 (+0.011)
+   * - ``scan_*`` setup on inputs
+     - -0.214 to -0.273 (-0.059)
+     - -0.197 to -0.263 (-0.066)
+     - -0.173 to -0.233 (-0.060)
+   * - ``scan_*`` hold on inputs
+     - 1.568 to 1.575 (+0.007)
+     - 0.970 to 0.976 (+0.006)
+     - 0.646 to 0.653 (+0.007)
+   * - ``scan_*`` clock to output
+     - 3.325 to 3.411 (+0.086)
+     - 2.056 to 2.173 (+0.117)
+     - 1.339 to 1.451 (+0.112)
+
+.. list-table:: Speed grade
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion, minimum
+     - 1.438 to 1.513 (+0.075)
+     - 0.896 to 0.975 (+0.079)
+     - 0.584 to 0.669 (+0.085)
+   * - ``core_clk`` insertion, maximum
+     - 1.980 to 2.054 (+0.074)
+     - 1.226 to 1.327 (+0.101)
+     - 0.816 to 0.917 (+0.101)
+   * - ``reg_clk`` insertion, minimum
+     - 2.011 to 2.019 (+0.008)
+     - 1.254 to 1.259 (+0.005)
+     - 0.840 to 0.845 (+0.005)
+   * - ``reg_clk`` insertion, maximum
+     - 2.036 to 2.043 (+0.007)
+     - 1.262 to 1.270 (+0.008)
+     - 0.854 to 0.867 (+0.013)
+   * - ``s_chan_*`` setup on inputs
+     - 0.819 to 0.739 (-0.080)
+     - 0.463 to 0.388 (-0.075)
+     - 0.266 to 0.189 (-0.077)
+   * - ``s_chan_*`` hold on inputs
+     - 1.401 to 1.469 (+0.068)
+     - 0.884 to 0.963 (+0.079)
+     - 0.590 to 0.677 (+0.087)
+   * - ``s_chan_*`` clock to output
+     - 4.303 to 4.392 (+0.089)
+     - 2.569 to 2.670 (+0.101)
+     - 1.625 to 1.727 (+0.102)
+   * - ``m_pix_*`` clock to output
+     - 2.704 to 2.763 (+0.059)
+     - 1.653 to 1.708 (+0.055)
+     - 1.056 to 1.113 (+0.057)
+   * - ``s_axil_*`` setup on inputs
+     - -0.009 to -0.014 (-0.005)
+     - -0.037 to -0.041 (-0.004)
+     - -0.071 to -0.075 (-0.004)
+   * - ``s_axil_*`` hold on inputs
+     - 1.576 to 1.583 (+0.007)
+     - 0.973 to 0.979 (+0.006)
+     - 0.665 to 0.678 (+0.013)
+   * - ``s_axil_*`` clock to output
+     - 3.558 to 3.566 (+0.008)
+     - 2.172 to 2.179 (+0.007)
+     - 1.416 to 1.423 (+0.007)
+   * - ``scan_*`` setup on inputs
+     - -0.213 to -0.254 (-0.041)
+     - -0.189 to -0.232 (-0.043)
+     - -0.162 to -0.173 (-0.011)
+   * - ``scan_*`` hold on inputs
+     - 1.541 to 1.546 (+0.005)
+     - 0.964 to 0.969 (+0.005)
+     - 0.661 to 0.666 (+0.005)
+   * - ``scan_*`` clock to output
+     - 4.045 to 4.118 (+0.073)
+     - 2.453 to 2.525 (+0.072)
+     - 1.541 to 1.619 (+0.078)

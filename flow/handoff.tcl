@@ -1,5 +1,12 @@
 source flow/common.tcl
 read_db $::env(STAGE_IN)
+
+# cut layers at the technology LEF's resistance
+# The databases keep the tenth of it that the platform's RC script sets, and
+# views extracted on that read the clock trees early against sign-off.
+set vias [via_resistance_from_lef]
+puts "handoff: cut layer resistance from the technology LEF in ohms, $vias"
+
 set out $::env(STAGE_OUT)
 
 if {[info exists ::env(HANDOFF_CORNER)]} {

@@ -290,3 +290,12 @@ holds the run's RTL and scripts.
      -
      - 0
      - 654,151 / 657,990 / 671,624 / 671,695
+   * - :doc:`views_lef_vias` (hand-off views of base, ECO revision and speed grade)
+     - hand-off script of the commit that adds this record
+     - hand-off views; rebuilt check PASS, all four
+     -
+     -
+     -
+     -
+     -
+     -
