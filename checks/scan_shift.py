@@ -78,7 +78,7 @@ class Netlist:
     def chain(self, index):
         flops = []
         seen = set()
-        net = f"scan_out[{index}]"
+        net = self.output_gate(index)
         while True:
             net, inverted, cell = self.source(net)
             if inverted:
@@ -101,6 +101,26 @@ class Netlist:
             else:
                 raise ValueError(f"chain {index} runs into {master} {cell}, a flop without a scan input "
                                  "that no log splices through a mux")
+
+    # A scan output may be held low in functional mode by an AND with
+    # test_mode after its chain's last flop.
+    def output_gate(self, index):
+        port = f"scan_out[{index}]"
+        net, inverted, cell = self.source(port)
+        if cell is None or not self.cells[cell][0].startswith("sg13g2_and2_"):
+            return port
+        master, pins, _ = self.cells[cell]
+        if inverted:
+            raise ValueError(f"chain {index} inverts between {cell} and scan_out[{index}]")
+        sources = {pin: self.source(pins[pin]) for pin in ("A", "B")}
+        held = [pin for pin, (root, flipped, driver) in sources.items()
+                if driver is None and root == "test_mode" and not flipped]
+        if len(held) != 1:
+            others = ", ".join(f"{self.cells[driver][0] + ' ' + driver if driver else root}"
+                               for root, _, driver in sources.values())
+            raise ValueError(f"chain {index}: {master} {cell} before scan_out[{index}] ands {others}, "
+                             "not the chain with test_mode")
+        return pins["B" if held[0] == "A" else "A"]
 
     # a plain flop's D back to the logged mux, which must select A1 on scan_en
     def scan_mux(self, index, flop, logged, seen):

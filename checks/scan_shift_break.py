@@ -9,6 +9,8 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--splice", choices=("good", "select"),
                     help="splice a plain flop into chain 0 through a mux, its select on scan_en or on test_mode")
+parser.add_argument("--gate", action="store_true",
+                    help="and scan_out[0] with scan_en in place of test_mode")
 args = parser.parse_args()
 netlist = Netlist(args.source)
 statements = netlist.statements
@@ -19,6 +21,22 @@ target.parent.mkdir(parents=True, exist_ok=True)
 def pin_text(index, pin):
     return re.search(rf"\.{pin}\s*\(([^()]*)\)", statements[index])[1]
 
+
+# Moves the second input of chain 0's output gate from test_mode to
+# scan_en, which functional mode also holds low but shift mode does not.
+if args.gate:
+    gate = "scan_out_gate0"
+    if gate not in netlist.cells:
+        raise SystemExit(f"{args.source} has no {gate}")
+    index = netlist.cells[gate][2]
+    if netlist.source(pin_text(index, "B").strip())[0] != "test_mode":
+        raise SystemExit(f"{gate} in {args.source} does not take test_mode on B")
+    statements[index] = re.sub(r"\.B\s*\([^()]*\)", ".B(scan_en)", statements[index])
+    with open(target, "w") as out:
+        out.write(f"// made by checks/scan_shift_break.py from {args.source}, {gate} on scan_en\n")
+        out.write(";".join(statements))
+    print(f"moved {gate}'s B from test_mode to scan_en")
+    raise SystemExit(0)
 
 # Swaps the scan inputs of the tenth reg_clk flop and the 300th flop of core
 # chain 3, so that chains 0 and 3 cross over and chain 0 mixes clocks.

@@ -120,15 +120,17 @@ foreach {clock members} $chains {
     $port disconnect
     if {$tied ne "NULL"} { drop_constant $tied }
     if {$scan_out_gate ne ""} {
-        set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate$index]
-        set held [odb::dbNet_create $block scan_out_held$index]
-        [$gate findITerm A] connect $previous
-        [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
-        [$gate findITerm X] connect $held
-        set previous $held
         set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-        $gate setLocation [$pin xMin] [$pin yMin]
-        $gate setPlacementStatus PLACED
+        foreach {kind master input output} [list gate $scan_out_gate A X buffer $scan_out_buffer A X] {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_out_$kind$index]
+            set net [odb::dbNet_create $block scan_out_${kind}_net$index]
+            [$inst findITerm $input] connect $previous
+            [$inst findITerm $output] connect $net
+            if {$kind eq "gate"} { [$inst findITerm B] connect [[$block findBTerm test_mode] getNet] }
+            $inst setLocation [$pin xMin] [$pin yMin]
+            $inst setPlacementStatus PLACED
+            set previous $net
+        }
     }
     $port connect $previous
     puts "scan: chain $index on $clock, [llength $members] flops"

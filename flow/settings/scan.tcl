@@ -13,5 +13,7 @@ set reset_inputs {core_rst_n reg_rst_n}
 set scan_never_last {}
 
 # A gate that ands each scan output with test_mode, so that the output is
-# low in functional mode whatever its chain's last flop holds after reset.
+# low in functional mode whatever its chain's last flop holds after reset,
+# and the buffer between it and the port.
 set scan_out_gate {}
+set scan_out_buffer sg13g2_buf_1
