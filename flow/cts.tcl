@@ -77,6 +77,12 @@ dict for {name net} $leaves {
         set other_driver [leaf_driver $other]
         if {$other_driver eq "" || ![string match sg13g2_buf* [[$other_driver getMaster] getName]]} continue
         if {[llength [sinks_of $other]] >= $leaf_fanout - 1} continue
+        # A branch net may have room too, but a register on it is clocked early.
+        set branch 0
+        foreach sink [sinks_of $other] {
+            if {[string match sg13g2_buf* [[[$sink getInst] getMaster] getName]]} { set branch 1 }
+        }
+        if {$branch} continue
         lappend candidates $other
     }
     set best {}

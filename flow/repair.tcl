@@ -20,6 +20,7 @@ if {$scan_enable_timed} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     repair_timing -hold -hold_margin $hold_margin
+    if {$scan_enable_cap_margin > 0} { repair_design -cap_margin $scan_enable_cap_margin }
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -9,6 +9,7 @@ if {[info exists ::env(STAGE_SPEF)]} {
     read_spef -corner fast $::env(STAGE_SPEF)
 } else {
     source $platform_dir/setRC.tcl
+    if {$via_resistance eq "lef"} { via_resistance_from_lef }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/fast.spef
     read_spef -corner fast $out/fast.spef
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
     if {$slack ne "INF"} { lappend slacks [list $slack [$inst getName]] }
 }
 set slacks [lsort -real -index 0 $slacks]
+set listing [open $out/hold_endpoints.txt w]
+foreach entry [lrange $slacks 0 199] { puts $listing "[lindex $entry 1] [format %.4f [lindex $entry 0]]" }
+close $listing
 set report [open $out/hold_fast.txt w]
 puts $report [format "%-52s %10s" "ten worst hold endpoints, fast" slack_ns]
 foreach entry [lrange $slacks 0 9] {

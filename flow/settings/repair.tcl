@@ -9,3 +9,7 @@ set design_repair_on_routes 0
 
 # where shift mode times scan_en
 set scan_enable_timed 0
+
+# Load margin, in percent, of a last design repair after the shift paths'
+# hold repair, since routing adds load beyond the placement estimate.
+set scan_enable_cap_margin 0
