@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("committed")
 parser.add_argument("--layout", help="pin order just generated from the routed layout")
 parser.add_argument("--lef", action="append", default=[], metavar="REVISION=FILE")
+parser.add_argument("--same-order", metavar="PAGE", help="a page whose edges must list the same signal pins in the same order")
 arguments = parser.parse_args()
 
 failures = []
@@ -40,6 +41,23 @@ def read_order(path):
                 edge = "area"
             pins.setdefault(name, []).append((direction, layer, edge, tuple(nanometres(value) for value in position)))
     return pins
+
+
+# signal pins of each edge in the order listed, with direction and layer
+def read_sequence(path):
+    lines = open(path).read().splitlines()
+    edges = {}
+    section = None
+    borders = 0
+    for number, line in enumerate(lines):
+        if number + 1 < len(lines) and re.fullmatch(r"-{3,}", lines[number + 1]):
+            section, borders = line, 0
+        elif re.fullmatch(r"=+( +=+)*", line):
+            borders += 1
+        elif borders == 2 and line.strip() and section != "Supply pins":
+            name, direction, layer, *_ = line.split()
+            edges.setdefault(section, []).append((name, direction, layer))
+    return edges
 
 
 def read_abstract(path):
@@ -83,6 +101,24 @@ if arguments.layout:
     committed = open(arguments.committed).read()
     if generated != committed:
         fail(f"{arguments.committed} differs from the order in the routed layout ({arguments.layout}); run make pin-order")
+
+# edge by edge order against another page
+if arguments.same_order:
+    reference = read_sequence(arguments.same_order)
+    listed = read_sequence(arguments.committed)
+    if not reference:
+        fail(f"{arguments.same_order} lists no pins")
+    for edge in sorted(set(reference) | set(listed)):
+        expected, found = reference.get(edge, []), listed.get(edge, [])
+        if expected == found:
+            print(f"{edge}: {len(found)} pins in the order of {arguments.same_order}")
+            continue
+        if len(expected) != len(found):
+            fail(f"{edge}: {len(found)} pins, {len(expected)} in {arguments.same_order}")
+        for index, (want, have) in enumerate(zip(expected, found)):
+            if want != have:
+                fail(f"{edge}: pin {index + 1} is {' '.join(have)}, {' '.join(want)} in {arguments.same_order}")
+                break
 
 # each revision's abstract against the page
 for item in arguments.lef:
