@@ -15,6 +15,7 @@ if {$memory_clock_lead > 0} {
                                                   [get_pins -of_objects $memories -filter "name == B_CLK"]]
     lappend tree_options {*}[latency_as_skew]
 }
+lappend tree_options {*}$tree_build_options
 clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter {*}$tree_options
 
 follow_tree

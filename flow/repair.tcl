@@ -8,9 +8,9 @@ memory_hold_margin $memory_hold_margin
 
 # Setup repair takes buffers out, which left long nets on the read data of
 # the window rings over their pins' load limit, so design repair follows it.
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -setup
-repair_design
+repair_design {*}$design_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 # scan enable tree and shift paths
@@ -18,7 +18,7 @@ repair_timing -hold -hold_margin $hold_margin
 # hops is repaired, with the enable free.
 if {$scan_enable_timed} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design {*}$design_repair_options
     repair_timing -hold -hold_margin $hold_margin
     if {$scan_enable_cap_margin > 0} { repair_design -cap_margin $scan_enable_cap_margin }
     set_case_analysis 0 [get_ports scan_en]

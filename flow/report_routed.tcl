@@ -9,7 +9,8 @@ read_spef $::env(STAGE_SPEF)
 set stages [open $out/lag_stages.txt w]
 puts $stages [format "%-10s %-10s %10s %10s %s" unit stage slack_ns bound_ns endpoints]
 set stage_faults 0
-foreach {stage bound} {acc 1.0 align 1.5} {
+if {![info exists lag_reserves]} { set lag_reserves {acc 1.0 align 1.5} }
+foreach {stage bound} $lag_reserves {
     set slacks {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -47,6 +47,20 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     report_corners $out/timing_global.txt
 }
 
+# scan enable tree on global routes
+# Where shift mode times scan_en, its tree is repaired once more with the
+# enable free, on the global routes' detours, which placement estimates miss.
+if {$scan_enable_timed && $scan_enable_repair_on_routes} {
+    unset_case_analysis [get_ports scan_en]
+    global_route -start_incremental
+    repair_design {*}$design_repair_options
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_scan_enable.rpt
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    report_corners $out/timing_global.txt
+}
+
 # antennas
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 check_placement

@@ -5,6 +5,9 @@ set leaf_diameter 80
 set clock_slew 0.2
 set clock_skew 0.15
 
+# further options of the tree builder
+set tree_build_options {}
+
 # reg_clk is delayed at its root to core_clk's insertion delay
 set delay_buffer sg13g2_buf_2
 

@@ -7,9 +7,15 @@ set memory_hold_margin 0.1
 # design repair then mends.
 set design_repair_on_routes 0
 
+# options of every design repair, such as slew and load margins
+set design_repair_options {}
+
 # where shift mode times scan_en
 set scan_enable_timed 0
 
 # Load margin, in percent, of a last design repair after the shift paths'
 # hold repair, since routing adds load beyond the placement estimate.
 set scan_enable_cap_margin 0
+
+# a last design repair of the scan enable's tree on global routes
+set scan_enable_repair_on_routes 0
