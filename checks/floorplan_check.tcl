@@ -268,9 +268,18 @@ proc spliced_flop {iterm} {
     return ""
 }
 
+# An AND gate with test_mode on its other input holds a scan output low in
+# functional mode, and the chain passes it.
+proc output_gate {iterm} {
+    set gate [$iterm getInst]
+    if {![string match sg13g2_and2_* [[$gate getMaster] getName]]} { return 0 }
+    set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+    expr {[net_port [[$gate findITerm $other] getNet]] eq {test_mode 0}}
+}
+
 # The chain goes from each SCD on a net to that flop's Q, and through
 # buffers, inverters and delay cells alone, which repair may have put there,
-# to the next SCD or to the scan output.
+# or a scan output's gate, to the next SCD or to the scan output.
 proc chain_step {net} {
     set front [list $net]
     for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
@@ -288,7 +297,7 @@ proc chain_step {net} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
-                                                  || [string match sg13g2_dlygate* $master])} continue
+                                                  || [string match sg13g2_dlygate* $master] || [output_gate $iterm])} continue
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
                 }

@@ -6,10 +6,96 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--eco", help="used list to write, for a layout where an ECO connected spare_g02_inv0")
+parser.add_argument("--stitched", action="store_true",
+                    help="for stitched spare flops: give spare_g00_low1 a ninth load and make spare_g01_flop1 end its chain")
 args = parser.parse_args()
 target = Path(args.target)
 text = open(args.source).read()
 target.parent.mkdir(parents=True, exist_ok=True)
+
+
+# pins of each net, as (instance, pin) in the DEF's own spelling
+def net_pins(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    found = {}
+    for statement in re.finditer(r"^\s*- (\S+)(.*?)(?=^\s*- |\Z)", text[start:end], re.M | re.S):
+        head = re.split(r"\s\+\s|;\s*$", statement.group(2))[0]
+        found[statement.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
+    return found
+
+
+def pin_text(inst, pin):
+    return rf"\(\s+{re.escape(inst)}\s+{re.escape(pin)}\s+\)"
+
+
+# moves a pin from one net to another
+def move(text, inst, pin, source, destination):
+    nets = text.index("\nNETS ")
+    old = re.compile(rf"^(\s*- {re.escape(source)}\s[^;]*?){pin_text(inst, pin)}", re.M).search(text, nets)
+    if not old:
+        raise SystemExit(f"{args.source}: no {inst} {pin} on {source}")
+    text = text[:old.end(1)] + text[old.end():]
+    new = re.compile(rf"^\s*- {re.escape(destination)}(?=\s)", re.M).search(text, nets)
+    if not new:
+        raise SystemExit(f"{args.source}: no net {destination}")
+    return text[:new.end()] + f" ( {inst} {pin} )" + text[new.end():]
+
+
+# Gives spare_g00_low1 loads of the group's last tie-low net up to nine,
+# and moves spare_g01_flop1 from its place in the chain to the chain's end.
+if args.stitched:
+    pins = net_pins(text)
+    crowded = "spare_g00_low1"
+    donor = max((net for net in pins if re.match(r"spare_g00_low\d+$", net) and net != crowded),
+                key=lambda net: int(net.rpartition("low")[2]))
+    moved = 0
+    while len(pins[crowded]) - 1 < 9:
+        loads = [member for member in pins[donor] if not member[0].startswith("spare_g00_tie")]
+        if not loads:
+            raise SystemExit(f"{args.source}: {donor} has too few loads to give {crowded} nine")
+        inst, pin = loads[-1]
+        text = move(text, inst, pin, donor, crowded)
+        pins = net_pins(text)
+        moved += 1
+
+    flop = "spare_g01_flop1"
+    owner = {}
+    for net, members in pins.items():
+        for member in members:
+            owner[member] = net
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
+    before, after = owner[(flop, "SCD")], owner[(flop, "Q")]
+
+    # the chain's end: along Q and SCD, through buffers and delay cells
+    front, seen, end = [after], set(), None
+    while front and not end:
+        net = front.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in pins[net]:
+            if (inst, pin) == (flop, "Q"):
+                continue
+            if inst == "PIN" and pin.startswith("scan_out") or inst.startswith("scan_out_gate"):
+                end = (net, inst, pin)
+                break
+            if pin == "SCD" and (inst, "Q") in owner:
+                front.append(owner[(inst, "Q")])
+            elif re.match(r"sg13g2_(buf|dlygate)", masters.get(inst, "")) and (inst, "X") in owner:
+                front.append(owner[(inst, "X")])
+    if not end:
+        raise SystemExit(f"{args.source}: no scan output after {flop}")
+    last, inst, pin = end
+    for load in [member for member in pins[after] if member != (flop, "Q")]:
+        text = move(text, *load, after, before)
+    text = move(text, flop, "SCD", before, last)
+    text = move(text, inst, pin, last, after)
+    target.write_text(text)
+    print(f"moved {moved} loads of {donor} to {crowded}, "
+          f"and {flop} to the end of its chain before {inst} {pin}, in {target}")
+    raise SystemExit(0)
 
 # Takes spare_g00_nand0 out of the layout and joins the output of
 # spare_g01_inv0 to the first net of the design's own logic.

@@ -7,11 +7,16 @@ from collections import Counter
 
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", help="routed DEF")
-parser.add_argument("--settings", default="flow/settings/spares.tcl")
+parser.add_argument("--settings", help="spare settings, flow/settings/spares.tcl or with --stitched spares_compact.tcl")
 parser.add_argument("--lef", action="append", default=[], help="cell LEF, once per file")
 parser.add_argument("--groups", type=int, help="group count, in place of the settings' own")
 parser.add_argument("--used", help="spares that an ECO connected, an instance a line with its function after it")
+parser.add_argument("--stitched", action="store_true",
+                    help="spare flops are scan flops on the chains and clock trees, reset by a tie-high cell")
 arguments = parser.parse_args()
+stitched = arguments.stitched
+if not arguments.settings:
+    arguments.settings = "flow/settings/spares_compact.tcl" if stitched else "flow/settings/spares.tcl"
 
 failures = []
 
@@ -31,21 +36,31 @@ def finish():
 
 # settings, read by Tcl itself
 def read_settings(path):
-    script = (f"if {{[catch {{source {{{path}}}\n"
-              "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\nputs \"groups $spare_groups\"\n"
+    if stitched:
+        names = ("puts \"prefix $spare_prefix\"\nputs \"tie_high $spare_tie_high\"\nputs \"tie_low $spare_tie_low\"\n"
+                 "puts \"loads $spare_tie_loads\"\nputs \"groups $spare_groups\"\n"
+                 "foreach {name focus} $spare_focus { puts \"focus $name [lindex $focus 0] [concat {*}[lindex $focus 2]]\" }\n")
+    else:
+        names = "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\nputs \"groups $spare_groups\"\n"
+    script = (f"if {{[catch {{source {{{path}}}\n{names}"
               "foreach {kind master count} $spare_mix { puts \"mix $kind $master $count\" }\n"
               "} message]} { puts stderr $message; exit 1 }\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode:
         raise RuntimeError(f"{path}: {result.stderr.strip()}")
-    settings = {"mix": []}
+    settings = {"mix": [], "focus": []}
     for line in result.stdout.splitlines():
         words = line.split()
         if words[0] == "mix":
             settings["mix"].append((words[1], words[2], int(words[3])))
+        elif words[0] == "focus":
+            counts = dict(zip(words[3::2], map(int, words[4::2])))
+            settings["focus"].append((words[1], words[2], counts))
         else:
             settings[words[0]] = words[1]
     settings["groups"] = int(settings["groups"])
+    if stitched:
+        settings["loads"] = int(settings["loads"])
     return settings
 
 
@@ -130,7 +145,8 @@ except (OSError, KeyError, RuntimeError, ValueError, IndexError) as error:
 prefix = settings["prefix"]
 groups = arguments.groups if arguments.groups is not None else settings["groups"]
 mix = {kind: (master, count) for kind, master, count in settings["mix"]}
-for master in [settings["tie"]] + [master for master, _ in mix.values()]:
+tie_masters = [settings["tie_high"], settings["tie_low"]] if stitched else [settings["tie"]]
+for master in tie_masters + [master for master, _ in mix.values()]:
     if master not in masters:
         fail(f"{master} is in no LEF given")
 if failures:
@@ -150,9 +166,13 @@ for name, (master, status) in components.items():
     group, kind = found.group(1), found.group(2)
     spares[name] = (group, kind, master)
     by_group.setdefault(group, {}).setdefault(kind, []).append(name)
-    expected = settings["tie"] if kind == "tie" else mix[kind][0]
-    if master != expected:
-        fail(f"{name} is {master}, not {expected}")
+    if stitched and kind == "tie":
+        if master not in tie_masters:
+            fail(f"{name} is {master}, not {' or '.join(tie_masters)}")
+    else:
+        expected = settings["tie"] if kind == "tie" else mix[kind][0]
+        if master != expected:
+            fail(f"{name} is {master}, not {expected}")
     if status not in ("PLACED", "FIXED", "FIRM"):
         fail(f"{name} is {status.lower()}")
 
@@ -164,20 +184,69 @@ if unknown:
     fail(f"masters in no LEF given, so cells cannot be counted: {', '.join(unknown[:5])}")
 print(f"{'kind':<6} {'master':<22} {'found':>6} {'expected':>8}")
 short = []
-for kind, (master, count) in list(mix.items()) + [("tie", (settings["tie"], int(settings["ties"])))]:
-    found = sum(len(kinds.get(kind, [])) for kinds in by_group.values())
-    print(f"{kind:<6} {master:<22} {found:>6} {count * groups:>8}")
-    if found != count * groups:
-        short.append(f"{found} {kind} spares ({master}), the mix asks for {count} in each of {groups} groups, {count * groups}")
-for message in short:
-    fail(message)
-if len(by_group) != groups:
-    fail(f"{len(by_group)} groups found, {groups} expected")
-for group in sorted(by_group):
+if not stitched:
     for kind, (master, count) in list(mix.items()) + [("tie", (settings["tie"], int(settings["ties"])))]:
-        found = len(by_group[group].get(kind, []))
+        found = sum(len(kinds.get(kind, [])) for kinds in by_group.values())
+        print(f"{kind:<6} {master:<22} {found:>6} {count * groups:>8}")
+        if found != count * groups:
+            short.append(f"{found} {kind} spares ({master}), the mix asks for {count} in each of {groups} groups, {count * groups}")
+    for message in short:
+        fail(message)
+    if len(by_group) != groups:
+        fail(f"{len(by_group)} groups found, {groups} expected")
+    for group in sorted(by_group):
+        for kind, (master, count) in list(mix.items()) + [("tie", (settings["tie"], int(settings["ties"])))]:
+            found = len(by_group[group].get(kind, []))
+            if found != count:
+                fail(f"group g{group} holds {found} {kind} of {count}")
+
+
+# A group's plan is the mix, changed for the groups by registers, with the
+# fewest tie cells that keep every tie net within the fanout limit. The
+# flops' reset is tied high, D low, and the clock and scan pins are not tied.
+def group_plan(index):
+    counts = {kind: count for kind, (_, count) in mix.items()}
+    clock = "core_clk"
+    if index < len(settings["focus"]):
+        name, clock, changed = settings["focus"][index]
+        for kind in set(changed) - set(mix):
+            fail(f"group g{index:02d} ({name}) asks for {kind}, a kind beyond the mix")
+        counts.update({kind: count for kind, count in changed.items() if kind in mix})
+    highs = lows = 0
+    for kind, count in counts.items():
+        for pin in signal_pins(masters[mix[kind][0]], "INPUT"):
+            if kind == "flop" and pin == "RESET_B":
+                highs += count
+            elif not (kind == "flop" and pin in ("CLK", "SCE", "SCD")):
+                lows += count
+    slots = [(kind, mix[kind][0], count) for kind, count in counts.items()]
+    slots.append(("tie", settings["tie_high"], -(-highs // settings["loads"])))
+    slots.append(("tie", settings["tie_low"], -(-lows // settings["loads"])))
+    return slots, clock
+
+
+def holding(group, kind, master):
+    return [name for name in by_group.get(group, {}).get(kind, []) if components[name][0] == master]
+
+
+if stitched:
+    plans = {f"{index:02d}": group_plan(index) for index in range(groups)}
+    totals = {}
+    for slots, _ in plans.values():
+        for kind, master, count in slots:
+            totals[(kind, master)] = totals.get((kind, master), 0) + count
+    for (kind, master), count in totals.items():
+        found = sum(len(holding(group, kind, master)) for group in by_group)
+        print(f"{kind:<6} {master:<22} {found:>6} {count:>8}")
         if found != count:
-            fail(f"group g{group} holds {found} {kind} of {count}")
+            fail(f"{found} {kind} spares ({master}), the plan of {groups} groups asks for {count}")
+    for group in sorted(set(by_group) - set(plans)):
+        fail(f"group g{group} is beyond the plan of {groups} groups")
+    for group, (slots, _) in sorted(plans.items()):
+        for kind, master, count in slots:
+            found = len(holding(group, kind, master))
+            if found != count:
+                fail(f"group g{group} holds {found} {kind} ({master}) of {count}")
 print(f"spares: {len(spares)} cells in {len(by_group)} groups, of {cells} cells "
       f"({100 * len(spares) / max(cells, 1):.2f}%)")
 
@@ -203,23 +272,92 @@ def drivers(net):
 
 
 # A spare is connected once one of its pins leaves the tie nets of its
-# group, and a tie cell once its net reaches beyond the group.
+# group, and a tie cell once its net reaches beyond the group. A stitched
+# flop's clock and scan pins are no connection of a change.
 tie_nets = {}
 for name, (group, kind, master) in spares.items():
     if kind == "tie":
         for pin in signal_pins(masters[master], "OUTPUT"):
             tie_nets.setdefault(group, set()).update(pin_net.get((name, pin), []))
 
+chain_pins = ("CLK", "SCE", "SCD", "Q")
+repeater = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+
+# Where the scan path from a flop's Q leads: the next flops' SCD, a scan
+# output port or the gate in front of one, and any other load. Buffers,
+# inverters and delay cells are passed through, and a gate only as far as
+# it reaches a scan output.
+def scan_path(name):
+    found = {"flops": [], "outputs": [], "others": []}
+    front = [(net, None) for net in pin_net.get((name, "Q"), [])]
+    seen = set()
+    while front:
+        net, gate = front.pop()
+        if (net, gate) in seen:
+            continue
+        seen.add((net, gate))
+        for inst, pin in nets[net]["pins"]:
+            if inst == name:
+                continue
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found["outputs"].append(f"{gate} and {pin}" if gate else pin)
+                elif gate is None:
+                    found["others"].append(f"port {pin}")
+                continue
+            master_name = components.get(inst, ("", ""))[0]
+            master = masters.get(master_name)
+            if not master or pin not in signal_pins(master, "INPUT"):
+                continue
+            if gate is None and pin == "SCD":
+                found["flops"].append(inst)
+                continue
+            if gate is None and not repeater.match(master_name):
+                found["others"].append(f"{inst}/{pin}")
+            elif gate is not None and not repeater.match(master_name):
+                continue
+            for out in signal_pins(master, "OUTPUT"):
+                front.extend((joined, gate or (None if repeater.match(master_name) else inst))
+                             for joined in pin_net.get((inst, out), []))
+    gates = {output.split(" and ")[0] for output in found["outputs"] if " and " in output}
+    found["others"] = [other for other in found["others"] if other.split("/")[0] not in gates]
+    return found
+
+
+# the port that drives a pin through buffers and inverters, or the cell that stops the trace
+def source_of(name, pin):
+    net = (pin_net.get((name, pin)) or [None])[0]
+    passed = set()
+    while net and net not in passed:
+        passed.add(net)
+        ports = [port for inst, port in nets[net]["pins"] if inst == "PIN"]
+        if ports:
+            return ports[0]
+        sources = drivers(net)
+        if len(sources) != 1:
+            return f"{len(sources)} drivers on {net}"
+        master_name = components[sources[0]][0]
+        inputs = signal_pins(masters[master_name], "INPUT")
+        if not repeater.match(master_name) or len(inputs) != 1:
+            return sources[0]
+        net = (pin_net.get((sources[0], inputs[0])) or [None])[0]
+    return "nothing"
+
 
 def connections(name):
     group, kind, master = spares[name]
     found = []
     for pin in masters[master]["pins"]:
+        if stitched and kind == "flop" and pin in chain_pins:
+            continue
         for net in pin_net.get((name, pin), []):
             if net not in tie_nets.get(group, set()):
                 found.append(net)
             elif kind == "tie" and any(inst not in spares or spares[inst][0] != group for inst, _ in nets[net]["pins"]):
                 found.append(net)
+    if stitched and kind == "flop":
+        found += scan_path(name)["others"]
     return found
 
 
@@ -248,7 +386,14 @@ if arguments.used:
         counts = ", ".join(f"{key} {count}" for key, count in sorted(Counter(keys).items()))
         print(f"used spares by {label}: {counts or 'none'}")
 
+
+# the tie cell's master that a tied input of a stitched spare expects
+def tied_to(kind, pin):
+    return settings["tie_high"] if kind == "flop" and pin == "RESET_B" else settings["tie_low"]
+
+
 # unused spares
+limit = settings["loads"] if stitched else 8
 for name, (group, kind, master) in sorted(spares.items()):
     if name in used:
         continue
@@ -257,25 +402,60 @@ for name, (group, kind, master) in sorted(spares.items()):
         joined = pin_net.get((name, pin), [])
         if kind == "tie" and not joined:
             fail(f"{name}/{pin} drives no net")
-        elif kind == "tie" and len(nets[joined[0]]["pins"]) - 1 > 8:
-            fail(f"{name}/{pin} drives {len(nets[joined[0]]['pins']) - 1} pins, over the fanout limit of 8")
+        elif kind == "tie" and len(nets[joined[0]]["pins"]) - 1 > limit:
+            fail(f"{name}/{pin} drives {len(nets[joined[0]]['pins']) - 1} pins, over the fanout limit of {limit}")
+        elif stitched and kind == "flop":
+            path = scan_path(name)
+            if path["outputs"]:
+                fail(f"{name} ends a scan chain, its Q reaches {', '.join(path['outputs'])}")
+            elif not path["flops"]:
+                fail(f"{name}/{pin} drives no scan input")
+            for other in path["others"]:
+                fail(f"{name}/{pin} reaches {other}, beyond the scan chain")
         elif kind != "tie" and joined:
             fail(f"{name}/{pin} is connected to {joined[0]}")
     for pin in signal_pins(masters[master], "INPUT"):
         joined = pin_net.get((name, pin), [])
+        if stitched and kind == "flop" and pin in chain_pins:
+            continue
         if not joined:
             fail(f"{name}/{pin} is open")
             continue
         sources = drivers(joined[0])
         if len(sources) != 1 or not is_tie(sources[0]):
             fail(f"{name}/{pin} is on {joined[0]}, driven by {', '.join(sources) or 'nothing'}, not by a tie cell")
+        elif stitched and components[sources[0]][0] != tied_to(kind, pin):
+            fail(f"{name}/{pin} is on {joined[0]}, driven by {sources[0]}, not by a {tied_to(kind, pin)} cell")
     for pin in masters[master]["pins"]:
+        if stitched and kind == "flop" and pin == "CLK":
+            continue
         for net in pin_net.get((name, pin), []):
             if nets[net]["clock"]:
                 fail(f"{name}/{pin} is on the clock net {net}")
     joined = connections(name)
     if joined and len(failures) == before:
         fail(f"{name} is connected to {joined[0]}, beyond the tie nets of group g{group}, but is not on the used list")
+
+# A stitched flop takes the clock of its group's registers and the scan
+# enable, and its SCD comes from the chain, not from a tie cell.
+if stitched:
+    for name, (group, kind, master) in sorted(spares.items()):
+        if kind != "flop":
+            continue
+        clock = plans[group][1] if group in plans else "core_clk"
+        for pin, port in (("CLK", clock), ("SCE", "scan_en")):
+            source = source_of(name, pin)
+            if source != port:
+                fail(f"{name}/{pin} comes from {source}, not from {port}")
+        joined = pin_net.get((name, "SCD"), [])
+        sources = drivers(joined[0]) if joined else []
+        if not joined:
+            fail(f"{name}/SCD is open")
+        elif any(is_tie(source) for source in sources):
+            fail(f"{name}/SCD is on {joined[0]}, driven by the tie cell {sources[0]}")
+    for group, (slots, _) in sorted(plans.items()):
+        if not holding(group, "tie", settings["tie_high"]):
+            fail(f"group g{group} has no tie-high cell")
 
 # scan chains, from each scan input through flops' SCD to Q and through
 # buffers, inverters and delay cells
@@ -304,10 +484,21 @@ while front:
         for out in signal_pins(master, "OUTPUT"):
             front.extend(pin_net.get((inst, out), []))
 print(f"scan chains: {len(on_chain)} cells reached from {len(starts)} scan inputs")
-for name in sorted(on_chain & set(spares) - set(used)):
-    fail(f"{name} is on a scan chain")
-for name, (group, kind, master) in sorted(spares.items()):
-    if {"SCD", "SCE"} & set(masters[master]["pins"]):
-        fail(f"{name} is a scan flop ({master})")
+if stitched:
+    flops = {name for name, (_, kind, _) in spares.items() if kind == "flop"}
+    print(f"scan chains: {len(flops & on_chain)} of {len(flops)} spare flops on them")
+    for name in sorted(flops - on_chain):
+        fail(f"{name} is on no scan chain")
+    for name in sorted(on_chain & set(spares) - flops - set(used)):
+        fail(f"{name} is on a scan chain")
+    for name, (group, kind, master) in sorted(spares.items()):
+        if kind != "flop" and {"SCD", "SCE"} & set(masters[master]["pins"]):
+            fail(f"{name} is a scan flop ({master})")
+else:
+    for name in sorted(on_chain & set(spares) - set(used)):
+        fail(f"{name} is on a scan chain")
+    for name, (group, kind, master) in sorted(spares.items()):
+        if {"SCD", "SCE"} & set(masters[master]["pins"]):
+            fail(f"{name} is a scan flop ({master})")
 
 finish()

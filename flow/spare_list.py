@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -8,11 +9,17 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", help="routed DEF")
 parser.add_argument("target", help="page to write")
-parser.add_argument("--settings", default="flow/settings/spares.tcl")
+parser.add_argument("--settings", help="spare settings, flow/settings/spares.tcl or with --stitched spares_compact.tcl")
 parser.add_argument("--lef", action="append", required=True, help="cell LEF, once per file")
 parser.add_argument("--used", help="spares that an ECO connected, an instance a line with its function after it")
 parser.add_argument("--title", default="Spare cells")
+parser.add_argument("--stitched", action="store_true",
+                    help="groups of the derivative's plan, with spare flops on the chains")
+parser.add_argument("--slacks", help="lag-stage slacks (unit, stage, slack_ns, bound_ns, endpoints), with --stitched")
 arguments = parser.parse_args()
+stitched = arguments.stitched
+if not arguments.settings:
+    arguments.settings = "flow/settings/spares_compact.tcl" if stitched else "flow/settings/spares.tcl"
 
 
 def stop(message):
@@ -20,15 +27,27 @@ def stop(message):
     sys.exit(1)
 
 
+if stitched and not arguments.slacks:
+    stop("--stitched needs --slacks")
+if stitched and arguments.used:
+    stop("--used lists the spares of the speed grade's groups, not of --stitched ones")
+
 # mix and prefix, read by Tcl itself
-script = (f"if {{[catch {{source {{{arguments.settings}}}\n"
-          "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\n"
+if stitched:
+    names = ("puts \"prefix $spare_prefix\"\nputs \"tie_high $spare_tie_high\"\nputs \"tie_low $spare_tie_low\"\n"
+             "puts \"loads $spare_tie_loads\"\n"
+             "foreach {name focus} $spare_focus { puts \"focus $name [lindex $focus 0] [join [lindex $focus 1] ,]\" }\n")
+else:
+    names = "puts \"prefix $spare_prefix\"\nputs \"tie $spare_tie\"\nputs \"ties $spare_ties\"\n"
+script = (f"if {{[catch {{source {{{arguments.settings}}}\n{names}"
           "foreach {kind master count} $spare_mix { puts \"mix $kind $master $count\" }\n"
           "} message]} { puts stderr $message; exit 1 }\n")
 result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
 if result.returncode:
     stop(f"{arguments.settings}: {result.stderr.strip()}")
 mix = {}
+focus = []
+tie_masters = {}
 for line in result.stdout.splitlines():
     words = line.split()
     if words[0] == "mix":
@@ -39,7 +58,13 @@ for line in result.stdout.splitlines():
         tie = words[1]
     elif words[0] == "ties":
         ties = int(words[1])
-mix["tie"] = (tie, ties)
+    elif words[0] in ("tie_high", "tie_low"):
+        tie_masters[words[0]] = words[1]
+    elif words[0] == "loads":
+        loads = int(words[1])
+    elif words[0] == "focus":
+        focus.append((words[1], words[2], words[3].split(",")))
+mix["tie"] = (" or ".join(tie_masters.values()), 0) if stitched else (tie, ties)
 
 # sizes, classes and output pins of the masters
 masters = {}
@@ -49,13 +74,14 @@ for path in arguments.lef:
         words = line.split()
         if words[:1] == ["MACRO"]:
             name = words[1]
-            masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set()}
+            masters[name] = {"class": "", "size": (0.0, 0.0), "outputs": set(), "pins": set()}
         elif name and pin is None and words[:1] == ["CLASS"]:
             masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
         elif name and pin is None and words[:1] == ["SIZE"]:
             masters[name]["size"] = (float(words[1]), float(words[3]))
         elif name and words[:1] == ["PIN"]:
             pin = words[1]
+            masters[name]["pins"].add(pin)
         elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
             masters[name]["outputs"].add(pin)
         elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
@@ -107,7 +133,8 @@ for name, (master, x, y, orient) in components.items():
         problems.append(f"{name} ({master}) is unplaced or in no LEF given")
         continue
     kind = found.group(2)
-    if kind != "tie" and name not in used and any((name, pin) in connected for pin in masters[master]["outputs"]):
+    chained = stitched and kind == "flop"
+    if kind != "tie" and not chained and name not in used and any((name, pin) in connected for pin in masters[master]["outputs"]):
         problems.append(f"{name} has a connected output")
     width, height = masters[master]["size"]
     if orient in ("E", "W", "FE", "FW"):
@@ -148,6 +175,171 @@ for group, members in sorted(groups.items()):
     right = max(member[4] for member in members)
     top = max(member[5] for member in members)
     locations.append((f"g{group}", f"{(left + right) / 2:.1f}", f"{(bottom + top) / 2:.1f}", len(members)))
+
+
+# The derivative's page adds what each group sits by and, for each lag
+# unit's align stage, its nearest OR and AND-OR spares and its slack.
+def read_slacks(path):
+    header = ["unit", "stage", "slack_ns", "bound_ns", "endpoints"]
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        stop(f"cannot read the lag-stage slacks: {error}")
+    if not lines or lines[0].split() != header:
+        stop(f"{path} does not begin with the columns {' '.join(header)}")
+    slacks = {}
+    for line in lines[1:]:
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if len(words) != 5:
+                raise ValueError
+            slacks[(words[0], words[1])] = float(words[2])
+            int(words[4])
+        except ValueError:
+            stop(f"{path}: line not understood: {line}")
+    return slacks
+
+
+def centre(member):
+    return ((member[2] + member[4]) / 2, (member[3] + member[5]) / 2)
+
+
+def span(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+if stitched:
+    slacks = read_slacks(arguments.slacks)
+    registers = {}
+    for name, (master, x, y, orient) in components.items():
+        if x is None or master not in masters or not {"D", "CLK"} <= masters[master]["pins"]:
+            continue
+        width, height = masters[master]["size"]
+        registers[name] = (int(x) / unit + width / 2, int(y) / unit + height / 2)
+
+    def matching(pattern):
+        return [name for name in registers if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+
+    def mean_of(names):
+        return (sum(registers[name][0] for name in names) / len(names),
+                sum(registers[name][1] for name in names) / len(names))
+
+    # groups, what they sit by and how far from their registers' mean
+    rows = []
+    for group, members in sorted(groups.items()):
+        middle = ((min(member[2] for member in members) + max(member[4] for member in members)) / 2,
+                  (min(member[3] for member in members) + max(member[5] for member in members)) / 2)
+        if int(group) < len(focus):
+            _, clock, patterns = focus[int(group)]
+            near = sorted({name for pattern in patterns for name in matching(pattern)})
+            if not near:
+                stop(f"no register of group g{group} matches {' '.join(patterns)}")
+            by = ", ".join(f"``{pattern}``" for pattern in patterns)
+            distance = f"{span(middle, mean_of(near)):.0f}"
+        else:
+            clock, by, distance = "core_clk", "grid", ""
+        rows.append((f"g{group}", by, clock, f"{middle[0]:.1f}", f"{middle[1]:.1f}", distance, len(members)))
+
+    # cells by master, ties split by master
+    kinds = [(kind, master) for kind, (master, _) in mix.items() if kind != "tie"]
+    kinds += [("tie", master) for master in tie_masters.values()]
+    by_master = []
+    for kind, master in kinds:
+        counts = sorted({sum(1 for member in members if member[:2] == (kind, master)) for members in groups.values()})
+        total = sum(1 for members in groups.values() for member in members if member[:2] == (kind, master))
+        by_master.append((kind, f"``{master}``", " or ".join(map(str, counts)), total))
+
+    # align stages against their nearest OR and AND-OR spares
+    spares_of = {kind: [member for members in groups.values() for member in members if member[0] == kind]
+                 for kind in ("or", "andor")}
+    if not all(spares_of.values()):
+        stop("the layout has no OR or no AND-OR spare")
+
+    def nearest(kind, point):
+        return min(spares_of[kind], key=lambda member: span(centre(member), point))
+
+    units = sorted({unit_name for unit_name, stage in slacks if stage == "align"},
+                   key=lambda name: (len(name), name))
+    if not units:
+        stop(f"{arguments.slacks} has no align stage")
+    stages = []
+    for unit_name in units:
+        names = matching(f"{unit_name}.*align*")
+        if not names:
+            stop(f"no align register of {unit_name} in {arguments.layout}")
+        middle = mean_of(names)
+        for kind, label in (("or", "OR"), ("andor", "AND-OR")):
+            at_mean = nearest(kind, middle)
+            far = max(names, key=lambda name: span(centre(nearest(kind, registers[name])), registers[name]))
+            at_far = nearest(kind, registers[far])
+            register = re.sub(r"\$.*", "", far.replace("\\", "")).partition(".")[2]
+            stages.append((unit_name, label, f"``{at_mean[6]}``", f"{span(centre(at_mean), middle):.0f}",
+                           f"``{register}``", f"``{at_far[6]}``", f"{span(centre(at_far), registers[far]):.0f}",
+                           f"{slacks[(unit_name, 'align')]:+.3f}"))
+
+    focus_groups = sum(1 for row in rows if row[1] != "grid")
+    summary = textwrap.fill(
+        f"The layout of the area-reduced derivative of ``slsc`` contains {spares} spare cells in {len(groups)} groups, "
+        f"{100 * spares / cells:.2f}% of its {cells} cells, for fixes in the metal layers. {focus_groups} groups stand by "
+        "the registers where a change is most likely to enter, each at the mean location of its registers after "
+        f"global placement, and {len(groups) - focus_groups} on a coarse grid over the rest of the core.", 76,
+        break_on_hyphens=False)
+    flops = textwrap.fill(
+        f"The two flops of a group are scan flops (``{mix['flop'][0]}``) on the clock of the registers beside them. "
+        "They are stitched into the scan chains, never as the last flop of a chain, and are sinks of the clock tree. "
+        "D is tied low and RESET_B high, so each flop loads 0 at every clock edge in functional operation. Every input "
+        "of the other spares is tied low and every output is open. These spares and their tie nets are marked "
+        "dont_touch so that repair keeps them. The flops are not, because the clock tree builder stops at a dont_touch "
+        "sink.", 76, break_on_hyphens=False)
+    stages_text = textwrap.fill(
+        "A change of the align arithmetic enters at a lag unit's align stage. For each stage and for OR and AND-OR "
+        "spares, the table gives the spare nearest to the mean location of the stage's registers, the register "
+        "farthest from any such spare and the spare nearest to it, and the stage's setup slack at the slow corner "
+        f"from ``{arguments.slacks}``. Distances are in um along x and y, between cell centres.", 76,
+        break_on_hyphens=False)
+    page = f""".. generated by flow/spare_list.py (make spare-list-compact) from {arguments.layout}
+   and {arguments.slacks}, do not edit
+
+{arguments.title}
+{"=" * len(arguments.title)}
+
+{summary}
+
+{flops}
+
+A spare is named ``{prefix}_g<group>_<kind><n>``. The tie cells of a group,
+``{prefix}_g<group>_tie<n>``, drive the nets ``{prefix}_g<group>_high<n>`` and
+``{prefix}_g<group>_low<n>``, and no tie net has more than {loads} loads.
+
+Cells by master
+---------------
+
+{table(("Kind", "Master", "Per group", "Cells"), by_master)}
+
+Groups
+------
+
+A group stands at the centre of the box around its cells, in die
+coordinates with the origin at the lower left corner of the die. The
+distance is from there to the mean location of the registers that the
+group sits by.
+
+{table(("Group", "By", "Clock", "x (um)", "y (um)", "Distance (um)", "Cells"), rows)}
+
+Align stages
+------------
+
+{stages_text}
+
+{table(("Unit", "Spare", "Nearest the mean", "Distance (um)", "Farthest register", "Nearest to it", "Distance (um)",
+        "Slack (ns)"), stages)}
+"""
+    Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.target).write_text(page)
+    print(f"spare list: {spares} cells in {len(groups)} groups written to {arguments.target}")
+    sys.exit(0)
 
 summary = textwrap.fill(
     f"The routed layout of the 160 MHz speed grade of ``slsc`` contains {spares} spare cells in {len(groups)} groups, "
