@@ -68,10 +68,15 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,flow/floorplan.tcl flow/
 $(eval $(call layout_stage,grid,flow/grid.tcl,flow/grid.tcl,floorplan))
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,flow/scan_swap.tcl flow/settings/scan.tcl,grid))
 $(eval $(call layout_stage,global,flow/place_global.tcl,flow/place_global.tcl flow/settings/place.tcl flow/settings/route.tcl $(CONSTRAINTS),scan))
-$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/settings/scan.tcl $(CONSTRAINTS),global))
-# A speed grade adds spare gates to the placed design before legalization.
+# A speed grade adds spare gates to the placed design before legalization,
+# and the derivative before stitching, so that its spare flops join chains.
+STITCH_FROM ?= global
+$(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,flow/scan_stitch.tcl flow/settings/scan.tcl $(CONSTRAINTS),$(STITCH_FROM)))
 DETAIL_FROM ?= stitch
-$(eval $(call layout_stage,spares,flow/spares.tcl,flow/spares.tcl flow/settings/spares.tcl,stitch))
+SPARES_FROM ?= stitch
+SPARES_SCRIPT ?= flow/spares.tcl
+SPARES_SETTINGS ?=
+$(eval $(call layout_stage,spares,$(SPARES_SCRIPT),$(SPARES_SCRIPT) flow/settings/spares.tcl $(SPARES_SETTINGS),$(SPARES_FROM)))
 $(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),$(DETAIL_FROM)))
 $(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/settings/route.tcl $(CONSTRAINTS),detail))
 
@@ -328,7 +333,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160 g160c,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c compact,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # committed timing views of a git revision against those in the tree, by
 # clock insertion and worst port arc
@@ -391,8 +396,10 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 	@grep '^fail:\|^PIN' $(PIN_ORDER)/bad/check.log
 	@echo "pin order check refused the moved pin, as it should"
 
-# the whole sign-off of both revisions and the speed grade, and the
-# project's own checks of each
+# the whole sign-off of both revisions, the speed grade, ECO C and the
+# derivative, and the project's own checks of each
+# The derivative comes last, so that the released configurations are judged
+# whatever its layout does.
 # The hand-off views come first, since sign-off holds the committed timing
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
@@ -406,6 +413,7 @@ signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	$(MAKE) --no-print-directory signoff-checks-eco
 	$(MAKE) --no-print-directory g160-checks
 	$(MAKE) --no-print-directory g160c-checks g160c-fixtures g160c-masks
+	$(MAKE) --no-print-directory compact-signoff
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -492,6 +500,37 @@ check-spares-fixture: $(BUILD)/final/$(TOP).odb
 	    (tail $(SPARES)/bad/check.log; exit 1)
 	@grep '^fail:\|^SPARES' $(SPARES)/bad/check.log
 	@echo "spares check refused the bad layout, as it should"
+
+# spare groups of the derivative, whose flops are on the chains, listed in
+# doc/spare_cells_compact.rst with the align stages' nearest spares and slack
+SPARE_DEF ?= $(BUILD)/final/$(TOP).def
+SPARE_SLACKS ?= $(BUILD)/routed_report/lag_stages.txt
+SPARES_STITCHED := $(SPARES_LEFS) --stitched --settings flow/settings/spares_compact.tcl
+
+.PHONY: spare-list-compact check-spares-compact check-spares-compact-fixture
+
+spare-list-compact:
+	@test -f $(SPARE_DEF) || (echo "no layout $(SPARE_DEF)"; exit 1)
+	@test -f $(SPARE_SLACKS) || (echo "no lag-stage slacks $(SPARE_SLACKS), see make report-routed"; exit 1)
+	python3 flow/spare_list.py $(SPARE_DEF) doc/spare_cells_compact.rst $(SPARES_STITCHED) --slacks $(SPARE_SLACKS) \
+	    --title "Spare cells of the area-reduced derivative"
+
+check-spares-compact:
+	python3 checks/spares_check.py $(SPARE_DEF) $(SPARES_STITCHED)
+
+# the check must refuse a tie net with a ninth load and a spare flop that ends its chain
+check-spares-compact-fixture:
+	python3 checks/spares_break.py --stitched $(SPARE_DEF) $(SPARES)/stitched_bad/$(TOP).def
+	@if python3 checks/spares_check.py $(SPARES)/stitched_bad/$(TOP).def $(SPARES_STITCHED) \
+	    > $(SPARES)/stitched_bad/check.log 2>&1; then \
+	    echo "spares check passed a bad layout of the derivative"; exit 1; fi
+	@grep -q '^SPARES CHECK FAIL: 2 failed$$' $(SPARES)/stitched_bad/check.log && \
+	    grep -q '^fail: spare_g00_tie1/L_LO drives 9 pins, over the fanout limit of 8$$' $(SPARES)/stitched_bad/check.log && \
+	    grep -q '^fail: spare_g01_flop1 ends a scan chain, its Q reaches scan_out_gate[0-9]* and scan_out\[[0-9]*\]$$' \
+	        $(SPARES)/stitched_bad/check.log || \
+	    (tail $(SPARES)/stitched_bad/check.log; exit 1)
+	@grep '^fail:\|^SPARES' $(SPARES)/stitched_bad/check.log
+	@echo "spares check refused the bad layout of the derivative, as it should"
 
 # checks of a metal-only change on the routed grade: the spares that it used,
 # the layers and power grid that it must leave alone, and a splice through a
@@ -615,3 +654,4 @@ $(eval $(call drc_full,g160c,build/g160c/eco/$(TOP).gds))
 include eco/layout.mk
 include speed/g160.mk
 include speed/g160c.mk
+include speed/compact.mk
