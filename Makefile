@@ -254,10 +254,10 @@ check-assertions-fixture:
 
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CHECKS_CI := check-function check-function-eco check-function-eco-c check-cases ci-flow check-scan-shift check-scan-shift-fixture \
+CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-cases ci-flow check-scan-shift check-scan-shift-fixture \
              check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
 
-.PHONY: check check-function check-function-eco check-function-eco-c check-cases
+.PHONY: check check-function check-function-eco check-function-eco-c check-function-compact check-cases
 
 check:
 	@bash checks/run_checks.sh $(CHECKS_CI)
@@ -270,6 +270,11 @@ check-function-eco: eco-source
 
 check-function-eco-c: eco-source
 	signoff run signoff/$(TOP)_160c.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-eco-c
+
+# the derivative runs ECO C's RTL, whose mutants and coverage the line above
+# judges, so its lock, design and bench alone
+check-function-compact: eco-source
+	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench --out $(BUILD)/signoff-function-compact
 
 # the committed cases of every revision are what the model generates now
 check-cases:
