@@ -45,6 +45,21 @@ slsc_160c,setup_slack_ns,0.1225
 slsc_160c,synth_cells,38574
 slsc_160c,timed_endpoints,22982
 slsc_160c,wire_length_um,3.54938e+06
+slsc_compact,bench_cycles_per_pixel,32
+slsc_compact,bench_pixel_latency_cycles,64
+slsc_compact,cell_area_um2,658834
+slsc_compact,core_area_um2,3.26857e+06
+slsc_compact,die_area_um2,3.35379e+06
+slsc_compact,excepted_endpoints,14
+slsc_compact,exceptions,8
+slsc_compact,hold_slack_ns,0.056166
+slsc_compact,max_delays_ns,3
+slsc_compact,period_ns,7.518
+slsc_compact,power_mw,93.2567
+slsc_compact,setup_slack_ns,0.520205
+slsc_compact,synth_cells,37373
+slsc_compact,timed_endpoints,23139
+slsc_compact,wire_length_um,2.98797e+06
 slsc_eco,bench_cycles_per_pixel,32
 slsc_eco,bench_pixel_latency_cycles,64
 slsc_eco,cell_area_um2,657989
