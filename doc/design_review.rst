@@ -320,3 +320,105 @@ extra and density DRC rules on both GDS files (full DRC deck), hold judged
 on sign-off's extraction with both readings of the worst endpoints, and the
 setup and hold margins by class after the change (ECO C on the speed
 grade).
+
+Area-reduced derivative plan
+----------------------------
+
+The plan for the area-reduced derivative (release 1.3) was reviewed from
+the requirements, the derivative's plan and limits, and the released
+project (specification, floorplan settings and macro script, spare
+settings, run records of the 44% outline and of ECO C, sign-off
+configurations), across ordinary operation, limits and mode changes, and
+budgets, with its arithmetic checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - A spare group of two flops, two muxes, five logic gates, two
+       inverters, a buffer and a delay cell has about 25 tied inputs. One
+       tie-high and one tie-low carry 16 at the fanout limit of 8, so the
+       groups would fail the electrical check or leave inputs undriven.
+     - Each group has a tie-high for the flops' resets and three tie-lows
+       (four in the lag units' groups, which hold a second AND-OR gate),
+       so that no tie net has more than 8 loads. The tie cells count in the
+       spare budget (466 cells in 26 groups).
+     - Sign-off ``electrical`` and ``structure`` on the derivative; the
+       spare check (``make check-spares-compact``), whose fixture with a
+       ninth load on a tie net fails.
+   * - D2
+     - serious
+     - Dropping the flow-only hold margins: the base reached only +32 ps
+       with them, and the grade without them read +0.003 and -0.009 ns.
+       The LEF's via resistance removes the extraction's optimism, not the
+       need for margin.
+     - The derivative's flow sets the LEF's via resistance in every stage
+       and keeps the margins of 0.05 ns at repair and closure and 0.1 ns
+       at the memories' clock pins.
+     - Sign-off hold at the fast corner (+0.056 ns); the flow's and
+       sign-off's readings of the ten worst endpoints side by side (``make
+       compact-hold``).
+   * - D3
+     - serious
+     - If every floorplan overflowed, nothing would be detail-routed and no
+       GDS, views or sign-off figure would exist to list, and a global
+       route without congestion allowed would stop ``make signoff`` before
+       later configurations were judged.
+     - ``make signoff`` signs off the four released configurations and
+       runs their own checks before it starts the derivative. Had no
+       floorplan routed, the best would have been routed with congestion
+       allowed and its overflow listed; the fourth floorplan routed clean.
+     - ``make signoff`` from a clean checkout (release record); the
+       floorplans' table (``make compact-trials``).
+   * - D4
+     - serious
+     - A pipeline register patched in for a long wire gives 65 cycles of
+       latency against the limit of 64, and the routed netlist would no
+       longer be equal to ECO C's RTL.
+     - No stage is added and no patch is made: the derivative is ECO C's
+       RTL as ``make eco-source`` writes it.
+     - Sign-off ``goals`` (latency 64 cycles) and ``equiv``; the
+       equivalence check of the routed netlist with ECO C's RTL (``make
+       compact-checks``).
+   * - D5
+     - serious
+     - The stated die of 2247.7 x 1498.5 um is 3,368,178 um2, over the
+       goal of 3,368,000, and the floorplan check held every layout to a
+       plan of 44% within half a point.
+     - The outline is the largest die on the row and site grid within the
+       goal, 2243.04 x 1495.20 um (3,353,793 um2). The specification
+       derives the planned utilization of 55.2%, and the floorplan check
+       takes plan and band from each configuration's settings (one point
+       for the derivative and the speed grade, half a point for the 133
+       MHz revisions).
+     - Sign-off ``goals`` (die area); the floorplan check on every
+       configuration, and its fixture, in which the derivative's layout
+       fails under the released settings.
+
+Lesser points taken: the cells' density in the area the macros leave
+rises by about 37%, from 25.3% to 34.7%, and the routing estimate in the
+specification uses it; the macro plan is new, with ring 1 in the arm
+rather than in the east column's top slot, which would sit 29 um under the
+notch; the groups by the lag units hold two AND-OR gates; no spare scan
+flop ends a chain, and every scan output is held low in functional mode,
+so the reset check passes on the routed netlist; the released views are
+re-extracted in the hand-off step alone (``runs/views_lef_vias.rst``).
+
+Release 1.2's review findings are answered as follows. The four-state reset
+check fails on the routed netlists of release 1.1 and ECO C, where six
+chains end on a data register without reset: the integration notes now
+say that ``scan_out`` of those revisions is unknown from reset until its
+chain's last register loads, the pending row for ECO C stays, and the
+derivative holds its scan outputs low in functional mode, so the check
+passes on its routed netlist. The committed timing views of the base, the
+ECO revision and the speed grade are re-extracted with the LEF's via
+resistance (integration notes, Hand-off views). The README states that the
+reset check passes on the RTL and synthesized netlists of the released
+configurations, and gives one figure for ECO C's spare distance.

@@ -153,6 +153,13 @@ about equal length. Shift uses one 40 ns test clock on both clock ports with
 ``test_mode`` and ``scan_en`` at 1. Every clock gate is held open while
 ``scan_en`` is 1.
 
+In the base, the ECO revision, the speed grade and ECO C, each
+``scan_out[k]`` is driven by its chain's last register. Six chains end on a
+data register without reset, so those outputs are unknown from reset until
+that register first loads a known value (``make g160c-reset-x-routed``
+shows it on ECO C). The chip should not sample ``scan_out`` outside test. The derivative holds every
+``scan_out`` low while ``test_mode`` is 0 (section Area-reduced derivative).
+
 Revisions
 ---------
 
@@ -294,6 +301,108 @@ corner, against 1.515 and 2.055 ns in ECO C's views for the same tree).
 Release 1.3 extracts the speed grade's views with the LEF's values as well,
 and they give 1.513 and 2.054 ns (section Hand-off views).
 
+Area-reduced derivative
+-----------------------
+
+The derivative is the ECO C revision's function (rounding to nearest, the
+saturation flag and CTRL bit 4 ``truncate``) at the 133 MHz clocks of
+release 1.0, in an outline of four fifths of the released area for the
+chip's next stepping. Registers, ports and protocols are ECO C's. Against
+release 1.2 the chip sees the following changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Derivative
+   * - die bounding box (um)
+     - 2509.44 x 1672.86
+     - 2243.04 x 1495.20
+   * - notch, upper right corner of the die (um)
+     - 1003.68 x 669.06, inner corner at x 1505.76, y 1003.80
+     - 897.12 x 597.24, inner corner at x 1345.92, y 897.96
+   * - core to die margin (um)
+     - 10.08 in x, 10.50 in y
+     - the same
+   * - core_clk / reg_clk
+     - 7.518 / 15.036 ns (ECO C: 6.25 / 12.5 ns)
+     - 7.518 / 15.036 ns
+   * - pins
+     - ``doc/pin_order.rst``
+     - the same pins on the same edges in the same order, at the
+       positions of ``doc/pin_order_compact.rst``
+   * - scan chain lengths, chains 0 to 7
+     - 30, 600, 600, 600, 600, 600, 600, 598 (base; ECO C 32, 600, 600,
+       601, 600, 600, 601, 600)
+     - 34, 608, 608, 608, 608, 608, 608, 604, spare flops included
+   * - ``scan_out`` after reset
+     - unknown until the chain's last register loads
+     - low while ``test_mode`` is 0
+   * - timing views
+     - ``views/base/``, ``views/eco/``, ``views/g160/``, ``views/g160c/``
+     - ``views/compact/``
+
+.. list-table:: Pin spans of the derivative
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Span along the edge (core um)
+     - Layer
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 985 to 1065
+     - Metal3
+   * - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - west
+     - 1075 to 1105
+     - Metal3
+   * - ``s_axil_*``
+     - west
+     - 1115 to 1460
+     - Metal3
+   * - ``s_chan_*``
+     - inner vertical edge of the notch
+     - 895 to 1320
+     - Metal3
+   * - ``m_pix_*``
+     - south
+     - 1760 to 2200
+     - Metal2
+
+The channel pins stop 0.24 um short of the notch edge, as in the released
+revisions. The supply pins are TopMetal1 straps at the released pitch
+(a pair every 75.6 um), over the smaller core.
+
+The timing views of the derivative (sign-off run ``build/compact/signoff``)
+give these clock insertion delays, as the minimum and maximum clock tree
+path at zero input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 1.793 to 2.083
+     - 1.125 to 1.317
+     - 0.751 to 0.886
+   * - ``reg_clk``
+     - 1.834 to 1.844
+     - 1.142 to 1.150
+     - 0.768 to 0.781
+
+``core_clk``'s tree is about 0.2 ns longer than the base's at the slow
+corner, because it is built of buffers of drive 2 and up, with no inverters
+or single-strength cells at the ends of its gated branches. ``reg_clk``'s
+root delay keeps its mean insertion within 0.15 ns of ``core_clk``'s at both
+corners, as before. The chip balances its clocks to these views as it did
+to the released ones.
+
 Hand-off views
 --------------
 
@@ -335,7 +444,9 @@ routed database. The speed grade's SDC sets the 6.25 ns period.
        capacitance
 
 The timing views are also committed in ``views/base/``, ``views/eco/``,
-``views/g160/`` and ``views/g160c/``, which ``make views`` regenerates.
+``views/g160/``, ``views/g160c/`` and ``views/compact/``, which ``make
+views`` regenerates. The derivative's views are written in the same way
+into ``build/handoff/compact/`` by ``make handoff-compact``.
 
 The pins of the routed layout are listed edge by edge in
 ``doc/pin_order.rst``, with their direction, layer and position in die

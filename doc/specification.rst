@@ -988,9 +988,10 @@ Limit of the spares
 The spares cannot carry the rounding gates. The lag units' spare groups
 stand at the mean place of each unit's cells, but the align stage of a lag
 unit is placed apart from the rest of it: the rounding nets of lags 2, 5 and
-6 lie along the die's south edge at x 1950 to 2010 um, and the nearest
-spare of any kind is 180 to 280 um away (group g04), and the lag units'
-own groups are farther still. A rounding net is driven by a single-strength
+6 lie along the die's south edge at x 1950 to 2010 um. The nearest spare OR
+gate, which a rounding gate needs, stands 114 to 528 um from the rounding
+nets of the six lag units (table below), and the lag units' own groups are
+farther still. A rounding net is driven by a single-strength
 a22oi, so a detour of twice that distance through a single-strength spare
 adds 0.5 to 0.9 ns to a stage that keeps 0.37 to 0.50 ns. With spares at
 the rounding nets too (``make g160c-spares-only``, timed as the change is),
@@ -1093,3 +1094,304 @@ ECO C RTL's bench runs and the routed netlist proved equal to the RTL. The
 worst hold is a scan hop into ``g_lane[1].u_lane.select_index[0]`` in
 both modes, as in the grade; the register interface's outputs are not the
 worst outputs in shift mode, which are the pixel outputs at +0.143 ns.
+
+
+Area-reduced derivative
+-----------------------
+
+The derivative carries the function of the ECO C revision (rounding to
+nearest, the saturation flag and the ``truncate`` bit) at the base clock of
+7.518 ns, in an L of the released shape with four fifths of its area. Its
+RTL is the ECO C revision's as ``make eco-source`` writes it, unchanged: no
+pipeline stage can be added, because the workload already reads the 64
+cycle latency limit. Pins stand on the released edges in release 1.0's
+order at positions of the smaller outline. The macros keep their 0.86 mm2,
+so the standard cells take about 37% more density in the area that the
+macros leave, and the floorplan is laid out anew for it.
+
+Outline
+~~~~~~~
+
+The die area goal is 3,368,000 um2 on the die's bounding box. With the
+released margins (10.08 um in x, 10.50 um in y), whole sites (0.48 um) and
+rows (3.78 um), and the die within one site of 3:2, the largest core is
+390 rows high. A 391st row gives 2248.47 x 1498.98 um, or 3,370,412 um2,
+over the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, W x H
+     - 2243.04 x 1495.20 um (W - 1.5 H = +0.24 um)
+   * - notch, upper right, in the die and the core
+     - 897.12 x 597.24 um (1869 sites by 158 rows; 0.4 W - 0.10 um,
+       0.4 H - 0.84 um)
+   * - core box
+     - 2222.88 x 1474.20 um (4631 sites by 390 rows), notch from x 1325.76
+       and y 876.96
+   * - L-shaped core
+     - 2,741,174 um2
+   * - die bounding box
+     - 3,353,793 um2 (goal 3,368,000)
+   * - planned utilization
+     - (653,529 + 860,227) / 2,741,174 = 55.2% at release 1.0's cell and
+       macro areas
+   * - density of the cells in the area the macros leave
+     - 653,529 / 1,880,947 = 34.7%, against 25.3% in the released outline
+
+The floorplan check holds the routed utilization within one point of the
+planned 55.2%, since ECO C's cells, the spare gates and the scan output
+gates come on top of release 1.0's cells.
+
+Floorplan
+~~~~~~~~~
+
+Coordinates are in the core, in um. Banks are 702.83 x 136.97 um and rings
+784.48 x 118.78 um. Every macro has its pins along one horizontal edge,
+spread over its whole width, and blocks Metal1 to Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - Macro
+     - Lower left
+     - Orientation
+     - Pins face
+   * - banks of lanes 0, 1, 2 (east column)
+     - (1010, 444.03), (1010, 287), (1010, 20)
+     - MX, R0, MX
+     - lane 0 up into its channel at y 581 to 711, lanes 1 and 2 into the
+       channel at y 157 to 287
+   * - banks of lanes 3, 4, 5, 6 (west column)
+     - (20, 711), (20, 444.03), (20, 287), (20, 20)
+     - R0, MX, R0, MX
+     - lanes 3 and 4 into the channel at y 581 to 711, lanes 5 and 6 into
+       the channel at y 157 to 287
+   * - ring 1
+     - (20, 858)
+     - MX
+     - up into the hub, along the arm's lower west edge
+   * - ring 0
+     - (500, 1335.42)
+     - R0
+     - down into the hub, along the arm's top edge
+
+Ring 1 cannot take the east column's top slot as in the released floorplan.
+That slot's top edge would lie 29 um under the notch, and its pins would
+face the notch. The east column therefore holds three banks, and ring 1
+stands above the west column. It overhangs the spine by 81 um, so the spine
+opens into the hub east of it, between x 809 and the notch at x 1325.76.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Region
+     - Place
+     - Contents
+   * - hub
+     - between the rings, x 250 to 1325, y 985 to 1330; the spine's mouth,
+       x 809 to 1325, y 716 to 985; the strip west of ring 0, x 250 to 495,
+       y 1330 to 1474
+     - input, window ring control, row registers, scheduler and the seven
+       lanes' operand selects
+   * - lane channels
+     - 130 um between facing banks, with the half of the spine beside them
+     - each lane's own logic, next to its bank's pins
+   * - spine
+     - x 723 to 1010 between the bank columns, from the south edge to
+       y 850, 287 um wide as released
+     - operand and address wires from the hub down to the channels
+   * - register block
+     - x 0 to 250, y 985 to 1474, beside the AXI4-Lite pins
+     - ``slsc_reg_if`` and the register reset synchronizer
+   * - normalizer
+     - x 1725 to 2222, y 0 to 876, and the strip above lane 0's channel
+       under the notch, x 1330 to 1725, y 716 to 876
+     - pair buffer, reciprocal square root and history, lag units, status
+       flags and pixel unit, above the pixel pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (core um)
+     - Layer
+   * - test pins
+     - west
+     - 985 to 1065
+     - Metal3
+   * - clocks and resets
+     - west
+     - 1075 to 1105
+     - Metal3
+   * - AXI4-Lite
+     - west
+     - 1115 to 1460
+     - Metal3
+   * - channel stream
+     - inner vertical edge of the notch, 0.24 um short of it
+     - 895 to 1320
+     - Metal3
+   * - pixel stream
+     - south, under the normalizer
+     - 1760 to 2200
+     - Metal2
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Each lane's operand select takes both 256-bit rows, so the 512 row bits
+fan out to seven selects of about 10,400 um2 each (72,800 um2 in all). At
+the placer's density of 0.62 the selects fill about 117,000 um2, some 340 um
+square, and a net that reaches seven points spread over that square needs
+about 0.7 x sqrt(7 x 117,000) = 630 um of wire. The row bits thus ask for
+about 512 x 630 = 320,000 um of wire in the hub, and the selects' 7 x 32
+operand bits, the window's 128 read bits and the input's 64 write bits
+add about 100,000 um more. The hub box (1075 x 345 um) offers 773,000 um
+of track on each of Metal2 and Metal4 and 883,000 um on each of Metal3 and
+Metal5, or 2,040,000 um after the global router's layer adjustments and
+the Metal5 straps' share (two 1.2 um straps every 75.6 um). The estimate
+of 420,000 um, about a fifth of that, leaves room for the hub's own logic,
+whose wires the global router puts at three times as much again: on the
+derivative's placement it reads 1,508,000 um on Metal2 to Metal5 in the
+box, 74% of the adjusted tracks, layer by layer 135% of Metal2's adjusted
+tracks and 113% of Metal3's, the rest below (``make compact-trials``,
+``build/compact/fp4/report/hub.txt``).
+
+Between a lane and its bank, the 372 signal pins of the bank lie along
+703 um of its edge, 1.9 um apart, and are reached only from the channel,
+since Metal1 to Metal4 are blocked over the bank. A 130 um channel carries
+310 horizontal tracks on each of Metal3 and Metal5 and 271 vertical tracks
+per 130 um of its length on each of Metal2 and Metal4. Two lanes share a
+channel, so each lane has about 150 horizontal tracks and its bank's 372
+pins ask for one short vertical wire each. Over the banks only Metal5 is
+free, east to west, between the straps of the memory grid (2 um every
+40 um) and of the core grid: about 300 tracks a bank. The four west lanes'
+sums and energies, about 200 wires, cross the east column there and
+through its channels to the normalizer.
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the released grid: Metal1 rails, Metal5 straps of
+1.2 um along the middle of a row, a pair every 75.6 um, TopMetal1 straps of
+2.2 um, a pair every 75.6 um, and the memory grid of Metal5 straps of 2 um
+every 40 um. Static drop on such a mesh grows with the current and with the
+square of the strap pitch. The released grid drops 0.12% at 95 mW, so at
+the derivative's power (93.3 mW on the workload) the pitch could grow about
+five times before the drop reached 3%. The pitch is kept at 75.6 um because
+the TopMetal1 straps are the pins that the chip joins, and their pitch
+matches the released revisions.
+
+Floorplans judged
+~~~~~~~~~~~~~~~~~
+
+Four floorplans were judged at global placement and global route (``make
+compact-trials``, ``runs/compact_floorplans.rst``). Moving the east column
+west to widen the normalizer left a 157 um spine, which overflowed where
+both columns' banks face it; ring 1 on top of the west column, with four
+banks in the east column, narrowed the spine's mouth to 206 um between
+ring 1 and the east column's top bank, and 100 um channels narrowed it to
+169 um. The derivative's floorplan keeps the released spine and puts
+ring 1 in the arm, which gives the best slack at global route and routes
+clean.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's flow sets the cut layers to the technology LEF's
+resistance in every stage, so its estimates and extraction read the clock
+trees as sign-off does, and keeps the released hold margins: 0.05 ns at
+repair and closure and 0.1 ns at the memories' clock pins. No memory clock
+lead is set. The tree is built of buffers of drive 2 and up: with the
+tree builder's inverters and single-strength cells, the leaves at the ends
+of the gated branches slowed by up to 0.4 ns on routed wires in the hub
+and took ``core_clk``'s skew to 0.46 ns, against the clock check's 0.30 ns.
+The register clock's root delay brings its mean insertion within 0.15 ns
+of ``core_clk``'s at both corners. A full status flags leaf
+hands a sink only to another leaf, since a register on a branch net is
+clocked early (0.12 ns on one trial, which took ``core_clk``'s skew past the
+clock check's 0.30 ns).
+
+Spare gates
+~~~~~~~~~~~
+
+The spare plan follows the lesson of ECO C (section Limit of the spares).
+Sixteen groups stand at the mean place, after global placement, of the
+registers where a change is most likely to enter: each lag unit's align
+stage (``u_lagN.align_*``) and accumulate stage (``u_lagN.acc_*``), the
+CTRL fields of the register file, the status flags, the scheduler's row
+staging and the pixel unit. Ten more stand on a coarse grid over the rest
+of the core. A group holds two scan flops with reset, two muxes, OR, AND,
+NAND and NOR gates, an AND-OR gate (two in the lag units' groups), two
+inverters, a buffer and a delay cell, with a tie-high for the flops'
+resets and three or four tie-lows, so that no tie net has more than the
+fanout limit of 8 loads (about 25 tied inputs a group). The spare flops
+sit on the clock of their registers, share the scan enable of the nearest
+scan flop, and are stitched into the chains, never as a chain's last flop.
+``doc/spare_cells_compact.rst`` lists the groups, and for each lag unit's
+align stage the distance to the nearest OR and AND-OR spare with that
+stage's setup slack, so that the cost of the next change can be read
+before it is made.
+
+Scan outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each scan output is the AND of its chain's last flop and ``test_mode``,
+followed by a port buffer, so it is low in functional mode whatever that
+flop holds. A chain's last flop is chosen by placement, and a later change
+may splice a flop behind it, so holding the output serves every chain and
+every later splice, where ending each chain on a register with reset would
+depend on both. The gate costs the shift path one cell, against a 40 ns
+shift period. The four-state reset check passes on the derivative's routed
+netlist.
+
+Results
+~~~~~~~
+
+Sign-off run ``build/compact/signoff`` of the routed derivative (flow and
+settings of commit 30ca253) passes in both modes at the three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.0 base
+     - Derivative
+   * - die bounding box
+     - 4,197,942 um2
+     - 3,353,793 um2
+   * - utilization of the L-shaped core
+     - 44.02%
+     - 55.42%
+   * - setup slack, slow corner, both modes
+     - +1.068 ns
+     - +0.520 ns
+   * - hold slack, fast corner
+     - +0.032 ns
+     - +0.056 ns
+   * - cells synthesized / routed (fill excluded)
+     - 38,242 / 45,097
+     - 37,373 / 45,213, 466 of them spares
+   * - power on the full-rate workload
+     - 95 mW
+     - 93.3 mW
+   * - static IR drop
+     - 0.12%
+     - 0.13%
+   * - ``core_clk`` skew, slow / fast (own clock check)
+     - 0.215 ns
+     - 0.213 / 0.114 ns
+
+The align stages keep +0.99 to +1.56 ns of setup slack and the accumulate
+stages +1.36 to +1.74 ns on sign-off's slow extraction, and every align
+stage has an OR and an AND-OR spare within 11 um of its registers' mean
+(``doc/spare_cells_compact.rst``). Hold on the flow's extraction reads
+within 8 ps of sign-off's on the ten worst endpoints (``make
+compact-hold``).

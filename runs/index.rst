@@ -299,3 +299,21 @@ holds the run's RTL and scripts.
      -
      -
      -
+   * - :doc:`compact_floorplans` (derivative, four floorplans)
+     - 30ca253
+     - global route of all four; plans 4 and 2 routed
+     - +0.878 / -1.212 at global route (plan 4)
+     - 0
+     -
+     - 434 / 2,069 / 4,034 / 1,713
+     - 0 (plans 4 and 2)
+     -
+   * - :doc:`compact_signoff` (derivative)
+     - 30ca253
+     - SIGNOFF PASS; --release
+     - +0.520
+     - 0
+     - +0.056
+     - 547 over the adjusted capacity, all with free tracks
+     - 0
+     - 658,834
