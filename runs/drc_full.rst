@@ -58,3 +58,26 @@ the same markers in the same places, as did the speed grade and ECO C.
 No marker lies in the block's own cells, wires or vias: every violation is
 either a density rule, which the block cannot meet without fill, or inside
 the kit's memory layouts.
+
+Area-reduced derivative
+-----------------------
+
+The derivative's GDS (sign-off run ``build/compact/signoff``, flow of
+commit 30ca253) took 59 minutes with the whole deck on eight threads
+(``make drc-full-compact``), beside the release rebuild. It gives the same
+rules as the released layouts, with fewer density windows on the smaller
+die:
+
+::
+
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each
+    AFil.g2                                4
+    M1Fil.h, M2Fil.h, M3Fil.h               7, 15, 12
+    M4Fil.h, M5Fil.h                        13, 15
+    M2.c1                                  4 (RM_IHPSG13_2P_ROWDEC6, inside the kit's memory)
+    metal1_pin_Offgrid                     2048 (inside the kit's single-port memories)
+    markers 2126 in 16 rules, 1 report databases
+
+As on the released layouts, every marker is a density rule, which the
+block cannot meet without the chip's fill, or lies inside the kit's memory
+layouts. No marker lies in the block's own cells, wires or vias.

@@ -149,3 +149,51 @@ on that layout, commit ca8f672:
 ``.ci/run`` (``make check``) from a clean clone of commit 4e8b700 with an
 empty HOME passed 11 checks in 7 minutes 49 seconds; ECO C's bench,
 mutation and coverage checks are the new one.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the area-reduced derivative and re-extracts the timing
+views of the base, the ECO revision and the speed grade with the technology
+LEF's via resistance (``runs/views_lef_vias.rst``). The layouts of releases
+1.0 to 1.2 are unchanged.
+
+``make signoff`` from a clean clone of commit 9f2430b, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade, ECO C and the
+derivative to GDS with their hand-off views, signed off all five and ran
+the project's own checks of each, the derivative last, in 58 minutes 28
+seconds on this machine (15 cores, 48 GiB), with the flow's default of
+eight threads and, beside it, the kit's whole DRC deck on the derivative
+on eight threads and for seven minutes a CI run. Every one of the 16
+fixtures failed as it should.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 34 608 608 608 608 608 608 604 (and the other four's)
+    RESET X PASS: derivative's routed netlist (and the RTL and synthesized netlists of all five)
+    CLOCK CHECK PASS (five), FLOORPLAN CHECK PASS (five)
+    Verdict: EQUIVALENT (base, ECO A, both ECOs, speed grade, ECO C, derivative)
+    SPARES CHECK PASS (speed grade; ECO C with 16 used; derivative)
+    PIN ORDER CHECK PASS (both revisions; speed grade; ECO C; derivative's order against release 1.0's)
+
+The rebuilt base, ECO revision, speed grade and ECO C are byte for byte the
+layouts of releases 1.0 to 1.2 (routed DEFs equal to those of the working
+build before this release's changes to the flow), and the derivative's
+routed DEF and timing views equal those of ``runs/compact_signoff.rst``.
+The rebuilt check passes on all fifteen committed timing views.
+
+``signoff run signoff/slsc_compact.toml --release``
+(``build/release/compact``), commit 9f2430b's layout:
+
+::
+
+    SIGNOFF PASS slsc_compact: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 1f583e4 with an
+empty HOME passed 12 checks in 6 minutes 45 seconds beside the release
+rebuild; the derivative's lock, design and bench checks are the new one.
