@@ -94,7 +94,11 @@ leaf had handed a register to a branch net, which clocked it 0.12 ns early
 (the clock tree now hands sinks only to leaves); the gated branches' inverter
 and single-strength leaves slowed on routed wires and took ``core_clk``'s
 skew to 0.46 ns, against 0.29 ns with a tree of buffers of drive 2 and up;
-and the scan enable's routed load exceeded the estimate by over 30% on
+(the trial against the tree builder's default cells, in
+``build/compact/t2`` and ``build/compact/flow``, routed at +0.502 and
++0.650 ns with hold +0.060 and +0.072 ns, and only the buffer tree passed
+the clock check; ``-balance_levels`` changed nothing); and the scan
+enable's routed load exceeded the estimate by over 30% on
 nets round the hub, so design repair keeps a 20% margin and repairs that
 tree again on global routes. A Metal1 blockage of 0.5 um round the
 memories mended three M1.e markers along the banks' top edges.

@@ -317,3 +317,30 @@ holds the run's RTL and scripts.
      - 547 over the adjusted capacity, all with free tracks
      - 0
      - 658,834
+   * - :doc:`compact_floorplans` (derivative, clock tree of buffers, trial against the tree builder's default)
+     - 30ca253
+     - routed, clock check
+     - +0.502 / +0.650 (buffers / default)
+     - 0
+     - +0.060 / +0.072
+     -
+     - 0
+     - 654,385 / 652,030
+   * - :doc:`drc_full` (derivative)
+     - 30ca253
+     - full DRC deck
+     -
+     -
+     -
+     -
+     - density and memory markers only
+     -
+   * - :doc:`release` (release 1.3, clean rebuild of all five)
+     - 9f2430b
+     - SIGNOFF PASS, all five; --release on the derivative
+     - +1.068 / +0.619 / +0.117 / +0.1225 / +0.520
+     - 0
+     - +0.032 / +0.032 / +0.074 / +0.074 / +0.056
+     -
+     - 0
+     - 654,151 / 657,990 / 671,624 / 671,695 / 658,834
