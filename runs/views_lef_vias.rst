@@ -111,5 +111,4 @@ The whole sign-off was not run, so its other checks, the record check
 against the run table among them, have not seen the new views. No chip-level
 timing was run with them. The flow's own stages still time on the RC
 script's values, so the stage reports of releases 1.0 to 1.2 keep their
-figures. The tag ``release-1.2`` does not exist in this clone, so the
-comparison names the commit.
+figures.

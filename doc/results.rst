@@ -1,0 +1,580 @@
+Results
+=======
+
+Every configuration of the block is signed off with its own sign-off
+configuration in ``signoff/``. The figures of a configuration come from the
+sign-off run named in its section, at the commits given there, unless a row
+names an own check or report instead. Sign-off's main figures of each run
+are recorded in ``runs/signoff.csv``, and the runs themselves in ``runs/``.
+
+Base
+----
+
+.. image:: layout.png
+   :width: 480
+
+Figures of the base come from sign-off run ``build/signoff/final44`` of the
+routed block in its frozen outline, RTL of commit 08fc238 and flow of commit
+8e17f89, with configuration ``signoff/slsc.toml``. The run is recorded in
+``runs/outline_44.rst``. The picture is the routed layout of that run
+(``make doc/layout.png``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
+     - 7.518 ns period
+     - slack +1.068 ns
+     - sign-off ``slack``
+   * - hold at the fast corner, 50 ps uncertainty
+     - 0 ns
+     - slack +0.032 ns
+     - sign-off ``slack``
+   * - pixel rate
+     - 32 cycles a pixel
+     - 32.000
+     - bench run ``workload``
+   * - pixel latency from the row's last beat
+     - 64 cycles
+     - 64 (47 on an idle engine)
+     - bench run ``workload``
+   * - die area, L of a 3:2 box less 40% by 40%
+     - 4,210,000 um2 bounding box
+     - 4,197,942 um2 (2509.44 x 1672.86 um)
+     - sign-off ``goals``
+   * - utilization of the L-shaped core
+     - 44%
+     - 44.02%
+     - ``make check-floorplan FLOORPLAN_STAGE=final``, commit 3ef42d1, on
+       the layout of ``final44``
+   * - lag unit accumulate stage slack (second ECO)
+     - 1.0 ns
+     - +2.42 ns routed
+     - ``make report-routed``, commit 1936f03
+   * - lag unit align stage slack (first ECO)
+     - 1.5 ns
+     - +2.63 ns routed
+     - ``make report-routed``, commit 1936f03
+   * - static IR drop per rail
+     - 3%
+     - 0.12% at 95 mW
+     - sign-off ``ir``
+   * - routing on Metal1 to Metal5, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - clock insertion delay to the port registers, core_clk / reg_clk
+     - equal trees
+     - 1.876 / 1.828 ns slow, 1.225 / 1.137 typical, 0.845 / 0.759 fast
+     - sign-off ``clocks``
+   * - cells (planned about 31,000, corrected to 38,000)
+     - 62,000 ceiling
+     - 38,242 synthesized, 45,097 routed
+     - sign-off ``size``, ``placement``
+   * - mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20
+     - sign-off ``mutants``
+   * - line and branch coverage
+     - 90%
+     - 100% and 98.8%
+     - sign-off ``coverage``
+   * - routed netlist equal to the synthesized one
+     - proved
+     - proved in full
+     - sign-off ``equiv``
+   * - routed netlist equal to the RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``rtl`` proves all but 487 of 15,466 compare points and leaves those
+       to 64 random runs of 20,000 cycles
+     - ``make equiv EQUIV_STAGE=final`` (in ``make signoff``); sign-off
+       ``rtl``
+
+ECO revision
+------------
+
+Figures of the ECO revision come from sign-off run ``build/eco/flow/signoff``
+of the layout of both ECOs (ECO scripts of commit 4fa5ed5, configuration
+``signoff/slsc_eco.toml`` of commit a8819e6), recorded in
+``runs/eco_b.rst``. ECO A alone is recorded in ``runs/eco_a.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - setup, slow corner, both modes
+     - 7.518 ns period
+     - slack +0.619 ns
+     - sign-off ``slack``
+   * - hold at the fast corner
+     - 0 ns
+     - slack +0.032 ns
+     - sign-off ``slack``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench run ``workload``
+   * - cells added, removed, resized or moved, ECO A / ECO B
+     - 300 each
+     - 276 / 28 (none removed, resized or moved)
+     - ``make eco-compare``; sign-off ``frozen`` for both: 304
+   * - SRAM placement, pins, pin order, outline, clock tree, TopMetal1 grid
+     - frozen
+     - unchanged
+     - sign-off ``frozen``
+   * - die area, utilization of the L core
+     - 4,210,000 um2, 44%
+     - 4,197,942 um2, 44.13%
+     - sign-off ``goals``, ``make check-floorplan-eco`` (commit dfbf601)
+   * - align stage slack after rounding, accumulate stage after the flag
+     - above 0 ns
+     - +0.57 ns, +2.23 ns (flow's extraction)
+     - ``runs/eco_a.rst``, ``runs/eco_b.rst``
+   * - static IR drop, routing, DRC, LVS, antennas
+     - 3%, none
+     - 0.12% at 95 mW, 0 violations
+     - sign-off ``ir``, ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - routed netlist equal to the synthesized patched RTL
+     - proved
+     - proved in full
+     - sign-off ``equiv``
+   * - routed netlist equal to the patched RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check, after
+       each ECO; sign-off's ``rtl`` proves all but 486 of 15,472 compare
+       points and leaves those to 64 random runs of 20,000 cycles
+     - ``make eco-equiv``; sign-off ``rtl``
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - 30 of 30, 19 of 20; 100% lines, 98.3% branches
+     - sign-off ``mutants``, ``coverage``
+
+160 MHz speed grade
+-------------------
+
+.. image:: layout_g160.png
+   :width: 480
+
+Figures of the speed grade come from sign-off run ``build/g160/flow/signoff``
+of its routed layout (flow of commit 6656dbc, configuration
+``signoff/slsc_160.toml`` of commit 92b42f7), recorded in
+``runs/g160_signoff.rst``. The runs that led to it are in
+``runs/g160_timing.rst``, and the timing plan is in the specification. The
+picture is drawn from the same layout by ``make doc/layout_g160.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
+     - 6.25 ns period (reg_clk 12.5 ns)
+     - slack +0.117 ns
+     - sign-off ``slack``
+   * - hold at the fast corner, 50 ps uncertainty
+     - 0 ns
+     - slack +0.074 ns
+     - sign-off ``slack``
+   * - scan shift, with scan_en timed as a scan input
+     - 40 ns
+     - slack +20.98 ns, scan_en tree at most 9.65 ns
+     - sign-off ``slack``; ``make g160-scan-enable``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64 (5.0 Mpixel/s)
+     - bench run ``workload``
+   * - outline, pins, pin order
+     - the ECO revision's
+     - unchanged
+     - sign-off ``frozen``; ``make g160-checks``
+   * - die area, utilization of the L core
+     - 4,210,000 um2, fixed outline
+     - 4,197,942 um2, 44.53%
+     - sign-off ``goals``; ``make g160-checks``
+   * - static IR drop per rail
+     - 3%
+     - 0.11% at 115.9 mW
+     - sign-off ``ir``, ``power``
+   * - routing on Metal1 to Metal5, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - spare gates
+     - about 1% of cells
+     - 504 of 46,647 cells (1.08%), 36 groups
+     - ``make g160-checks``; ``doc/spare_cells.rst``
+   * - memory clock lead, slow / fast corner
+     - 0.35 ns set
+     - 0.29 to 0.45 / 0.10 to 0.18 ns
+     - ``make g160-checks``
+   * - routed netlist equal to the RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``rtl`` proves all but 477 of 15,475 compare points and leaves those
+       to 64 random runs of 20,000 cycles
+     - ``make g160-checks``; sign-off ``rtl``
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - 30 of 30, 19 of 20; 100% lines, 98.3% branches
+     - sign-off ``mutants``, ``coverage``
+
+The speed grade's RTL is the ECO revision's, unchanged, so its function is
+that revision's by construction, and the locked bench with the ECO
+revision's cases passes on it.
+
+ECO C on the speed grade
+------------------------
+
+.. image:: layout_g160c.png
+   :width: 480
+
+The map shows the change on the grade's outline. It marks the spares used
+(green), the new rounding gates (red), the nets they join, drawn from each
+net's first pin (blue), and the spares left (grey). It is drawn by ``make
+doc/layout_g160c.png`` from the changed layout. Figures of ECO C come from
+sign-off run ``build/g160c/signoff`` of that layout (ECO stage and
+configuration ``signoff/slsc_160c.toml`` of commit ca8f672), recorded in
+``runs/eco_c.rst``. The change plan is in the specification, section ECO C
+on the speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - setup, slow corner, both modes
+     - 6.25 ns period (reg_clk 12.5 ns)
+     - slack +0.1225 ns (grade +0.117)
+     - sign-off ``slack``
+   * - hold at the fast corner
+     - 0 ns
+     - slack +0.0738 ns (grade +0.074)
+     - sign-off ``slack``; ``make g160c-hold``
+   * - scan shift
+     - 40 ns
+     - slack +20.98 ns
+     - sign-off ``slack``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench runs, 12 of 12
+   * - change in the metal layers alone
+     - every cell, fill and tie cell kept
+     - missed: 7 new cells at the rounding nets, whose nearest spare OR
+       gates stood 114 to 528 um away; Activ, GatPoly, Cont, pSD and NWell
+       differ
+     - ``make g160c-masks``, ``make g160c-spares-only``
+   * - cells added, removed, resized or moved
+     - at most 300
+     - 7, none removed, resized or moved
+     - sign-off ``frozen``, ``goals``
+   * - outline, pins, pin order, placement, clock tree
+     - the grade's
+     - unchanged; three spare flops added as leaf sinks
+     - sign-off ``frozen``; ``make g160c-checks``
+   * - power grid's shapes, every layer
+     - unchanged
+     - 58,638 shapes unchanged; TopVia1 and TopMetal1 untouched
+     - ``make g160c-checks``
+   * - static IR drop per rail
+     - 3%
+     - 0.11% at 116.0 mW
+     - sign-off ``ir``, ``power``
+   * - routing, DRC, LVS, antennas
+     - none
+     - 0 violations, clean; 5 jumpers, no diode
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - spare gates
+     - from the grade's 504
+     - 16 used, 488 left
+     - ``make g160c-checks``; ``doc/spare_cells_eco_c.rst``
+   * - memory clock lead, slow / fast corner
+     - 0.35 ns set
+     - 0.29 to 0.45 / 0.10 to 0.18 ns
+     - ``make g160c-checks``
+   * - routed netlist equal to the ECO C RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``equiv`` proves it against the resynthesized RTL, and ``rtl`` all
+       but 476 of 15,484 compare points, left to 64 random runs
+     - ``make g160c-equiv``; sign-off ``equiv``, ``rtl``
+   * - mutants, coverage
+     - 26 of 30, 14 of 20; 90%
+     - 30 of 30, 19 of 20; 100% lines, 98.3% branches
+     - sign-off ``mutants``, ``coverage``
+
+Area-reduced derivative
+-----------------------
+
+.. image:: layout_compact.png
+   :width: 480
+
+Figures of the derivative come from sign-off run ``build/compact/signoff``
+of its routed layout (flow and settings of commit 30ca253, configuration
+``signoff/slsc_compact.toml``), recorded in ``runs/compact_signoff.rst``.
+The floorplans judged before it are in ``runs/compact_floorplans.rst``, and
+the plan is in the specification, section Area-reduced derivative. The
+picture is drawn from the same layout by ``make doc/layout_compact.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - die area, L of a 3:2 box less 40% by 40%
+     - 3,368,000 um2 bounding box
+     - 3,353,793 um2 (2243.04 x 1495.20 um), the largest on the row and
+       site grid
+     - sign-off ``goals``
+   * - utilization of the L-shaped core
+     - the outline's, planned 55.2% within a point
+     - 55.42%
+     - ``make compact-checks``
+   * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
+     - 7.518 ns period
+     - slack +0.520 ns
+     - sign-off ``slack``
+   * - hold at the fast corner, 50 ps uncertainty
+     - 0 ns, on sign-off's extraction
+     - slack +0.056 ns; the flow reads the ten worst endpoints within 8 ps
+       of sign-off
+     - sign-off ``slack``; ``make compact-hold``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench run ``workload``
+   * - memories
+     - nine SRAMs of LANES 7
+     - two 256x64 rings, seven 256x32 banks
+     - sign-off ``macros``
+   * - pins
+     - release 1.0's edges and order
+     - same order on every edge, positions in ``doc/pin_order_compact.rst``
+     - sign-off ``frozen`` (pin order); ``make compact-checks``
+   * - full scan, clock gating
+     - every flop on a chain
+     - 8 chains of 34, 608 x 6 and 604 flops, spare flops included
+     - ``make compact-checks`` (scan shift, floorplan)
+   * - scan_out after reset
+     - known on the routed netlist
+     - held low by ``test_mode``; the four-state reset check passes on the
+       routed netlist
+     - ``make compact-checks``
+   * - spare gates
+     - about 1% of cells, where changes enter
+     - 466 of 45,213 cells (1.03%), 26 groups; an OR and an AND-OR spare
+       within 11 um of each align stage's registers
+     - ``make compact-checks``; ``doc/spare_cells_compact.rst``
+   * - clock trees
+     - reg_clk within 0.15 ns of core_clk
+     - -0.081 / -0.118 ns slow / fast; core_clk skew 0.213 / 0.114 ns
+     - ``make compact-checks``
+   * - static IR drop per rail
+     - 3%
+     - 0.13% at 93.3 mW
+     - sign-off ``ir``, ``power``
+   * - routing on Metal1 to Metal5, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - routed netlist equal to ECO C's RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``equiv`` against the synthesized netlist
+     - ``make compact-checks``; sign-off ``equiv``, ``rtl``
+
+The derivative's RTL is ECO C's, unchanged, so its bench, mutants and
+coverage are those of ECO C's configuration. Its lock, design and bench
+checks run in CI on the derivative's configuration too.
+
+Own checks
+----------
+
+``make signoff`` runs the project's own checks of each configuration after
+its sign-off, and every one passes but the reset check on four routed
+netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Scope
+   * - scan shift
+     - all eight chains of each routed netlist
+   * - four-state reset
+     - the RTL and the synthesized netlist of each configuration, and the
+       derivative's routed netlist. It fails on the routed netlists of the
+       other four, because six scan chains end on a data register without
+       reset (``runs/eco_c.rst``).
+   * - floorplan and scan targets
+     - each routed design
+   * - clock trees
+     - reg_clk within 0.15 ns of core_clk at both corners, and the speed
+       grade's memory clock lead
+   * - ECO cell counts
+     - ECO A, ECO B and ECO C
+   * - equivalence
+     - each routed netlist against its RTL
+   * - pin order
+     - every abstract
+   * - hand-off SDC
+     - stand-alone, for each configuration
+   * - spare gates
+     - the speed grade, ECO C and the derivative
+   * - power grid unchanged
+     - ECO C
+
+Release rebuilds
+----------------
+
+Every release was rebuilt by ``make signoff`` from a clean clone, on a
+machine of 15 cores and 48 GiB with the flow's default of eight threads.
+The runs are recorded in ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 10 11 36 24
+
+   * - Release
+     - Commit
+     - Rebuilt from
+     - Time
+     - Result
+     - Changed after the rebuild
+   * - 1.0
+     - 09255f2
+     - 1870df9
+     - 24 min 39 s
+     - both 133 MHz revisions signed off with every own check, no other load
+     - documents, run records
+   * - 1.1
+     - a0ecc1a
+     - 21221b4
+     - 33 min 42 s
+     - all three configurations signed off with every own check, release
+       1.0's two layouts and timing views byte for byte, ``signoff run
+       --release`` passes on the speed grade
+     - documents, run records, the make rule of the speed grade's picture
+   * - 1.2
+     - e9ac910
+     - ca8f672
+     - 53 min 40 s
+     - all four signed off with every own check, beside two runs of the full
+       DRC deck, the layouts and timing views of releases 1.0 and 1.1 byte
+       for byte, ``signoff run --release`` passes on ECO C
+     - documents, run records, reports, the picture of the change, the full
+       DRC target
+   * - 1.3
+     - 590051c
+     - 9f2430b
+     - 58 min 28 s
+     - all five signed off with every own check, beside the kit's whole DRC
+       deck on the derivative, the layouts of releases 1.0 to 1.2 byte for
+       byte, ``signoff run --release`` passes on the derivative
+     - documents, run records, the tools page
+
+Release 1.0's design, flow and views are those that the rebuild of commit
+1870df9 and the release runs signed off.
+
+A clean ``make signoff`` of commit aca5cd7 on another 15-core machine
+repeated every figure of the base and the ECO revision in 44 minutes.
+Sign-off's checks take the machine's cores as they find them, so the time
+follows the machine's load as well as the thread count.
+
+Make targets
+------------
+
+``make signoff`` rebuilds every configuration, signs each off and runs its
+own checks, the derivative last. The targets of a single configuration are
+these (times on eight threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Configuration
+     - Layout
+     - Own checks and reports
+   * - base
+     - ``make layout`` (about three minutes), ``make place`` (through
+       placement alone)
+     - ``make check-floorplan``
+   * - ECO revision
+     - ``make eco-ab`` (both ECOs as scripts), ``make eco-source`` (patched
+       sources)
+     - ``make eco-compare``, ``make eco-equiv``
+   * - 160 MHz speed grade
+     - ``make g160-layout`` (about eight minutes)
+     - ``make g160-checks``, ``make g160-plan-paths`` and ``make
+       g160-paths`` (the ECO layout and the grade's by path class at
+       6.25 ns)
+   * - ECO C on the speed grade
+     - ``make g160c-eco`` (about a minute), ``make g160c-spares-only``
+       (spares-only trial)
+     - ``make g160c-checks``, ``make g160c-report-signoff``, ``make
+       g160c-hold`` and ``make g160c-paths`` (timing before and after),
+       ``make g160c-masks`` (changed mask layers)
+   * - area-reduced derivative
+     - ``make compact-layout`` (about six minutes), ``make compact-trials``
+       (four floorplans to global route)
+     - ``make compact-signoff`` (views, sign-off and ``make
+       compact-checks``), ``make compact-hold``, ``make
+       compact-spare-list``, ``make compact-pin-order``
+
+``make handoff`` builds the views of both 133 MHz revisions for the chip
+top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
+handoff-g160``, ``make handoff-g160c`` and ``make handoff-compact`` those
+of the other configurations. ``make views`` copies their timing views into
+``views/``, and ``make views-compare`` compares the committed timing views
+with those of release 1.2 (commit e9ac910). ``make drc-full-base``, ``make
+drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c`` and ``make
+drc-full-compact`` run the kit's whole DRC deck, extra and density rules
+included, outside sign-off. ``python3 model/gen_cases.py`` (with
+``--revision eco`` or ``--revision eco_c`` for the ECO revisions)
+regenerates the bench's cases from the reference model.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 08fc238. The last RTL changes before the
+freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Commit
+     - Change
+     - Reason
+   * - 2bc26b0
+     - LANES set to 7
+     - first synthesis, 37,692 cells against 41,352 at 8 lanes
+       (``runs/first_synthesis.rst``)
+   * - 231b14e
+     - ``frame_error`` stays set when a framing error meets a
+       write-one-to-clear at the accepting edge or the edge after
+     - bench run ``framing`` failed on that race
+   * - 08fc238
+     - each lane's operand selects moved into ``slsc_operand_select``
+     - global-route overflow of 14,549 tracks at the lane channel mouths
+       (``runs/first_placement.rst``)
