@@ -45,6 +45,14 @@ $(BUILD)/$(1)/inputs.md5: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
+# the same for a stage outside the layout flow, whose stamp is a file of its own
+define content_stamp
+$(1): $(2) FORCE
+	+@mkdir -p $$(@D)
+	+@md5sum $(2) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@: inputs changed"; fi
+endef
+
 # synthesis
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(sort $(CONSTRAINTS) $(SYNTH_SDC))))
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.md5

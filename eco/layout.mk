@@ -6,29 +6,43 @@ ECO_BASE_FLOW = $(patsubst %/final/,%,$(dir $(ECO_BASE)))
 ECO_LIMIT := 300
 ECO_FILL := 'sg13g2_fill_*'
 ECO_FIND = python3 eco/find_nets.py $(addprefix --lef ,$(LEFS)) --liberty $(firstword $(SLOW_LIBS))
-ECO_SCRIPTS := eco/common.tcl flow/common.tcl $(wildcard flow/settings/*.tcl) $(PNR_HOOKS) flow/spef_scale.py \
-               constraints/func.sdc constraints/margins.sdc
+ECO_SCRIPTS := eco/common.tcl flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) \
+               flow/settings/route.tcl flow/settings/repair.tcl flow/settings/scan.tcl flow/settings/cts.tcl \
+               flow/spef_scale.py constraints/func.sdc constraints/margins.sdc
 
 .PHONY: eco-a eco-ab eco-compare eco-equiv eco-scan-shift eco-nets-fixture eco-synth
 
+# Each ECO step keeps the md5 sums of the files it reads in its own folder,
+# and runs again only when one of them changes. A DEF, or another file
+# written beside a database, is stamped through that database, because make
+# has no rule for the file itself.
+
 # nets of the layout that each ECO starts from
-$(ECO_FLOW)/a/nets.tcl: $(ECO_BASE) eco/find_nets.py
+$(eval $(call content_stamp,$(ECO_FLOW)/a/nets.md5,eco/find_nets.py $(ECO_BASE)))
+$(ECO_FLOW)/a/nets.tcl: $(ECO_FLOW)/a/nets.md5
 	@mkdir -p $(@D)
 	$(ECO_FIND) --eco a --def $(ECO_BASE:.odb=.def) --out $@ > $(@D)/nets.log || (cat $(@D)/nets.log; exit 1)
 
-$(ECO_FLOW)/ab/nets.tcl: $(ECO_FLOW)/a/$(TOP).odb eco/find_nets.py
+$(eval $(call content_stamp,$(ECO_FLOW)/ab/nets.md5,eco/find_nets.py $(ECO_FLOW)/a/$(TOP).odb))
+$(ECO_FLOW)/ab/nets.tcl: $(ECO_FLOW)/ab/nets.md5
 	@mkdir -p $(@D)
 	$(ECO_FIND) --eco b --def $(ECO_FLOW)/a/$(TOP).def --out $@ > $(@D)/nets.log || (cat $(@D)/nets.log; exit 1)
 
-$(ECO_FLOW)/a/$(TOP).odb: $(ECO_FLOW)/a/nets.tcl eco/eco_a.tcl $(ECO_SCRIPTS) $(ECO_BASE)
-	STAGE_IN=$(ECO_BASE) STAGE_OUT=$(@D) ECO_NETS=$< \
+# each ECO on its script, the scripts and settings that it sources, its nets
+# and the layout it starts from
+$(eval $(call content_stamp,$(ECO_FLOW)/a/inputs.md5,eco/eco_a.tcl $(ECO_SCRIPTS) $(GRADE_SETTINGS) $(ECO_FLOW)/a/nets.tcl $(ECO_BASE)))
+$(ECO_FLOW)/a/$(TOP).odb: $(ECO_FLOW)/a/inputs.md5
+	STAGE_IN=$(ECO_BASE) STAGE_OUT=$(@D) ECO_NETS=$(ECO_FLOW)/a/nets.tcl \
 	$(PNR_RUN) eco/eco_a.tcl > $(@D)/log.txt 2>&1 || (grep -v '^read' $(@D)/log.txt | tail -20; exit 1)
 
-$(ECO_FLOW)/ab/$(TOP).odb: $(ECO_FLOW)/ab/nets.tcl eco/eco_b.tcl $(ECO_SCRIPTS) $(ECO_FLOW)/a/$(TOP).odb
-	STAGE_IN=$(ECO_FLOW)/a/$(TOP).odb STAGE_OUT=$(@D) ECO_NETS=$< \
+$(eval $(call content_stamp,$(ECO_FLOW)/ab/inputs.md5,eco/eco_b.tcl $(ECO_SCRIPTS) $(GRADE_SETTINGS) $(ECO_FLOW)/ab/nets.tcl $(ECO_FLOW)/a/$(TOP).odb))
+$(ECO_FLOW)/ab/$(TOP).odb: $(ECO_FLOW)/ab/inputs.md5
+	STAGE_IN=$(ECO_FLOW)/a/$(TOP).odb STAGE_OUT=$(@D) ECO_NETS=$(ECO_FLOW)/ab/nets.tcl \
 	$(PNR_RUN) eco/eco_b.tcl > $(@D)/log.txt 2>&1 || (grep -v '^read' $(@D)/log.txt | tail -20; exit 1)
 
-$(ECO_FLOW)/%/$(TOP).gds: $(ECO_FLOW)/%/$(TOP).odb flow/gds.py
+# GDS of each revision, stamped on its layout and the merge script
+$(foreach revision,a ab,$(eval $(call content_stamp,$(ECO_FLOW)/$(revision)/gds.md5,$(ECO_FLOW)/$(revision)/$(TOP).odb flow/gds.py)))
+$(ECO_FLOW)/%/$(TOP).gds: $(ECO_FLOW)/%/gds.md5
 	GDS_TECH=$(KIT)/sg13g2.lyt GDS_LEFS="$(LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_DEF=$(ECO_FLOW)/$*/$(TOP).def GDS=$@ \
 	    $(GDS_RUN) flow/gds.py > $(ECO_FLOW)/$*/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/$*/gds.log; exit 1)
 
@@ -49,7 +63,8 @@ eco-ab: $(ECO_FLOW)/ab/$(TOP).gds
 	@cat $(ECO_FLOW)/ab/summary.txt $(ECO_FLOW)/ab/lag_stages.txt $(ECO_FLOW)/ab/chains.txt
 
 # the base, timed as the ECOs are
-$(ECO_FLOW)/base/timing.txt: $(ECO_BASE) eco/timing.tcl $(ECO_SCRIPTS)
+$(eval $(call content_stamp,$(ECO_FLOW)/base/inputs.md5,eco/timing.tcl $(ECO_SCRIPTS) $(GRADE_SETTINGS) $(ECO_BASE)))
+$(ECO_FLOW)/base/timing.txt: $(ECO_FLOW)/base/inputs.md5
 	@mkdir -p $(@D)
 	STAGE_IN=$(ECO_BASE) STAGE_OUT=$(@D) \
 	$(PNR_RUN) eco/timing.tcl > $(@D)/log.txt 2>&1 || (grep -v '^read' $(@D)/log.txt | tail -20; exit 1)

@@ -85,9 +85,14 @@ compact-hold: $(foreach source,signoff flow,$(COMPACT_HOLD)/$(source)/hold_endpo
 	python3 eco/hold_readings.py signoff $(COMPACT_HOLD)/signoff/hold_endpoints.txt flow $(COMPACT_HOLD)/flow/hold_endpoints.txt \
 	    | tee $(COMPACT_HOLD)/readings.txt
 
-$(COMPACT_HOLD)/%/hold_endpoints.txt: $(COMPACT_FLOW)/final/$(TOP).odb flow/report_hold.tcl FORCE
+# each extraction's reading, stamped on the files that the report reads
+COMPACT_HOLD_SCRIPTS := flow/report_hold.tcl flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) \
+                        $(COMPACT_SETTINGS) constraints/func.sdc constraints/margins.sdc
+$(foreach source,signoff flow,$(eval $(call content_stamp,$(COMPACT_HOLD)/$(source)/inputs.md5,$(COMPACT_HOLD_SCRIPTS) \
+    $(patsubst STAGE_SPEF=%,%,$(COMPACT_HOLD_SPEF_$(source))) $(COMPACT_FLOW)/final/$(TOP).odb)))
+$(COMPACT_HOLD)/%/hold_endpoints.txt: $(COMPACT_HOLD)/%/inputs.md5
 	@mkdir -p $(@D)
-	STAGE_IN=$< STAGE_OUT=$(@D) $(COMPACT_HOLD_SPEF_$*) $(COMPACT_ENV) \
+	STAGE_IN=$(COMPACT_FLOW)/final/$(TOP).odb STAGE_OUT=$(@D) $(COMPACT_HOLD_SPEF_$*) $(COMPACT_ENV) \
 	$(PNR_RUN) flow/report_hold.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
 
 # the scan check must refuse an output gate that ands with scan_en
@@ -148,5 +153,6 @@ compact-signoff: compact-handoff
 $(eval $(call drc_full,compact,$(COMPACT_FLOW)/final/$(TOP).gds))
 
 # the derivative's picture, committed
-doc/layout_compact.png: $(COMPACT_FLOW)/final/$(TOP).odb flow/image.tcl
+$(eval $(call content_stamp,$(COMPACT)/image.md5,flow/image.tcl flow/settings/kit.tcl $(COMPACT_FLOW)/final/$(TOP).odb))
+doc/layout_compact.png: $(COMPACT)/image.md5
 	IMAGE_DEF=$(COMPACT_FLOW)/final/$(TOP).def IMAGE=$@ IMAGE_WIDTH=640 $(VIEWER_RUN) flow/image.tcl > $(COMPACT)/image.log 2>&1

@@ -75,5 +75,6 @@ g160-scan-enable: $(G160_DESIGN)
 	$(G160_MAKE) report-scan-enable SCAN_ENABLE_TIMED=1 SCAN_ENABLE_OUT=$(G160)/scan_enable
 
 # the speed grade's picture, committed
-doc/layout_g160.png: $(G160_FLOW)/final/$(TOP).odb flow/image.tcl
+$(eval $(call content_stamp,$(G160)/image.md5,flow/image.tcl flow/settings/kit.tcl $(G160_FLOW)/final/$(TOP).odb))
+doc/layout_g160.png: $(G160)/image.md5
 	IMAGE_DEF=$(G160_FLOW)/final/$(TOP).def IMAGE=$@ IMAGE_WIDTH=640 $(VIEWER_RUN) flow/image.tcl > $(G160)/image.log 2>&1

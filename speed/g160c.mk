@@ -4,21 +4,25 @@ G160C := build/g160c
 G160C_ECO := $(G160C)/eco
 G160C_DESIGN := $(ECO_SOURCE)/abc/design.json
 G160C_START := $(G160_FLOW)/final/$(TOP).odb
-G160C_SCRIPTS := eco/eco_c.tcl eco/spares.tcl eco/common.tcl flow/common.tcl $(wildcard flow/settings/*.tcl) \
-                 $(PNR_HOOKS) flow/spef_scale.py constraints/func.sdc
+G160C_SCRIPTS := eco/eco_c.tcl eco/spares.tcl $(ECO_SCRIPTS) flow/settings/g160.tcl
 
 .PHONY: g160c-eco g160c-synth g160c-handoff
 
 # nets of the grade's layout that the change enters
-$(G160C_ECO)/nets.tcl: $(G160C_START) eco/find_nets.py
+$(eval $(call content_stamp,$(G160C_ECO)/nets.md5,eco/find_nets.py $(G160C_START)))
+$(G160C_ECO)/nets.tcl: $(G160C_ECO)/nets.md5
 	@mkdir -p $(@D)
 	$(ECO_FIND) --eco c --def $(G160C_START:.odb=.def) --out $@ > $(@D)/nets.log || (cat $(@D)/nets.log; exit 1)
 
-$(G160C_ECO)/$(TOP).odb: $(G160C_ECO)/nets.tcl $(G160C_SCRIPTS) $(G160C_START)
-	STAGE_IN=$(G160C_START) STAGE_OUT=$(@D) ECO_NETS=$< $(G160_ENV) \
+# the change, stamped as the ECOs of the 133 MHz layout are
+$(eval $(call content_stamp,$(G160C_ECO)/inputs.md5,$(G160C_SCRIPTS) $(G160C_ECO)/nets.tcl $(G160C_START)))
+$(G160C_ECO)/$(TOP).odb: $(G160C_ECO)/inputs.md5
+	STAGE_IN=$(G160C_START) STAGE_OUT=$(@D) ECO_NETS=$(G160C_ECO)/nets.tcl $(G160_ENV) \
 	$(PNR_RUN) eco/eco_c.tcl > $(@D)/log.txt 2>&1 || (grep -v '^read' $(@D)/log.txt | tail -20; exit 1)
 
-$(G160C_ECO)/$(TOP).gds: $(G160C_ECO)/$(TOP).odb flow/gds.py
+# its GDS, stamped on the layout and the merge script
+$(eval $(call content_stamp,$(G160C_ECO)/gds.md5,$(G160C_ECO)/$(TOP).odb flow/gds.py))
+$(G160C_ECO)/$(TOP).gds: $(G160C_ECO)/gds.md5
 	GDS_TECH=$(KIT)/sg13g2.lyt GDS_LEFS="$(LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_DEF=$(G160C_ECO)/$(TOP).def GDS=$@ \
 	    $(GDS_RUN) flow/gds.py > $(G160C_ECO)/gds.log 2>&1 || (tail -20 $(G160C_ECO)/gds.log; exit 1)
 
@@ -37,18 +41,25 @@ G160C_SPEF_slow := parasitics/slow_1p08V_125C.spef
 G160C_SPEF_fast := parasitics/fast_1p32V_m40C.spef
 G160C_BEFORE_SIGNOFF := $(G160_FLOW)/signoff
 G160C_AFTER_SIGNOFF := $(G160C)/signoff
+G160C_REPORT_SCRIPTS := eco/report_c.tcl flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) \
+                        flow/settings/g160.tcl constraints/func.sdc constraints/margins.sdc
 
+# when, extraction, corner, layout, spares used, environment, and the files
+# that the extraction reads
+# Each report is stamped on the change's layout, which stands for the
+# touched nets and spares that the change writes beside it.
 define g160c_report
-$(G160C_REPORT)/$(1)_$(2)_$(3)/touched_$(3).txt: $(4) eco/report_c.tcl $(G160C_ECO)/$(TOP).odb FORCE
+$(eval $(call content_stamp,$(G160C_REPORT)/$(1)_$(2)_$(3)/inputs.md5,$(G160C_REPORT_SCRIPTS) $(7) $(G160C_ECO)/nets.tcl $(sort $(4) $(G160C_ECO)/$(TOP).odb)))
+$(G160C_REPORT)/$(1)_$(2)_$(3)/touched_$(3).txt: $(G160C_REPORT)/$(1)_$(2)_$(3)/inputs.md5
 	@mkdir -p $$(@D)
 	STAGE_IN=$(4) STAGE_OUT=$$(@D) CORNER=$(3) ECO_NETS=$(G160C_ECO)/nets.tcl ECO_TOUCHED=$(G160C_ECO)/touched.tcl \
 	ECO_USED=$(5) $(6) $(G160_ENV) $(PNR_RUN) eco/report_c.tcl > $$(@D)/log.txt 2>&1 || (tail -20 $$(@D)/log.txt; exit 1)
 endef
-$(foreach corner,slow fast,$(eval $(call g160c_report,before,flow,$(corner),$(G160C_START),none,)))
-$(foreach corner,slow fast,$(eval $(call g160c_report,after,flow,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,)))
-$(eval $(call g160c_report,after,lef,fast,$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,ECO_VIAS=lef))
-$(foreach corner,slow fast,$(eval $(call g160c_report,before,signoff,$(corner),$(G160C_START),none,STAGE_SPEF=$(G160C_BEFORE_SIGNOFF)/$(G160C_SPEF_$(corner)))))
-$(foreach corner,slow fast,$(eval $(call g160c_report,after,signoff,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,STAGE_SPEF=$(G160C_AFTER_SIGNOFF)/$(G160C_SPEF_$(corner)))))
+$(foreach corner,slow fast,$(eval $(call g160c_report,before,flow,$(corner),$(G160C_START),none,,flow/spef_scale.py)))
+$(foreach corner,slow fast,$(eval $(call g160c_report,after,flow,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,,flow/spef_scale.py)))
+$(eval $(call g160c_report,after,lef,fast,$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,ECO_VIAS=lef,flow/spef_scale.py eco/spares.tcl))
+$(foreach corner,slow fast,$(eval $(call g160c_report,before,signoff,$(corner),$(G160C_START),none,STAGE_SPEF=$(G160C_BEFORE_SIGNOFF)/$(G160C_SPEF_$(corner)),$(G160C_BEFORE_SIGNOFF)/$(G160C_SPEF_$(corner)))))
+$(foreach corner,slow fast,$(eval $(call g160c_report,after,signoff,$(corner),$(G160C_ECO)/$(TOP).odb,$(G160C_ECO)/used.txt,STAGE_SPEF=$(G160C_AFTER_SIGNOFF)/$(G160C_SPEF_$(corner)),$(G160C_AFTER_SIGNOFF)/$(G160C_SPEF_$(corner)))))
 
 .PHONY: g160c-report-flow g160c-report-signoff
 g160c-report-flow: $(foreach when,before after,$(foreach corner,slow fast,$(G160C_REPORT)/$(when)_flow_$(corner)/touched_$(corner).txt))
@@ -71,9 +82,10 @@ g160c-hold: $(foreach source,signoff lef flow,$(G160C_REPORT)/after_$(source)_fa
 # the trial of a change in the metal layers alone, with spares at the
 # rounding nets too, timed as the change is
 G160C_TRIAL := $(G160C)/spares_only
-$(G160C_TRIAL)/$(TOP).odb: $(G160C_ECO)/nets.tcl $(G160C_SCRIPTS) $(G160C_START)
+$(eval $(call content_stamp,$(G160C_TRIAL)/inputs.md5,$(G160C_SCRIPTS) $(G160C_ECO)/nets.tcl $(G160C_START)))
+$(G160C_TRIAL)/$(TOP).odb: $(G160C_TRIAL)/inputs.md5
 	@mkdir -p $(@D)
-	STAGE_IN=$(G160C_START) STAGE_OUT=$(@D) ECO_NETS=$< ECO_SPARES_ONLY=1 $(G160_ENV) \
+	STAGE_IN=$(G160C_START) STAGE_OUT=$(@D) ECO_NETS=$(G160C_ECO)/nets.tcl ECO_SPARES_ONLY=1 $(G160_ENV) \
 	$(PNR_RUN) eco/eco_c.tcl > $(@D)/log.txt 2>&1 || (grep -v '^read' $(@D)/log.txt | tail -20; exit 1)
 
 .PHONY: g160c-spares-only
@@ -170,5 +182,6 @@ g160c-fixtures: $(G160C_ECO)/$(TOP).gds
 	$(G160_MAKE) check-scan-splice-fixture SCAN_NETLIST=$(G160_FLOW)/final/$(TOP).v
 
 # map of the change, committed: spares used, new gates and their nets
-doc/layout_g160c.png: $(G160C_ECO)/$(TOP).odb flow/eco_map.py
+$(eval $(call content_stamp,$(G160C)/map.md5,flow/eco_map.py $(G160C_ECO)/$(TOP).odb))
+doc/layout_g160c.png: $(G160C)/map.md5
 	$(PYTHON_EXE) flow/eco_map.py $(G160C_ECO)/$(TOP).def $(G160C_ECO)/used.txt $@
