@@ -260,12 +260,40 @@ check-assertions-fixture:
 	$(call assertions_mutant,delay_valid,test=workload,lag pairs 100000 where the row.s steps give 000000,slsc_tb\.dut\.u_pair_buffer\.u_pair_buffer_checks)
 	@echo "assertion checkers caught both mutants, as they should"
 
+# ECO D's switch case on copies of its RTL whose pixel unit takes clamp from
+# the register file, the scheduler's row register or the pair buffer's tag
+# The bench must pass on the ECO D RTL and fail on each copy with a pixel of
+# the wrong value, so that a copy that does not build counts as a miss.
+BENCH_CASE = $(SIM_ENV) SIM_ASSERT_FAIL='$(SIM_ASSERT_FAIL)' SIM_ERROR='$(SIM_ERROR)' \
+             python3 checks/bench_case.py $(addprefix --model ,$(SIM_MODELS))
+CLAMP_STAGING := $(CHECKS)/clamp_staging
+CLAMP_COPIES := register scheduler tag
+
+.PHONY: check-clamp-staging-fixture
+
+check-clamp-staging-fixture: eco-source
+	rm -rf $(CLAMP_STAGING) && mkdir -p $(CLAMP_STAGING)
+	$(BENCH_CASE) --design $(ECO_SOURCE)/abcd/design.json --test lines --work $(CLAMP_STAGING)/abcd
+	python3 eco/d_staging_break.py $(ECO_SOURCE)/abcd $(CLAMP_STAGING) $(CLAMP_COPIES)
+	@for copy in $(CLAMP_COPIES); do \
+	    log=$(CLAMP_STAGING)/$$copy/check.log; \
+	    if $(BENCH_CASE) --design $(CLAMP_STAGING)/$$copy/design.json --test lines \
+	        --work $(CLAMP_STAGING)/$$copy/runs > $$log 2>&1; then \
+	        cat $$log; echo "clamp staging: the lines case passed the copy that takes clamp from the $$copy"; exit 1; fi; \
+	    if ! grep -q '^BENCH CASE FAIL' $$log || ! grep -q 'ERROR cycle [0-9]*: pixel [0-9]* is ' $$log; then \
+	        tail -20 $$log; echo "clamp staging: the copy with clamp from the $$copy failed for another reason"; exit 1; fi; \
+	    echo "$$copy:"; grep -v '^    ' $$log; grep -m 1 'ERROR cycle [0-9]*: pixel [0-9]* is ' $$log; \
+	done
+	@echo "the lines case refused all three copies, as it should"
+
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-cases ci-flow check-scan-shift check-scan-shift-fixture \
-             check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture
+CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-function-compact-d \
+             check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x check-reset-x-fixture \
+             check-assertions check-assertions-fixture check-clamp-staging-fixture
 
-.PHONY: check check-function check-function-eco check-function-eco-c check-function-compact check-cases
+.PHONY: check check-function check-function-eco check-function-eco-c check-function-compact \
+        check-function-compact-d check-cases
 
 check:
 	@bash checks/run_checks.sh $(CHECKS_CI)
@@ -284,13 +312,19 @@ check-function-eco-c: eco-source
 check-function-compact: eco-source
 	signoff run signoff/$(TOP)_compact.toml --only lock,design,bench --out $(BUILD)/signoff-function-compact
 
+# ECO D on the derivative: the ECO D RTL's own mutants and coverage
+check-function-compact-d: eco-source
+	signoff run signoff/$(TOP)_compact_d.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-compact-d
+
 # the committed cases of every revision are what the model generates now
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
-	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt $(CHECKS)/cases/tests/cases/eco_c/*.txt
+	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt $(CHECKS)/cases/tests/cases/eco_c/*.txt \
+	      $(CHECKS)/cases/tests/cases/eco_d/*.txt
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_c > /dev/null
+	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_d > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
 # hand-off views of the routed block for the chip, one folder for each revision

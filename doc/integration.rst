@@ -403,6 +403,32 @@ root delay keeps its mean insertion within 0.15 ns of ``core_clk``'s at both
 corners, as before. The chip balances its clocks to these views as it did
 to the released ones.
 
+ECO D
+-----
+
+ECO D adds CTRL bit 5, ``clamp`` (read/write with ``wstrb[0]``, reset 0), to
+the derivative. With the bit at 0 the pixels are the derivative's; at 1 a
+negative pixel is sent as 0, and the line tag, ``m_pix_tvalid``, the pixel
+rate and the latency are unchanged. A row takes the bit at its start
+(:doc:`specification`, section ECO D revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Derivative
+     - ECO D
+   * - CTRL bit 5
+     - reserved, reads 0, ignores writes
+     - ``clamp``
+
+The bit was reserved, so a write of 1 to it changed nothing before. Software
+that writes CTRL's low byte with bit 5 set, for example as 0xFF or as all
+ones, now sets ``clamp`` and must clear bit 5 to keep the derivative's
+pixels. ``truncate``, ``max_lag``, STATUS and every other field keep their
+meaning.
+
 Hand-off views
 --------------
 

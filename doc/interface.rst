@@ -172,6 +172,16 @@ Reserved bits read 0 and ignore writes. A byte lane is written only when its
        (:doc:`specification`, section ECO C revision).
    * - 0x00
      - CTRL
+     - ``clamp``
+     - 5
+     - 0
+     - Reserved up to the ECO C revision; reads 0. In the ECO D revision
+       read/write in the byte lane of ``max_lag``. 1 sends a negative pixel
+       as 0, and 0 sends every pixel as in the ECO C revision. Taken at every
+       row start with ``max_lag`` (:doc:`specification`, section ECO D
+       revision).
+   * - 0x00
+     - CTRL
      - ``window_16``
      - 8
      - 1
@@ -230,6 +240,16 @@ core edge after the reset is asserted, and clips still in the pipeline are
 lost with their rows. A register reset clears it as the reset takes effect,
 and a clip later in the reset sets it again. A write of 1 to one STATUS bit
 leaves the other flag as it is.
+
+ECO D revision
+~~~~~~~~~~~~~~
+
+The ECO D revision makes CTRL bit 5 ``clamp``. The bit was reserved before,
+and reserved bits ignore writes, so software that wrote 1 there (a write of
+0xFF or of all ones with ``wstrb[0]``, for example) changed nothing in the
+earlier revisions but sets ``clamp`` in ECO D. Such software must write 0 to
+bit 5 to keep the ECO C revision's pixels. ``truncate``, ``max_lag``, STATUS
+and every other field keep their meaning.
 
 Channel stream
 --------------
@@ -307,7 +327,8 @@ per pixel, and never in two cycles in a row closer than 32 cycles apart.
 after a core reset. There is no ``tready``: the receiver takes every pixel.
 
 The pixel value is defined bit-exactly in the specification
-(:doc:`specification`, section Numeric formats).
+(:doc:`specification`, section Numeric formats). In the ECO D revision
+``clamp`` sends a negative pixel as 0 (section ECO D revision there).
 
 Resets
 ------
@@ -363,7 +384,8 @@ Where requests meet
        next ``core_clk`` edge. If a framing error sets the flag at either of
        these two edges, the flag is 1 afterwards.
    * - Write to CTRL at the edge that starts a row
-     - The row takes the old ``max_lag``.
+     - The row takes the old ``max_lag``, and the old ``truncate`` and
+       ``clamp`` in the revisions that have them.
    * - Write to CTRL or LINES at the edge that accepts a first row's first
        beat
      - The line takes the old ``window_16`` and ``active`` bit.

@@ -1395,3 +1395,78 @@ stage has an OR and an AND-OR spare within 11 um of its registers' mean
 (``doc/spare_cells_compact.rst``). Hold on the flow's extraction reads
 within 8 ps of sign-off's on the ten worst endpoints (``make
 compact-hold``).
+
+ECO D revision
+--------------
+
+The ECO D revision is the ECO C revision with one more register bit, CTRL
+bit 5 ``clamp``, which sends a negative pixel as 0. ``truncate``,
+``max_lag``, the saturated flag, the other registers, the line tag, the
+pixel rate of one pixel every 32 cycles and the latency of at most 64
+cycles are the ECO C revision's. The bit's access and reset value are given
+in :doc:`interface`, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``clamp``
+     - Pixel sent
+   * - 0 (reset)
+     - As in the ECO C revision
+   * - 1
+     - 0 where the ECO C revision's pixel is negative (bit 15 set), and that
+       pixel otherwise
+
+An accumulator clip sets the saturated flag whether or not its pixel is
+sent as 0. The pixel bits are gated ahead of the ``m_pix_tdata`` register,
+so a pixel held at the port while ``m_pix_tvalid`` is 0 never changes when
+a later row's setting arrives.
+
+Row setting
+~~~~~~~~~~~
+
+A row takes ``clamp`` at its row start, as it takes ``max_lag`` and
+``truncate``, and its pixel uses that value. A write that changes the
+register at the edge that starts a row is seen from the next row on, so
+rows in order see one setting and then the other, and a write never
+reaches the pixel of a row that started before it. The value follows the
+row beside its ``max_lag`` and line through three core-domain flops, which
+the core reset clears. Cycles are those of the table in Pipeline and
+latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Flop
+     - Loaded at cycle
+     - Next row's value, at the earliest
+   * - ``row_clamp`` in ``slsc_sched``
+     - 1, at row start
+     - 33
+   * - ``row_tag_clamp`` in ``slsc_pair_buffer``
+     - 5, with step 0's results at the normalizer input
+     - 37
+   * - ``row_clamp`` in ``slsc_pixel``
+     - 37, while ``row_tag_valid`` is 1
+     - 69
+
+The pixel leaves at cycle 47. A next row can start at cycle 33, so by then
+the scheduler's register and the pair buffer's tag may hold the next row's
+value, and the gate must read the pixel unit's own register. That register
+takes the tag at the edge at which the next row's value replaces it, and so
+takes the value from before that edge. The staging adds no pipeline stage.
+
+Resets
+~~~~~~
+
+``clamp`` is a flop on ``reg_clk`` outside the register file's clock gate,
+with its write enable and the register reset in its D input, so it resets
+at the same ``reg_clk`` edge as ``max_lag``, ``truncate``, ``window_16`` and
+``active``. A row that starts around a register reset takes either all
+CTRL fields from before the reset or all defaults, and a row that starts
+after the reset has taken effect sends its negative pixel. A core reset
+clears the three staging flops but leaves the register, and every row that
+starts after it takes the register's value, because each flop is loaded
+again before the row's pixel uses it.

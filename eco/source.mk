@@ -1,5 +1,6 @@
 # sources of the ECO revisions: a (rounding), ab (rounding and saturated flag)
-# and abc (ab with the rounding select)
+# abc (ab with the rounding select) and abcd (abc with the negative-pixel
+# clamp)
 ECO_SOURCE := build/eco/source
 ECO_INPUTS := rtl tb model tests design.json
 
@@ -26,3 +27,4 @@ eco-source:
 	$(call eco_copy,a,eco/a_rounding.patch)
 	$(call eco_copy,ab,eco/a_rounding.patch eco/b_saturation_flag.patch)
 	$(call eco_copy,abc,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch,eco_c eco)
+	$(call eco_copy,abcd,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch,eco_d eco_c eco)

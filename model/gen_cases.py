@@ -18,10 +18,15 @@ OUTPUT = os.path.join(HERE, "..", "tests", "cases")
 CTRL, LINES, STATUS = 0x00, 0x04, 0x08
 OKAY, SLVERR = 0, 2
 CTRL_RESET, LINES_RESET = 0x106, 0xFF
-# CTRL fields: max_lag and window_16, and truncate (bit 4) in the ECO C revision
-CTRL_FIELDS, CTRL_FIELDS_ECO_C = 0x107, 0x117
+# CTRL fields: max_lag and window_16, truncate (bit 4) in the ECO C revision
+# and clamp (bit 5) in the ECO D revision
+CTRL_FIELDS, CTRL_FIELDS_ECO_C, CTRL_FIELDS_ECO_D = 0x107, 0x117, 0x137
 # fields that a row takes at its start
-ROW_FIELDS = 0x17
+ROW_FIELDS = 0x37
+CLAMP = 0x20
+# channel frequencies (radians a channel) of rows whose pixel is negative at
+# every max_lag, and of rows positive at max_lag 2 and negative at 6
+NEGATIVE, TURNING = (2.4, 2.7), (0.6, 0.8)
 
 
 def pack(samples, beat):
@@ -87,6 +92,8 @@ class Case:
     eco = False
     # ECO C: the ECO revision with CTRL bit 4, truncate
     eco_c = False
+    # ECO D: ECO C with CTRL bit 5, clamp
+    eco_d = False
 
     def __init__(self, name, seed, title):
         self.name = name
@@ -113,6 +120,13 @@ class Case:
         # rows whose pixel tells truncate apart, and loud rows that could not
         self.truncated = 0
         self.untold = 0
+        # per row, how far its pixel tells clamp apart (None where a core reset
+        # may have lost it), and the row count at each write and register reset
+        # that switches clamp
+        self.clamp_rows = []
+        self.clamp_switches = {"write": [], "reset": []}
+        # rows with negative pixels placed around synchronous writes of clamp
+        self.clamp_guard = False
 
     # records
     def emit(self, text):
@@ -127,6 +141,7 @@ class Case:
     def sync_registers(self, engine):
         engine.max_lag = self.ctrl & 7
         engine.truncate = (self.ctrl >> 4) & 1
+        engine.clamp = (self.ctrl >> 5) & 1
         engine.window_16 = (self.ctrl >> 8) & 1
         engine.lines_active = self.lines
 
@@ -165,19 +180,22 @@ class Case:
             self.emit(f"B {gap} {user:x} {last} {data:016x} {tag} {group} {margin} {hold}")
 
     def row(self, line, samples, first=False, gaps=(0, 0, 0, 0), lag_alt=None, race=0,
-            truncate_alt=None, group=0, race_margin=0):
-        """One complete row; returns its entry number or 0. A row with lag_alt or
-        truncate_alt may take those settings instead, in its own group or the
-        one given."""
+            truncate_alt=None, group=0, race_margin=0, clamp_alt=None):
+        """One complete row; returns its entry number or 0. A row with lag_alt,
+        truncate_alt or clamp_alt may take those settings instead, in its own
+        group or the one given."""
         self.idle = False
         self.first_run = False
-        alternative = lag_alt is not None or truncate_alt is not None
+        alternative = lag_alt is not None or truncate_alt is not None or clamp_alt is not None
         if alternative:
             assert len(self.worlds) == 1
             probe = copy.deepcopy(self.worlds[0])
-            value1 = probe.row(line, first, samples, max_lag=lag_alt, truncate=truncate_alt)
+            value1 = probe.row(line, first, samples, max_lag=lag_alt, truncate=truncate_alt,
+                               clamp=clamp_alt)
         if self.eco_c:
             self.note_truncation(self.worlds[0], line, first, samples)
+        if self.eco_d:
+            self.note_clamp(self.worlds[0], line, first, samples, lag_alt)
         values = [engine.row(line, first, samples) for engine in self.worlds]
         self.note_clips([engine.clips for engine in self.worlds])
         if self.eco and values[0] is not None:
@@ -246,7 +264,8 @@ class Case:
         group = self.new_group()
         engine = self.worlds[0]
         probe = copy.deepcopy(engine)
-        value1 = probe.row(line, False, samples, max_lag=ctrl & 7, truncate=(ctrl >> 4) & 1)
+        value1 = probe.row(line, False, samples, max_lag=ctrl & 7, truncate=(ctrl >> 4) & 1,
+                           clamp=(ctrl >> 5) & 1)
         value0 = engine.row(line, False, samples)
         self.note_clips([engine.clips])
         entry = self.add_entry(line, value0, value1, group, 3) if value0 is not None else 0
@@ -298,17 +317,79 @@ class Case:
                   for setting, probe in enumerate(probes)]
         self.truncated += values[0] != values[1]
 
-    def telling(self, line, settings, first=False, tries=40):
-        """Loud samples whose pixel differs under each (max_lag, truncate) setting,
-        so that a pixel shows which of them its row took."""
+    def note_clamp(self, engine, line, first, samples, lag_alt):
+        """Whether the row's pixel differs with clamp at 0 and at 1: 2 under each
+        max_lag that the row may take, 1 under one of two, else 0."""
+        telling = []
+        for lag in {engine.max_lag, engine.max_lag if lag_alt is None else lag_alt}:
+            values = [copy.deepcopy(engine).row(line, first, samples, lag, clamp=setting)
+                      for setting in (0, 1)]
+            telling.append(values[0] is not None and values[0] != values[1])
+        self.clamp_rows.append(2 if all(telling) else int(any(telling)))
+
+    def clamp_written(self, ctrl, kind="write"):
+        if self.eco_d and (ctrl ^ self.ctrl) & CLAMP:
+            self.clamp_switches[kind].append(len(self.clamp_rows))
+            return True
+        return False
+
+    def telling(self, line, settings, first=False, tries=40, pattern=None, clipless=False):
+        """Loud samples whose pixel differs under each (max_lag, truncate) or
+        (max_lag, truncate, clamp) setting, so that a pixel shows which of them
+        its row took."""
         for _ in range(tries):
-            samples = self.speckle(amplitude=127)
-            values = {copy.deepcopy(self.worlds[0]).row(line, first, samples, lag, truncate)
-                      for lag, truncate in settings}
-            if len(values) == len(settings):
+            samples = pattern() if pattern else self.speckle(amplitude=127)
+            values = set()
+            clipped = False
+            for setting in settings:
+                probe = copy.deepcopy(self.worlds[0])
+                values.add(probe.row(line, first, samples, *setting))
+                clipped = clipped or bool(probe.clips)
+            if len(values) == len(settings) and not (clipless and clipped):
                 return samples
         self.untold += 1
         return samples
+
+    def negative(self, line, first=False, frequency=NEGATIVE, settings=None):
+        """Samples whose pixel is negative under the registers as they stand,
+        or differs under each of the settings given."""
+        engine = self.worlds[0]
+        if settings is None:
+            settings = [(engine.max_lag, engine.truncate, clamp) for clamp in (0, 1)]
+        return self.telling(line, settings, first, pattern=lambda: self.ripple(frequency),
+                            clipless=True)
+
+    def bright(self, line, tries=40):
+        """Samples whose first row gives a pixel of 0x4000 or more without a clip."""
+        for _ in range(tries):
+            samples = self.speckle(amplitude=127, coherence=1.0)
+            probe = copy.deepcopy(self.worlds[0])
+            if probe.row(line, True, samples) >= 0x4000 and not probe.clips:
+                return samples
+        raise RuntimeError(f"no bright row on line {line}")
+
+    def clamp_row(self):
+        """A first row with a negative pixel on an active line, beside a write
+        of clamp, kept apart from the lines that the case itself uses."""
+        assert len(self.worlds) == 1
+        line = next(line for line in (7, 6, 4, 3, 2, 0) if self.lines >> line & 1)
+        self.row(line, self.negative(line, first=True), first=True)
+
+    def clamp_report(self, kind):
+        """Switches of clamp of one kind, the rows within two of each, those of
+        them that tell clamp apart, and switches without such a row next to
+        them, of which some have one that tells it under one max_lag only."""
+        rows = self.clamp_rows
+        near = set()
+        bare = partial = 0
+        for switch in self.clamp_switches[kind]:
+            near.update(range(max(switch - 2, 0), min(switch + 2, len(rows))))
+            sides = rows[switch - 1:switch + 1] if 0 < switch < len(rows) else [0]
+            if min(side or 0 for side in sides) < 2:
+                bare += 1
+                partial += min(side or 0 for side in sides) == 1
+        telling = sum(rows[index] == 2 for index in near)
+        return len(self.clamp_switches[kind]), len(near), telling, bare, partial
 
     def clip_trial(self, line, samples, offset, phase):
         """A clear of saturated offered against the last clip of one row."""
@@ -327,25 +408,46 @@ class Case:
         self.write(STATUS, 2)
 
     # register interface
+    def fields(self):
+        if self.eco_d:
+            return CTRL_FIELDS_ECO_D
+        return CTRL_FIELDS_ECO_C if self.eco_c else CTRL_FIELDS
+
     def register_write(self, addr, data, strb):
-        fields = CTRL_FIELDS_ECO_C if self.eco_c else CTRL_FIELDS
-        return register_write(self.ctrl, self.lines, addr, data, strb, fields)
+        return register_write(self.ctrl, self.lines, addr, data, strb, self.fields())
+
+    def guard_before(self, ctrl):
+        """With the guard on, a row with a negative pixel ahead of a write that
+        switches clamp, unless the last row has one; True if clamp switches."""
+        switching = self.eco_d and self.clamp_guard and bool((ctrl ^ self.ctrl) & CLAMP)
+        if switching and not (self.clamp_rows and self.clamp_rows[-1] == 2):
+            self.clamp_row()
+        return switching
+
+    def guard_after(self, switching):
+        if switching:
+            self.clamp_row()
+            self.drain()
 
     def write(self, addr, data, strb=0xF, bready_delay=0, aw_delay=0, w_delay=0):
         ctrl, lines, clear, resp = self.register_write(addr, data, strb)
+        guarded = self.guard_before(ctrl)
         if (ctrl & ROW_FIELDS) != (self.ctrl & ROW_FIELDS) and not self.idle:
             self.drain()
         self.emit(f"W {addr:x} {data:x} {strb:x} {resp} {bready_delay} {aw_delay} {w_delay}")
+        self.clamp_written(ctrl)
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
         self.clear_saturated(addr, data, strb)
         self.sync_all()
+        self.guard_after(guarded)
 
     def async_write(self, addr, data, delay, sync=True):
         """A write that overlaps the stream; the caller marks the rows it may reach."""
         ctrl, lines, clear, resp = self.register_write(addr, data, 0xF)
         self.emit(f"A {addr:x} {data:x} f {resp} {delay}")
+        self.clamp_written(ctrl)
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
@@ -359,7 +461,7 @@ class Case:
     def expected_read(self, addr):
         word = (addr >> 2) & 0x3F
         if word == 0:
-            return self.ctrl & (CTRL_FIELDS_ECO_C if self.eco_c else CTRL_FIELDS), OKAY
+            return self.ctrl & self.fields(), OKAY
         if word == 1:
             return self.lines, OKAY
         if word == 2:
@@ -380,15 +482,26 @@ class Case:
             first_data, _ = self.expected_read(first_addr)
             second_data, _ = self.expected_read(second_addr)
         else:
+            ctrl = self.register_write(first_addr, first_data, 0xF)[0]
+            ctrl = register_write(ctrl, self.lines, second_addr, second_data, 0xF, self.fields())[0]
+            guarded = self.guard_before(ctrl)
+            if guarded:
+                self.drain()
+            switches = 0
             for addr, data in ((first_addr, first_data), (second_addr, second_data)):
                 ctrl, lines, clear, _ = self.register_write(addr, data, 0xF)
                 assert (ctrl & ROW_FIELDS) == (self.ctrl & ROW_FIELDS) or self.idle
+                switches += self.clamp_written(ctrl)
                 self.ctrl, self.lines = ctrl, lines
                 if clear:
                     self.frame_error = 0
                 self.clear_saturated(addr, data, 0xF)
+            # a second switch of clamp would have no row between the two writes
+            assert switches <= 1
             self.sync_all()
         self.emit(f"H {kind} {first_addr:x} {first_data:x} {second_addr:x} {second_data:x}")
+        if kind != 0:
+            self.guard_after(guarded)
 
     def read_all(self):
         for addr in (CTRL, LINES, STATUS):
@@ -398,8 +511,10 @@ class Case:
         assert self.saturated_known()
         old, _ = self.expected_read(raddr)
         ctrl, lines, clear, _ = self.register_write(waddr, wdata, wstrb)
+        guarded = self.guard_before(ctrl)
         if (ctrl & ROW_FIELDS) != (self.ctrl & ROW_FIELDS) and not self.idle:
             self.drain()
+        self.clamp_written(ctrl)
         self.ctrl, self.lines = ctrl, lines
         if clear:
             self.frame_error = 0
@@ -407,6 +522,7 @@ class Case:
         self.sync_all()
         new, _ = self.expected_read(raddr)
         self.emit(f"Y {waddr:x} {wdata:x} {wstrb:x} {raddr:x} {old:x} {new:x}")
+        self.guard_after(guarded)
 
     # timing and resets
     def wait(self, cycles):
@@ -422,6 +538,8 @@ class Case:
         self.clipping = None
 
     def core_reset(self, delay, hold, join=True):
+        if not self.idle:
+            self.clamp_rows.append(None)
         self.emit(f"C {delay} {hold}")
         for engine in self.worlds:
             engine.core_reset()
@@ -434,6 +552,7 @@ class Case:
 
     def reg_reset(self, delay, hold, join=True):
         self.emit(f"G {delay} {hold}")
+        self.clamp_written(CTRL_RESET, "reset")
         self.ctrl, self.lines, self.frame_error = CTRL_RESET, LINES_RESET, 0
         if self.clipping is None:
             self.saturated = 0
@@ -461,9 +580,20 @@ class Case:
     def full_scale(self):
         return [self.rng.choice((-128, 127)) for _ in range(CHANNELS)]
 
+    def ripple(self, frequency, amplitude=127, coherence=0.9):
+        """A cosine across the channels at a frequency drawn from the range given,
+        with some noise."""
+        rng = self.rng
+        step = rng.uniform(*frequency)
+        phase = rng.uniform(0, 2 * math.pi)
+        return [clip8(coherence * amplitude * math.cos(phase + step * i)
+                      + (1 - coherence) * amplitude * rng.uniform(-1, 1))
+                for i in range(CHANNELS)]
+
     def save(self, folder):
         path = os.path.join(folder, self.name + ".txt")
-        revision = " --revision eco_c" if self.eco_c else " --revision eco" if self.eco else ""
+        revision = next((f" --revision {name}" for name, on in
+                         (("eco_d", self.eco_d), ("eco_c", self.eco_c), ("eco", self.eco)) if on), "")
         with open(path, "w") as out:
             out.write(f"# generated by model/gen_cases.py{revision} from model/slsc_model.py: "
                       f"{self.title}\n")
@@ -586,6 +716,9 @@ def lines():
     if case.eco_c:
         case.title += ", truncate switched at the full rate"
         truncate_switches(case)
+    if case.eco_d:
+        case.title += ", clamp switched at the full rate"
+        clamp_switches(case)
     return case
 
 
@@ -630,6 +763,49 @@ def truncate_switches(case):
                 line = (line + 1) % 8
             case.sync_all()
             case.row(line, case.speckle(amplitude=127), race=race, race_margin=-1)
+            line = (line + 1) % 8
+            case.join()
+            trial += 1
+    case.read_all()
+
+
+def clamp_switches(case):
+    """CTRL writes that switch clamp, and max_lag in every other trial, timed as
+    in truncate_switches. Every row has a negative pixel under each setting it
+    may take, so that the rows on both sides of a write show the setting."""
+    case.write(CTRL, CTRL_RESET)
+    for index in range(16):
+        for line in range(8):
+            case.row(line, case.ripple(NEGATIVE), first=index == 0)
+
+    line = 0
+    trial = 0
+    for gap in (0, 1):
+        case.drain()
+        for index in range(2):
+            case.row(line, case.negative(line), gaps=(gap if index == 0 else 0, 0, 0, 0))
+            line = (line + 1) % 8
+        for delay in range(37):
+            old = (case.ctrl & 7, (case.ctrl >> 4) & 1, (case.ctrl >> 5) & 1)
+            new = (4 if trial // 2 % 2 else 6, old[1], 1 - old[2])
+            settings = [old, new]
+            # A pixel sent as 0 shows no max_lag, so of the two mixed settings
+            # only the one with clamp at 0 can be told apart.
+            if old[0] != new[0]:
+                settings.append((old[0] if old[2] else new[0], old[1], 0))
+            ctrl = (case.ctrl & 0x110) | new[2] << 5 | new[0]
+            groups = [case.new_group() for _ in range(2)]
+            race = 0
+            for index, group in enumerate(groups):
+                samples = case.negative(line, settings=settings)
+                case.row(line, samples, lag_alt=new[0], clamp_alt=new[2], group=group,
+                         race=race, race_margin=-1)
+                if index == 0:
+                    case.async_write(CTRL, ctrl, delay, sync=False)
+                race = group
+                line = (line + 1) % 8
+            case.sync_all()
+            case.row(line, case.negative(line), race=race, race_margin=-1)
             line = (line + 1) % 8
             case.join()
             trial += 1
@@ -912,6 +1088,34 @@ def core_reset():
             for line in range(4, 8):
                 case.row(line, case.full_scale())
         case.read_all()
+
+    # clamp as well, on rows with negative pixels
+    if case.eco_d:
+        case.title += ", clamp kept through them"
+        for line in range(8):
+            case.row(line, case.negative(line, first=True), first=True)
+        case.write(CTRL, 0x126)
+        for index in range(4):
+            for line in range(8):
+                case.row(line, case.negative(line))
+        for delay in (0, 7, 19, 33):
+            case.row(delay % 8, case.negative(delay % 8))
+            case.core_reset(delay, 3)
+            case.read(CTRL)
+            for index in range(4):
+                for line in range(4):
+                    case.row(line, case.negative(line))
+
+        case.drain()
+        case.row(5, case.negative(5))
+        case.drain()
+        case.core_reset(1, 12, join=False)
+        case.write(CTRL, 0x106)
+        case.emit("K")
+        for index in range(4):
+            for line in range(4, 8):
+                case.row(line, case.negative(line))
+        case.read_all()
     return case
 
 
@@ -1013,11 +1217,37 @@ def reg_reset():
             case.emit("K")
             case.row(line, case.telling(line, settings[:2]))
         case.read_all()
+
+    # The same with clamp set, on first rows, whose pixel follows the row alone.
+    # A clamped pixel of 0 hides max_lag, so one mixed setting is told apart
+    # on rows negative at both lags, and the other on rows positive at lag 2.
+    if case.eco_d:
+        case.title += ", clamp reset with max_lag"
+        case.drain()
+        case.row(7, case.negative(7, first=True), first=True)
+        for index, (gap, delay) in enumerate(trials):
+            line = index % 8
+            case.drain()
+            case.write(CTRL, 0x122)
+            case.row(line, case.negative(line, first=True), first=True)
+            case.read(CTRL)
+            case.drain()
+            case.reg_reset(delay, 2 + index % 4, join=False)
+            if index % 2:
+                samples = case.negative(line, True, TURNING, [(2, 0, 1), (6, 0, 0), (6, 0, 1)])
+            else:
+                samples = case.negative(line, True, NEGATIVE, [(2, 0, 1), (6, 0, 0), (2, 0, 0)])
+            case.row(line, samples, first=True, gaps=(gap, 0, 0, 0), lag_alt=2, clamp_alt=1)
+            case.emit("K")
+            case.row(line, case.negative(line, first=True), first=True)
+        case.read_all()
     return case
 
 
 def axi():
     case = Case("axi", 20, "register file and AXI4-Lite transfers")
+    # Writes here that set CTRL bit 5 switch clamp in the ECO D revision.
+    case.clamp_guard = True
     case.read_all()
     for addr in (0x01, 0x02, 0x03, 0x05, 0x07, 0x0B):
         case.read(addr)
@@ -1099,6 +1329,9 @@ def axi():
     if case.eco_c:
         case.title += ", truncate and the reserved bits beside it"
         truncate_register(case)
+    if case.eco_d:
+        case.title += ", clamp and the reserved bits beside it"
+        clamp_register(case)
     return case
 
 
@@ -1130,6 +1363,37 @@ def truncate_register(case):
             for _ in range(2):
                 case.row(line, case.telling(line, [(ctrl & 7, 0), (ctrl & 7, 1)]))
     case.write(CTRL, 0x106)
+    case.read_all()
+
+
+def clamp_register(case):
+    # clamp with its byte lane and the reserved bits beside it
+    for data, strb in ((0x20, 0x1), (0xFFFFFFDF, 0xE), (0xFFFFFFFF, 0xE), (0xDF, 0x1),
+                       (0xFFFFFFDF, 0xF), (0x28, 0x1), (0xC8, 0x1), (0xFFFFFFFF, 0x1),
+                       (0x00000100, 0xF)):
+        case.write(CTRL, data, strb)
+        case.read(CTRL)
+    case.write(0x03, 0x126)
+    case.read(CTRL)
+    case.write(0x01, 0x006, 0x1)
+    case.read(0x02)
+    case.write_read(CTRL, 0x122, 0x1, CTRL)
+    case.write_read(CTRL, 0x105, 0xF, CTRL)
+    case.write_read(CTRL, 0x136, 0xF, LINES)
+    case.request_behind(1, CTRL, 0x0E6, CTRL, 0x11F)
+    case.read_all()
+    case.request_behind(0, CTRL, 0, STATUS, 0)
+    case.write(CTRL, 0x106)
+
+    # the value reaches the rows
+    for line in (1, 5):
+        for index in range(16):
+            case.row(line, case.ripple(NEGATIVE), first=index == 0)
+    for ctrl in (0x126, 0x106, 0x034, 0x124, 0x136, 0x106):
+        case.write(CTRL, ctrl)
+        for line in (1, 5):
+            for _ in range(2):
+                case.row(line, case.negative(line))
     case.read_all()
 
 
@@ -1286,12 +1550,69 @@ def truncation():
         for line in range(1, 8, 2):
             case.row(line, case.speckle(amplitude=127))
     case.read_all()
+    if case.eco_d:
+        case.title += ", negative pixels with and without clamp"
+        negative_pixels(case)
     return case
+
+
+def negative_pixels(case):
+    # negative lines beside positive ones at the full rate, clamp set
+    for line in range(0, 8, 2):
+        case.row(line, case.negative(line, first=True), first=True)
+    case.write(CTRL, 0x126)
+    case.read(CTRL)
+    for index in range(16):
+        for line in range(8):
+            samples = case.ripple(NEGATIVE) if line % 2 == 0 else case.speckle(amplitude=127)
+            case.row(line, samples, first=index == 0 and line % 2 == 1)
+
+    # Coherent rows give pixels above 0x4000, which clamp must pass. No row can
+    # give a negative pixel below -0x4000, so these are the only pixels whose
+    # bit 14 differs from the sign bit.
+    for line in (1, 5):
+        for _ in range(2):
+            case.row(line, case.bright(line), first=True)
+
+    # truncate with clamp: positive pixels truncate, negative ones are still 0
+    case.write(CTRL, 0x136)
+    case.read(CTRL)
+    for index in range(4):
+        for line in range(8):
+            samples = case.ripple(NEGATIVE) if line % 2 == 0 else case.speckle(amplitude=127)
+            case.row(line, samples)
+
+    # Rows of alternating sign clip every lag, half of them at each end, and
+    # give the pixel -1, the negative value nearest 0.
+    value = clipping_value(rounding=True)
+    alternating = [value if channel % 2 else -value for channel in range(CHANNELS)]
+    case.write(CTRL, 0x126)
+    case.drain()
+    case.write(STATUS, 2)
+    case.row(3, alternating, first=True)
+    assert case.clipping == "sure"
+    case.drain()
+    case.read(STATUS)
+    case.write(STATUS, 2)
+
+    # clamp cleared: the same rows give their negative pixels
+    case.row(3, case.negative(3, first=True), first=True)
+    case.write(CTRL, 0x106)
+    case.row(3, alternating, first=True)
+    case.drain()
+    case.read(STATUS)
+    case.write(STATUS, 2)
+    for index in range(4):
+        for line in range(8):
+            samples = case.ripple(NEGATIVE) if line % 2 == 0 else case.speckle(amplitude=127)
+            case.row(line, samples)
+    case.read_all()
 
 
 CASES = [workload, basic, lines, windows, stalls, framing, core_reset, reg_reset, axi]
 ECO_CASES = [rounding, saturation]
 ECO_C_CASES = [axi, lines, core_reset, reg_reset, truncation]
+ECO_D_CASES = ECO_C_CASES
 
 
 def check_rounding():
@@ -1305,17 +1626,21 @@ def check_rounding():
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench cases from the model.")
-    parser.add_argument("--revision", choices=("base", "eco", "eco_c"), default="base",
+    parser.add_argument("--revision", choices=("base", "eco", "eco_c", "eco_d"), default="base",
                         help="eco writes the cases of the ECO revision to tests/cases/eco, "
-                             "eco_c the ECO C revision's own cases to tests/cases/eco_c")
+                             "eco_c and eco_d the ECO C and ECO D revisions' own cases to "
+                             "tests/cases/eco_c and tests/cases/eco_d")
     args = parser.parse_args()
-    Case.eco = args.revision in ("eco", "eco_c")
-    Case.eco_c = args.revision == "eco_c"
+    Case.eco = args.revision in ("eco", "eco_c", "eco_d")
+    Case.eco_c = args.revision in ("eco_c", "eco_d")
+    Case.eco_d = args.revision == "eco_d"
     if Case.eco:
         check_rounding()
     folder = OUTPUT if args.revision == "base" else os.path.join(OUTPUT, args.revision)
-    builds = {"base": CASES, "eco": CASES + ECO_CASES, "eco_c": ECO_C_CASES}[args.revision]
+    builds = {"base": CASES, "eco": CASES + ECO_CASES, "eco_c": ECO_C_CASES,
+              "eco_d": ECO_D_CASES}[args.revision]
     os.makedirs(folder, exist_ok=True)
+    bare = 0
     for build in builds:
         case = build()
         case.save(folder)
@@ -1326,6 +1651,23 @@ def main():
         if Case.eco_c:
             print(f"  {case.truncated} pixels changed by truncate, {case.untold} loud rows "
                   f"that tell no setting apart")
+        if Case.eco_d:
+            for kind in ("write", "reset"):
+                switches, near, telling, missing, partial = case.clamp_report(kind)
+                if not switches:
+                    continue
+                print(f"  clamp switched by {switches} {kind}s, {near} rows within two rows "
+                      f"of one, {telling} of them with a pixel that tells clamp apart, "
+                      f"{missing} {kind}s without such a row on both sides"
+                      + (f" ({partial} with one that tells it under one max_lag only)"
+                         if partial else ""))
+            bare += case.clamp_report("write")[3]
+    # Every write that switches clamp needs a negative pixel on both sides, or
+    # a row that takes the setting at the wrong time goes unseen. A register
+    # reset may have a row positive at the old max_lag after it, which tells
+    # the setting that takes the default max_lag with the old clamp.
+    if bare:
+        sys.exit(f"{bare} writes of clamp without a row on both sides whose pixel tells it apart")
 
 
 if __name__ == "__main__":

@@ -110,6 +110,8 @@ class Engine:
         self.max_lag = 6
         # the ECO C revision's CTRL bit 4, which turns rounding off
         self.truncate = 0
+        # the ECO D revision's CTRL bit 5, which sends a negative pixel as 0
+        self.clamp = 0
         self.window_16 = 1
         self.lines_active = 0xFF
         self.lines = [Line() for _ in range(8)]
@@ -122,10 +124,10 @@ class Engine:
     def restart_line(self, number):
         self.lines[number].restart = True
 
-    def row(self, number, first, samples, max_lag=None, truncate=None):
+    def row(self, number, first, samples, max_lag=None, truncate=None, clamp=None):
         """One whole row; returns the pixel or None for an inactive line.
         The steps at which the row clipped an accumulator are left in clips.
-        max_lag and truncate replace the register values for this row."""
+        max_lag, truncate and clamp replace the register values for this row."""
         line = self.lines[number]
         self.clips = []
         if first or line.restart:
@@ -145,6 +147,9 @@ class Engine:
         lag_setting = self.max_lag if max_lag is None else max_lag
         truncate_setting = self.truncate if truncate is None else truncate
         rounding = self.rounding and not truncate_setting
+        clamp_setting = self.clamp if clamp is None else clamp
         pixel, _ = pixel_of(energies, pair_sums, lag_setting, rounding)
         self.clips = clip_steps(energies, pair_sums, rounding)
+        if clamp_setting and pixel < 0:
+            return 0
         return pixel

@@ -187,3 +187,105 @@ was not drawn. Three mutants fell in the new logic (the input of
 lines and 98.3% of 177 branches. The new branch not taken is the hold at
 65535 in the align stage, which no rows can reach (specification, section
 Numeric formats).
+
+ECO D revision
+--------------
+
+The ECO D revision (``eco/d_clamp.patch`` on the ECO C revision, applied by
+``make eco-source``) was checked with its own cases, which replace ECO C's
+five (``tests/cases/eco_d``):
+
+.. code-block:: text
+
+   signoff run signoff/slsc_compact_d.toml --only lock,design,bench,mutants,coverage \
+       --out build/eco-d-dev/signoff-function
+
+All twelve bench runs passed (``SIGNOFF PARTIAL``, five checks passed). The
+mutation check drew the same survivor as the ECO revision and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 30 of 30 (2 proved equivalent, 2 set aside and redrawn)
+     - 26
+     - none
+   * - control logic
+     - 19 of 20 (1 proved equivalent)
+     - 14
+     - ``select_active`` never reset
+
+Coverage was 100% of 520 lines and 98.4% of 185 branches. The three
+branches not taken are those of the ECO revision: the hold at 65535 in the
+align stage and the test-mode bypass of ``slsc_reset_sync``. One mutant fell
+in the new logic, the pixel gate's condition inverted, and the bench caught
+it. Draws with ``--seed 2`` and ``--seed 3`` (``build/eco-d-dev/mutants-seed2``
+and ``-seed3``) put no mutant in it. Their survivors lie in logic that ECO D
+leaves as it is (the test-mode bypass and the align stage's hold at 65535
+for seed 2, as in ECO C's draw with that seed, and bit 2 of ``u_input.beat_slot``
+and lane 6's ``operand_active`` for seed 3) and are not answered here.
+
+Eight mutants of the new logic were also written by hand into copies of the
+RTL and run on all twelve cases (``build/eco-d-dev/hand``): ``clamp`` reset
+to 1, written with ``wstrb[1]`` or from bit 6, left out of the CTRL read,
+never loaded into the pixel unit, held in the scheduler, stuck at 1 in the
+pair buffer's tag, and the gate reading bit 14 in place of the sign bit.
+The last survived every run. No row can give a pixel below -0x4000, so
+bit 14 and the sign bit differ only on a pixel of 0x4000 or more, which no
+case sent with ``clamp`` set. The ``truncation`` case now has four coherent
+first rows that give such pixels with ``clamp`` set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate reads bit 14
+     - Runs failed
+     - First message
+   * - before
+     - none of 12
+     -
+   * - after
+     - ``truncation``
+     - ``pixel 350 is 0000, expected 47a5 (line 1)``
+
+Clamp staging
+~~~~~~~~~~~~~
+
+``make check-clamp-staging-fixture`` runs ECO D's ``lines`` case with the
+project's simulator on the ECO D RTL and on three copies of it, written by
+``eco/d_staging_break.py`` into ``build/checks/clamp_staging/``, whose pixel
+gate reads ``clamp`` from the register file, from the scheduler's row
+register or from the pair buffer's row tag, in place of the pixel unit's own
+row register. The target passes only when the RTL passes and each copy
+fails with a pixel of the wrong value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Copy, gate reads
+     - Errors
+     - First message
+   * - register file
+     - 102
+     - ``ERROR cycle 20496: pixel 634 is 0000, expected f2dc (line 1)``
+   * - scheduler's row register
+     - 74
+     - the same
+   * - pair buffer's row tag
+     - 74
+     - the same
+
+The two staged copies fail once in each of the 74 trials, on the last row
+before the switch, whose pixel leaves after the next row has started. The
+copy that reads the register file also fails on rows that started before
+the write. The target was seen to fail, as it must, with ECO C's ``lines``
+case in place of ECO D's, which switches no ``clamp``: the copy that reads
+the register file passed it. The generator stops with an error when a write
+that switches ``clamp`` lacks a negative pixel on either side; with ordinary
+rows in place of the negative ones around the writes, 45 of the 74 writes
+in ``lines`` lacked one.
