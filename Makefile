@@ -702,3 +702,4 @@ include eco/layout.mk
 include speed/g160.mk
 include speed/g160c.mk
 include speed/compact.mk
+include speed/compact_d.mk

@@ -720,6 +720,120 @@ def schedule_task(design, seed):
     return found
 
 
+# ECO D: the clamp bit's write and read, beside truncate's
+# CTRL bit 5 is reserved in the layout, so its read register loads 0 for
+# CTRL and lines_active[5] for LINES.
+def register_d_task(design, seed):
+    task = Task(design, seed)
+    rng = random.Random(seed)
+
+    def word_address():
+        return (rng.choice([0, 0, 1, 2, 3, rng.randrange(64)]) << 2) | rng.randrange(4)
+
+    count = range(WIDTH)
+    task.port("araddr", [f"s_axil_araddr[{k}]" for k in range(8)], [word_address() for _ in count])
+    task.port("awaddr", [f"s_axil_awaddr[{k}]" for k in range(8)], [word_address() for _ in count])
+    for name in ("arvalid", "awvalid", "wvalid"):
+        task.port(name, [f"s_axil_{name}"], [int(rng.random() < 0.7) for _ in count])
+    task.port("wstrb", [f"s_axil_wstrb[{k}]" for k in range(4)], [rng.getrandbits(4) for _ in count])
+    task.port("wdata", [f"s_axil_wdata[{k}]" for k in range(32)], [rng.getrandbits(32) for _ in count])
+    for name in ("read_ready", "write_ready"):
+        task.field(name, [f"u_reg_if.{name}"], [int(rng.random() < 0.7) for _ in count])
+    reset_word(task, rng, "u_reg_reset", "reg_rst_n")
+    task.field("truncate", ["u_reg_if.truncate"], [rng.getrandbits(1) for _ in count])
+    task.field("lines5", ["u_reg_if.lines_active[5]"], [rng.getrandbits(1) for _ in count])
+    task.field("read_value5", ["u_reg_if.read_value[5]"], [rng.getrandbits(1) for _ in count])
+    truncate_flop = design.register("u_reg_if.truncate")
+    read_flop = design.register("u_reg_if.read_value[5]")
+    truncate_d = design.pin_net(truncate_flop, "D")
+    read_d = design.pin_net(read_flop, "D")
+    others = [design.pin_net(design.register(f"u_reg_if.read_value[{k}]"), "D") for k in range(9) if k != 5]
+    others.append(design.pin_net(design.register("u_reg_if.max_lag[0]"), "D"))
+    others.append(design.pin_net(design.register("u_reg_if.lines_active[5]"), "D"))
+    task.run([truncate_d, read_d] + others)
+
+    words = task.words
+    reset = words["reset"]
+    write_fire = [r & a & d for r, a, d in zip(words["write_ready"], words["awvalid"], words["wvalid"])]
+    write_low = [f & ((a >> 2) == 0) & (s & 1) for f, a, s in zip(write_fire, words["awaddr"], words["wstrb"])]
+    read_fire = [r & v for r, v in zip(words["read_ready"], words["arvalid"])]
+    read_word = [a >> 2 for a in words["araddr"]]
+
+    # truncate resets to 0 exactly as the new bit does, from bit 4 of a CTRL write
+    task.check("truncate D", truncate_d, [r & (((d >> 4) & 1) if w else q) for r, w, d, q in
+                                          zip(reset, write_low, words["wdata"], words["truncate"])])
+    select = [l if word == 1 else 0 for word, l in zip(read_word, words["lines5"])]
+    task.check("read_value[5] D", read_d, [r & (s if f else q) for r, f, s, q in
+                                           zip(reset, read_fire, select, words["read_value5"])])
+
+    found = {"read_flop": read_flop, "read_d": read_d}
+    found["write_low"] = task.search("CTRL write of byte 0", write_low)
+    found["running"] = task.search("register reset released", reset)
+    found["data5"] = task.search("write data bit 5", [(d >> 5) & 1 for d in words["wdata"]])
+    read_ctrl = [r & f & (word == 0) for r, f, word in zip(reset, read_fire, read_word)]
+    found["read_ctrl"] = task.search("CTRL read accepted", read_ctrl, required=False)
+    if found["read_ctrl"] is None:
+        del found["read_ctrl"]
+        found["read_ctrl_address"] = task.search("read address of CTRL", [word == 0 for word in read_word])
+        found["read_fire"] = task.search("read accepted while running", [r & f for r, f in zip(reset, read_fire)])
+    return found
+
+
+# the load enable of a register that takes a field of another one
+def load_enable(design, seed, register, source):
+    task = Task(design, seed)
+    rng = random.Random(seed)
+    count = range(WIDTH)
+    task.field("new", [source], [rng.getrandbits(1) for _ in count])
+    task.field("old", [register], [rng.getrandbits(1) for _ in count])
+    flop = design.register(register)
+    d = design.pin_net(flop, "D")
+    simulation = task.run([d])
+    new, old, target = pack(task.words["new"]), pack(task.words["old"]), simulation.value(d)
+    enables = []
+    for net, value in simulation.values.items():
+        if design.driver.get(net, ("PIN",))[0] == "PIN" or design.loads.get(net, 0) >= FANOUT_LIMIT:
+            continue
+        if value not in (0, MASK) and (value & new) | (~value & old & MASK) == target:
+            enables.append((simulation.depth[net], design.loads[net], net))
+    if not enables:
+        raise NotFound(f"no enable net with fanout to spare loads {register} from {source}")
+    depth, _, enable = min(enables)
+    return (enable, 0, depth, len(enables))
+
+
+# the row stages of the scheduler, the pair buffer and the pixel unit, and
+# the pixel register's data
+def clamp_stages_task(design, seed):
+    found = {"u_sched": {}, "u_pair_buffer": {}, "u_pixel": {}}
+    found["u_sched"]["start"] = load_enable(design, seed, "u_sched.row_max_lag[0]", "u_reg_if.max_lag[0]")
+    found["u_sched"]["row_flop"] = design.register("u_sched.row_max_lag[0]")
+    found["u_pair_buffer"]["tag_enable"] = load_enable(design, seed + 1, "u_pair_buffer.row_tag_max_lag[0]",
+                                                       "u_sched.row_max_lag[0]")
+    found["u_pair_buffer"]["tag_flop"] = design.register("u_pair_buffer.row_tag_max_lag[0]")
+    found["u_pixel"]["row_enable"] = load_enable(design, seed + 2, "u_pixel.row_line[0]",
+                                                 "u_pair_buffer.row_tag_line[0]")
+    found["u_pixel"]["row_flop"] = design.register("u_pixel.row_line[0]")
+
+    # each output bit loads the sum register's bit while sum_valid is high
+    task = Task(design, seed + 3)
+    rng = random.Random(seed + 3)
+    count = range(WIDTH)
+    task.field("sum", [f"u_pixel.lag_sum[{k}]" for k in range(16)], [rng.getrandbits(16) for _ in count])
+    task.field("valid", ["u_pixel.sum_valid"], [rng.getrandbits(1) for _ in count])
+    task.field("pixel", [f"u_pixel.m_pix_tdata[{k}]" for k in range(16)], [rng.getrandbits(16) for _ in count])
+    flops = [design.register(f"u_pixel.m_pix_tdata[{k}]") for k in range(16)]
+    ends = [design.pin_net(flop, "D") for flop in flops]
+    task.run(ends)
+    words = task.words
+    for k, net in enumerate(ends):
+        task.check(f"m_pix_tdata[{k}] D", net, [((s >> k) & 1) if v else ((p >> k) & 1) for s, v, p in
+                                                zip(words["sum"], words["valid"], words["pixel"])])
+    found["u_pixel"]["sum_flop"] = {k: design.register(f"u_pixel.lag_sum[{k}]") for k in range(16)}
+    found["u_pixel"]["pixel_flop"] = {k: flop for k, flop in enumerate(flops)}
+    return found
+
+
 # output
 def tcl_word(text):
     return "{" + text + "}"
@@ -764,7 +878,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eco", choices=["a", "b", "c"], action="append", required=True)
+    parser.add_argument("--eco", choices=["a", "b", "c", "d"], action="append", required=True)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -784,6 +898,9 @@ def main():
                 found[f"u_lag{lag}"] = truncate_task(design, f"u_lag{lag}", lag, args.seed + 30 + lag)
             found["u_reg_if"] = register_c_task(design, args.seed + 40)
             found["u_sched"] = schedule_task(design, args.seed + 41)
+        if "d" in args.eco:
+            found["u_reg_if"] = register_d_task(design, args.seed + 50)
+            found.update(clamp_stages_task(design, args.seed + 51))
     except NotFound as error:
         print(f"NET SEARCH FAIL: {error}")
         return 1

@@ -2,11 +2,15 @@ import re
 import sys
 from pathlib import Path
 
-# before and after of each corner, side by side
+# each corner's columns side by side, in the order the folders are given
 columns = {}
 rows = []
+whens = []
 for path in sys.argv[1:]:
-    when, source, corner = Path(path).parent.name.split("_")
+    parts = Path(path).parent.name.split("_")
+    when, corner = parts[0], parts[-1]
+    if when not in whens:
+        whens.append(when)
     lines = Path(path).read_text().splitlines()[1:]
     for line in lines:
         match = re.match(r"(.*?)\s+(\S+)$", line)
@@ -17,7 +21,9 @@ for path in sys.argv[1:]:
         if item not in rows:
             rows.append(item)
         columns[(item, f"{corner} {when}")] = slack
-heads = ["slow before", "slow after", "fast before", "fast after"]
-print(f"{'path (setup at slow, hold at fast, ns)':44s} " + " ".join(f"{head:>11s}" for head in heads))
+heads = [f"{corner} {when}" for corner in ("slow", "fast") for when in whens]
+width = max([11] + [len(head) for head in heads])
+label = max([44] + [len(item) for item in rows])
+print(f"{'path (setup at slow, hold at fast, ns)':{label}s} " + " ".join(f"{head:>{width}s}" for head in heads))
 for item in rows:
-    print(f"{item:44s} " + " ".join(f"{columns.get((item, head), '-'):>11s}" for head in heads))
+    print(f"{item:{label}s} " + " ".join(f"{columns.get((item, head), '-'):>{width}s}" for head in heads))

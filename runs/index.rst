@@ -345,7 +345,7 @@ holds the run's RTL and scripts.
      - 0
      - 654,151 / 657,990 / 671,624 / 671,695 / 658,834
    * - :doc:`mutants` (ECO D revision, ``build/eco-d-dev/signoff-function``)
-     - 8cc9cc3 with the ECO D patch and cases
+     - d5e0596
      - bench, mutants, coverage; 12 of 12 runs, 30/30 and 19/20 mutants, 100% lines and 98.4% branches
      -
      -
