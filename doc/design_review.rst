@@ -422,3 +422,97 @@ ECO revision and the speed grade are re-extracted with the LEF's via
 resistance (integration notes, Hand-off views). The README states that the
 reset check passes on the RTL and synthesized netlists of the released
 configurations, and gives one figure for ECO C's spare distance.
+
+ECO D plan
+----------
+
+The plan for ECO D, a negative-pixel clamp made on the derivative's routed
+layout (release 1.4), was reviewed from the requirements, the plan and the
+released project (RTL of the pixel unit, scheduler, pair buffer and
+register file, ECO C's patch, the pipeline table, the interface page, the
+derivative's spare page and sign-off configurations, ECO C's cases),
+across ordinary operation, limits and mode changes, and budgets, with the
+spare counts worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - A pixel unit that read the scheduler's row register would give row
+       A (started at cycle 1 with ``clamp`` 1) row B's value 0 at cycle
+       47, after a write and B's start at cycle 33. Row A's pixel is
+       positive in most cases (2 of the 148 rows near a write in ECO C's
+       lines case are negative), so both settings give the same pixel and
+       the bench passes.
+     - The model places rows with negative pixels on both sides of every
+       ``clamp`` write, writes at the edge that starts a row on both
+       ``reg_clk`` phases included, and the switch case is run on three
+       wrong copies of the RTL: ``clamp`` read by the pixel unit from the
+       register file, from the scheduler's row register, and from the
+       pair buffer's tag at the output.
+     - ECO D's ``lines`` case against the model; ``make
+       check-clamp-staging-fixture``, in which the case fails on each of
+       the three copies and passes on the ECO D RTL.
+   * - F2
+     - serious
+     - "No cell added, removed, resized or moved" as a sign-off goal, with
+       the base layers frozen beside a fallback of up to 300 new cells:
+       ECO C's outcome replayed (7 new gates, five base layers changed)
+       would leave the goal and the frozen layers failing, so no sign-off
+       and no release run unless the goal were loosened.
+     - The configuration carries the bars of every ECO (frozen pins, pin
+       order, outline, placement, clock tree, TopMetal1 and TopVia1, at
+       most 300 cells changed). The metal-only target is the project's
+       own check: no cell added, removed, resized or moved, and only
+       Metal1 to Metal5 and Via1 to Via4 changed against release 1.3's
+       GDS. A miss would stand in ``signoff/pending`` under a key without
+       a colon.
+     - Sign-off ``frozen`` and ``goals`` on ``slsc_compact_d``; ``make
+       compact-d-masks`` (cell comparison and layer comparison), whose
+       comparisons refuse their bad inputs (``make eco-compare``, ``make
+       check-gds-layers-fixture``).
+   * - F3
+     - serious
+     - One keep net (NAND of ``clamp`` and the sign) driving 16 bit gates
+       has 16 loads against the kit's limit of 8. A group gives about
+       four AND functions by the pixel unit, five on the grid and six by
+       a lag unit, so the bits need three or four groups, and taking lag
+       5's align group spends the AND-OR spares that the spare rule keeps
+       within 50 um of that stage.
+     - 16 bit gates from three groups (g15, g11, g10), each group with its
+       own keep gate (4, 6 and 6 loads with the NOR's inverter); the
+       align groups of every lag unit stay whole; the pair buffer's stage
+       is a grid group on the route (g22); every net that gains a load is
+       listed with its fanout (specification, section ECO D on the
+       derivative).
+     - Sign-off ``electrical`` (fanout, slew and capacitance); ECO D's
+       spare page with the groups used and left; the fanout table.
+
+Lesser points taken: the pixel leaves at cycle 47, 14 cycles after the next
+row can start, and the pixel stage loads at the edge at which the pair
+buffer's tag may take the next row's value, so that hop's hold is reported
+on its own (+0.337 ns, ``make compact-d-report``); software that wrote 1
+to the reserved bit 5 now sets ``clamp``, which the interface page and the
+integration notes state; the gates sit before the ``m_pix_tdata``
+register, so a held pixel never changes; group g13 stands by the
+core-domain status flags, not the register file, and is not used; the long
+wires from the register file to the scheduler and from the scheduler's
+row stage to the pair buffer and the pixel unit, 0.8 to 1.1 mm each, are
+driven by spare buffers of the grid.
+
+Release 1.3's review findings are answered as follows. The README holds
+the design, one picture, one table of targets against measured figures for
+every configuration, what is closed and open, the releases by commit and
+the build; the per-configuration tables with their runs are in the results
+page. Releases are named by commit alone, since a clone carries no tags.
+The ECO, ECO C and ECO D rules stamp the content of exactly what each step
+reads, so a new settings file no longer reruns an ECO script. ECO C's two
+misses stand in ``signoff/pending`` as ``eco_c_metal_only`` and
+``eco_c_reset_x_routed``, with their figures.

@@ -6,9 +6,7 @@ COMPACT_D_DESIGN := $(ECO_SOURCE)/abcd/design.json
 COMPACT_D_START := $(COMPACT)/flow/final/$(TOP)
 COMPACT_D_SIGNOFF := $(COMPACT_D)/signoff
 COMPACT_D_CHECKS := $(COMPACT_D)/checks
-COMPACT_D_SCRIPTS := eco/eco_d.tcl eco/spares.tcl eco/common.tcl flow/common.tcl flow/settings/kit.tcl \
-    flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/repair.tcl flow/settings/scan.tcl \
-    flow/settings/cts.tcl $(COMPACT_SETTINGS) $(PNR_HOOKS) flow/spef_scale.py constraints/func.sdc
+COMPACT_D_SCRIPTS := eco/eco_d.tcl eco/spares.tcl $(ECO_SCRIPTS) $(COMPACT_SETTINGS)
 
 .PHONY: compact-d-eco compact-d-synth compact-d-handoff compact-d-checks compact-d-masks compact-d-signoff
 
