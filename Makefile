@@ -380,7 +380,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160 g160c compact,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c compact compact_d,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # committed timing views of a git revision against those in the tree, by
 # clock insertion and worst port arc
@@ -443,10 +443,10 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 	@grep '^fail:\|^PIN' $(PIN_ORDER)/bad/check.log
 	@echo "pin order check refused the moved pin, as it should"
 
-# the whole sign-off of both revisions, the speed grade, ECO C and the
-# derivative, and the project's own checks of each
-# The derivative comes last, so that the released configurations are judged
-# whatever its layout does.
+# the whole sign-off of both revisions, the speed grade, ECO C, the
+# derivative and ECO D on it, and the project's own checks of each
+# The derivative and ECO D come last, so that the released configurations
+# are judged whatever their layouts do.
 # The hand-off views come first, since sign-off holds the committed timing
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
@@ -461,6 +461,7 @@ signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	$(MAKE) --no-print-directory g160-checks
 	$(MAKE) --no-print-directory g160c-checks g160c-fixtures g160c-masks
 	$(MAKE) --no-print-directory compact-signoff
+	$(MAKE) --no-print-directory compact-d-signoff
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v

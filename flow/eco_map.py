@@ -40,14 +40,15 @@ def read_def(path):
 
 
 layout_def, used_list, picture = sys.argv[1:4]
+metal_only = sys.argv[4:] == ["--metal-only"]
 places, nets, die = read_def(layout_def)
 if not die or not places:
     sys.exit(f"{layout_def}: no die or no components")
 used = {line.split()[0] for line in Path(used_list).read_text().splitlines() if line.strip()}
 new = {name for name in places if name.endswith("_cell") and "round_truncated" in name}
 missing = used - set(places)
-if missing or not new:
-    sys.exit(f"spares not placed: {sorted(missing)}; new cells found: {len(new)}")
+if missing or bool(new) == metal_only:
+    sys.exit(f"spares not placed: {sorted(missing)}; new cells found: {len(new)}, metal only: {metal_only}")
 
 layout = db.Layout()
 layout.dbu = 0.001

@@ -88,7 +88,7 @@ compact-d-checks: $(COMPACT_D_ECO)/$(TOP).gds $(COMPACT_D_DESIGN) $(HANDOFF)/com
 # sign-off of ECO D and its own checks, after its views
 compact-d-signoff: compact-d-handoff compact-d-synth
 	signoff run signoff/$(TOP)_compact_d.toml --out $(COMPACT_D_SIGNOFF)
-	$(MAKE) --no-print-directory compact-d-checks
+	$(MAKE) --no-print-directory compact-d-checks compact-d-report
 
 # the kit's whole DRC deck on ECO D's GDS
 $(eval $(call drc_full,compact_d,$(COMPACT_D_ECO)/$(TOP).gds))
@@ -126,3 +126,8 @@ $(foreach corner,slow fast,$(eval $(call compact_d_report,after,$(corner),$(COMP
 compact-d-report: $(foreach when,before estimate after,$(foreach corner,slow fast,$(COMPACT_D_REPORT)/$(when)_$(corner)/touched_$(corner).txt))
 	python3 eco/touched_table.py $^ > $(COMPACT_D_REPORT)/touched.txt
 	@cat $(COMPACT_D_REPORT)/touched.txt
+
+# map of the change, committed: spares used and the pins their nets join
+$(eval $(call content_stamp,$(COMPACT_D)/map.md5,flow/eco_map.py $(COMPACT_D_ECO)/$(TOP).odb))
+doc/layout_compact_d.png: $(COMPACT_D)/map.md5
+	$(PYTHON_EXE) flow/eco_map.py $(COMPACT_D_ECO)/$(TOP).def $(COMPACT_D_ECO)/used.txt $@ --metal-only
