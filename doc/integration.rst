@@ -422,6 +422,44 @@ rate and the latency are unchanged. A row takes the bit at its start
    * - CTRL bit 5
      - reserved, reads 0, ignores writes
      - ``clamp``
+   * - mask layers that differ from release 1.3's GDS
+     - none
+     - Metal1 to Metal5, Via1 to Via4
+   * - mask layers unchanged
+     - all
+     - Activ, GatPoly, Cont, pSD, NWell and every other base layer,
+       TopVia1, TopMetal1, and every layer the block does not draw
+   * - outline, pins, pin order, placement, clock tree, power grid
+     - release 1.3's
+     - the same
+   * - scan chain lengths, chains 0 to 7
+     - 34, 608, 608, 608, 608, 608, 608, 604
+     - the same; four spare flops on them now carry the bit and its row
+       stages
+   * - port register insertion delay, core_clk and reg_clk, slow
+     - 1.793 to 2.083, 1.834 to 1.844 ns
+     - 1.794 to 2.084, 1.836 to 1.848 ns
+   * - typical, fast
+     - 1.125 to 1.317, 1.142 to 1.150 ns; 0.751 to 0.886, 0.768 to 0.781 ns
+     - 1.125 to 1.317, 1.145 to 1.151 ns; 0.751 to 0.886, 0.769 to 0.782 ns
+   * - power on the full-rate workload
+     - 93.3 mW
+     - 93.3 mW
+   * - spare cells left
+     - 466
+     - 422 (``doc/spare_cells_eco_d.rst``)
+   * - timing views
+     - ``views/compact/``
+     - ``views/compact_d/``
+
+ECO D is made in Metal1 to Metal5 alone, so the chip changes the masks of
+those five metals and of Via1 to Via4 and keeps every other mask of
+release 1.3. The scan chains keep their order and lengths, so a tester's
+patterns for the derivative still shift, though the four spare flops now
+capture the clamp bit and its stages where they captured 0. The views of
+ECO D (sign-off run ``build/compact_d/signoff``) are written into
+``build/handoff/compact_d/`` by ``make handoff-compact_d``; their insertion
+delays move by at most 4 ps from the derivative's.
 
 The bit was reserved, so a write of 1 to it changed nothing before. Software
 that writes CTRL's low byte with bit 5 set, for example as 0xFF or as all
@@ -470,8 +508,8 @@ routed database. The speed grade's SDC sets the 6.25 ns period.
        capacitance
 
 The timing views are also committed in ``views/base/``, ``views/eco/``,
-``views/g160/``, ``views/g160c/`` and ``views/compact/``, which ``make
-views`` regenerates. The derivative's views are written in the same way
+``views/g160/``, ``views/g160c/``, ``views/compact/`` and
+``views/compact_d/``, which ``make views`` regenerates. The derivative's views are written in the same way
 into ``build/handoff/compact/`` by ``make handoff-compact``.
 
 The pins of the routed layout are listed edge by edge in

@@ -406,6 +406,97 @@ The derivative's RTL is ECO C's, unchanged, so its bench, mutants and
 coverage are those of ECO C's configuration. Its lock, design and bench
 checks run in CI on the derivative's configuration too.
 
+ECO D on the derivative
+-----------------------
+
+.. image:: layout_compact_d.png
+   :width: 480
+
+Figures of ECO D come from sign-off run ``build/compact_d/signoff`` of the
+changed layout (ECO stage of commit 24c6f19, configuration
+``signoff/slsc_compact_d.toml``), recorded in ``runs/eco_d.rst``, and
+``signoff run --release`` passes on it (``build/release/compact_d``). The
+plan is in the specification, section ECO D on the derivative. The picture
+(``make doc/layout_compact_d.png``) marks the spares used in green, the
+spares left in grey, and each changed net as lines from its first pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - change in the metal layers alone
+     - no cell added, removed, resized or moved; only Metal1 to Metal5 and
+       Via1 to Via4 differ from release 1.3's GDS
+     - 0, 0, 0 and 0 cells; Metal1 to Metal5 and Via1 to Via4 differ, every
+       other layer is unchanged
+     - sign-off figure ``eco_cells_changed``; ``make compact-d-masks``
+   * - cells changed, the bar of every ECO
+     - at most 300
+     - 0
+     - sign-off ``goals``
+   * - pins, pin order, outline, placement, clock tree, TopMetal1, TopVia1
+     - release 1.3's
+     - unchanged
+     - sign-off ``frozen``
+   * - power grid
+     - unchanged
+     - 43,818 shapes of the two supply nets unchanged
+     - ``make compact-d-checks``
+   * - setup, slow corner, 5% OCV, both modes
+     - 7.518 ns period
+     - slack +0.520 ns (derivative +0.520 ns)
+     - sign-off ``slack``
+   * - hold at the fast corner
+     - 0 ns
+     - slack +0.056 ns (derivative +0.056 ns); the hop from the pair
+       buffer's stage to the pixel unit's +0.337 ns
+     - sign-off ``slack``; ``make compact-d-report``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench run ``workload``
+   * - bench, mutants, coverage of the ECO D RTL
+     - every run passes; the other revisions' bars
+     - 12 of 12 runs; 30 of 30 and 19 of 20 mutants, the ECO revision's
+       control survivor; 100% of lines and 98.4% of branches
+     - sign-off ``bench``, ``mutants``, ``coverage``; ``runs/mutants.rst``
+   * - staging of the clamp
+     - a pixel takes its own row's setting
+     - the lines case fails on all three wrong RTL copies and passes on the
+       ECO D RTL
+     - ``make check-clamp-staging-fixture``
+   * - spares
+     - align groups whole, no net over 8 loads
+     - 44 of 466 used from nine groups, 422 left; align groups g00 to g05
+       whole; the busiest new loads reach 8
+     - sign-off ``electrical``; ``doc/spare_cells_eco_d.rst``
+   * - scan chains
+     - lengths unchanged
+     - 34, 608 x 6 and 604
+     - ``make compact-d-checks`` (scan shift, floorplan)
+   * - four-state reset, clock trees, floorplan, pin order
+     - as the derivative
+     - pass; reg_clk -0.079 / -0.117 ns from core_clk, core_clk skew 0.213 /
+       0.114 ns; utilization 55.42%
+     - ``make compact-d-checks``
+   * - routed netlist equal to the ECO D RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``equiv`` against the synthesized netlist
+     - ``make compact-d-checks``; sign-off ``equiv``, ``rtl``
+   * - static IR drop per rail; power
+     - 3%
+     - 0.13% at 93.3 mW
+     - sign-off ``ir``, ``power``
+   * - routing, DRC, LVS, antennas
+     - none
+     - 0 violations, clean, no new diode
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+
 Own checks
 ----------
 
@@ -423,7 +514,7 @@ netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
      - all eight chains of each routed netlist
    * - four-state reset
      - the RTL and the synthesized netlist of each configuration, and the
-       derivative's routed netlist. It fails on the routed netlists of the
+       routed netlists of the derivative and ECO D. It fails on the routed netlists of the
        other four, because six scan chains end on a data register without
        reset (``runs/eco_c.rst``).
    * - floorplan and scan targets
@@ -432,7 +523,7 @@ netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
      - reg_clk within 0.15 ns of core_clk at both corners, and the speed
        grade's memory clock lead
    * - ECO cell counts
-     - ECO A, ECO B and ECO C
+     - ECO A, ECO B, ECO C and ECO D
    * - equivalence
      - each routed netlist against its RTL
    * - pin order
@@ -440,9 +531,13 @@ netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
    * - hand-off SDC
      - stand-alone, for each configuration
    * - spare gates
-     - the speed grade, ECO C and the derivative
+     - the speed grade, ECO C, the derivative and ECO D (used and left)
    * - power grid unchanged
-     - ECO C
+     - ECO C and ECO D
+   * - mask layers against the layout before the change
+     - ECO C and ECO D
+   * - clamp staging
+     - the ECO D lines case on three wrong RTL copies
 
 Release rebuilds
 ----------------
@@ -505,7 +600,7 @@ Make targets
 ------------
 
 ``make signoff`` rebuilds every configuration, signs each off and runs its
-own checks, the derivative last. The targets of a single configuration are
+own checks, the derivative and ECO D last. The targets of a single configuration are
 these (times on eight threads):
 
 .. list-table::
@@ -540,17 +635,24 @@ these (times on eight threads):
      - ``make compact-signoff`` (views, sign-off and ``make
        compact-checks``), ``make compact-hold``, ``make
        compact-spare-list``, ``make compact-pin-order``
+   * - ECO D on the derivative
+     - ``make compact-d-eco`` (about half a minute)
+     - ``make compact-d-signoff`` (views, sign-off, ``make
+       compact-d-checks`` and ``make compact-d-report``), ``make
+       compact-d-masks`` (cells and mask layers), ``make
+       compact-d-spare-list``
 
 ``make handoff`` builds the views of both 133 MHz revisions for the chip
 top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
-handoff-g160``, ``make handoff-g160c`` and ``make handoff-compact`` those
-of the other configurations. ``make views`` copies their timing views into
+handoff-g160``, ``make handoff-g160c``, ``make handoff-compact`` and
+``make handoff-compact_d`` those of the other configurations. ``make views`` copies their timing views into
 ``views/``, and ``make views-compare`` compares the committed timing views
 with those of release 1.2 (commit e9ac910). ``make drc-full-base``, ``make
-drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c`` and ``make
-drc-full-compact`` run the kit's whole DRC deck, extra and density rules
+drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c``, ``make
+drc-full-compact`` and ``make drc-full-compact_d`` run the kit's whole DRC
+deck, extra and density rules
 included, outside sign-off. ``python3 model/gen_cases.py`` (with
-``--revision eco`` or ``--revision eco_c`` for the ECO revisions)
+``--revision eco``, ``eco_c`` or ``eco_d`` for the ECO revisions)
 regenerates the bench's cases from the reference model.
 
 RTL freeze

@@ -1470,3 +1470,374 @@ after the reset has taken effect sends its negative pixel. A core reset
 clears the three staging flops but leaves the register, and every row that
 starts after it takes the register's value, because each flop is loaded
 again before the row's pixel uses it.
+
+ECO D on the derivative
+-----------------------
+
+ECO D is made on the routed layout of the area-reduced derivative (release
+1.3) from its spare cells alone. No cell is added, removed, resized or
+moved: the register bit, its read, its three row stages and the 16 pixel
+gates are spares whose pins leave their tie nets for the design's nets,
+and the new wiring is in Metal1 to Metal5. The derivative's pins, pin
+order, outline, placement, clock tree and power grid stay as they are, and
+the core period stays 7.518 ns. The plan below was fixed before the change
+was routed, and its timing was estimated on the placed spares.
+
+Where the change enters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets are found in the derivative's routed netlist by simulating it on
+4,096 vectors against the function that each must carry (``make
+compact-d-eco`` writes ``build/compact_d/eco/nets.log``). The equivalence
+check of the changed netlist against the ECO D RTL then proves the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Function
+     - Net
+     - Change
+   * - write of CTRL byte 0, register reset released, write data bit 5
+       (behind its port buffer)
+     - ``u_reg_if._014_``, ``_1665_``, ``net7020``
+     - D of the ``clamp`` register, as ``truncate`` has it
+   * - CTRL read address, read accepted while released, D of
+       ``read_value[5]``
+     - ``u_reg_if._053_``, ``u_reg_if._064_``, ``u_reg_if._077_``
+     - ``read_value[5]`` also takes ``clamp`` on a CTRL read
+   * - row start (enable of ``row_max_lag``)
+     - ``net5725``
+     - hold-mux select of the scheduler's row stage
+   * - row tag enable, ``sum_valid`` at step 0 (enable of
+       ``row_tag_max_lag``)
+     - ``net4224``
+     - hold-mux select of the pair buffer's row stage
+   * - ``row_tag_valid`` (enable of the pixel unit's ``row_line``)
+     - ``_1649_``
+     - hold-mux select of the pixel unit's row stage
+   * - ``lag_sum[15:0]``, the one functional load of each bit, ahead of
+       the ``m_pix_tdata`` register's mux
+     - ``u_pixel.lag_sum[k]``
+     - the load moves to the bit's AND gate; ``lag_sum[15]`` is also the
+       sign read by the keep gates
+
+Spares
+~~~~~~
+
+The change uses 44 of the derivative's 466 spares, from nine groups, and
+leaves 422. The align groups of all six lag units (g00 to g05) stay whole,
+so every align stage keeps its OR and AND-OR spares within 11 um of its
+registers' mean, as the spare plan asks. The distance is from the spare to
+the mean place of the other pins on its nets, after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Function
+     - Spares
+     - Distance
+   * - ``clamp`` register and its write
+     - flop, mux and AND of g12 (by the register file)
+     - 25 to 264 um
+   * - CTRL read of bit 5
+     - NAND, inverter, NOR and OR of g12
+     - 1 to 46 um
+   * - register file to the scheduler (0.8 mm)
+     - buffers of g12 and of the grid group g24
+     - 36 and 192 um
+   * - ``u_sched.row_clamp``
+     - flop and hold mux of g14 (by the scheduler's row staging)
+     - 17 and 32 um
+   * - scheduler to the pair buffer's stage (1.0 mm)
+     - buffers of g14 and of the grid group g21
+     - 82 and 404 um
+   * - ``u_pair_buffer.row_tag_clamp``
+     - flop and hold mux of the grid group g22, on the route
+     - 68 and 333 um
+   * - pair buffer's stage to the pixel unit (1.1 mm)
+     - buffers of g22 and of the grid group g18
+     - 128 and 439 um
+   * - ``u_pixel.row_clamp``
+     - flop and hold mux of g15 (by the pixel unit)
+     - 36 and 217 um
+   * - keep gates and pixel gates
+     - g15: NAND, AND, mux, AND-OR, NOR with two inverters; g11 and g10
+       (by lags 6 and 5's accumulate stages): NAND, AND, two muxes, two
+       AND-OR, NOR with two inverters each
+     - 6 to 129 um
+
+``doc/spare_cells_eco_d.rst`` lists the spares used and left, generated
+from the changed layout; the derivative's own list stays as it was.
+
+Row stages
+~~~~~~~~~~
+
+Each stage is a spare flop that was already a sink of the clock tree and a
+link of a scan chain, so its clock and scan pins stay as they are and the
+chains keep their lengths. Its D takes a spare mux that holds the flop's
+own output and loads the stage before it under the load enable of the row
+tags beside it, as ``max_lag`` is loaded. The register's flop is on an
+ungated ``reg_clk`` leaf, so its write enable is in D rather than in the
+register file's clock gate; it loads 0 while the register reset is held,
+as the gated fields do, and its reset pin stays on the group's tie-high
+net. The three core stages take the core reset from the nearest branch
+with a free load, as the row tags beside them have it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 20 20
+
+   * - Register
+     - Spare
+     - Clock leaf (sinks)
+     - Reset
+     - Scan neighbours
+   * - ``u_reg_if.clamp``
+     - ``spare_g12_flop0``
+     - ``clknet_leaf_2_reg_clk`` (4)
+     - ``spare_g12_high0``, through D
+     - after ``_0003_``, before ``u_reg_if.window_16``
+   * - ``u_sched.row_clamp``
+     - ``spare_g14_flop0``
+     - ``clknet_leaf_63_core_clk`` (6)
+     - ``net10054``, 54 um
+     - before ``u_input.row_line[2]``
+   * - ``u_pair_buffer.row_tag_clamp``
+     - ``spare_g22_flop0``
+     - ``clknet_leaf_141_core_clk`` (7)
+     - ``net5536``, 231 um
+     - before ``u_pair_buffer.delay_sum[0][71]``
+   * - ``u_pixel.row_clamp``
+     - ``spare_g15_flop0``
+     - ``clknet_leaf_229_core_clk`` (6)
+     - ``net5739``, 84 um
+     - before ``u_lag6.acc_mean[16]``
+
+Pixel gates
+~~~~~~~~~~~
+
+Each supplying group has its own keep gate, the NAND of ``u_pixel.row_clamp``
+and the sign, so that no keep net has more than 8 loads. A group gives AND
+functions from its AND gate, each mux with A0 left tied low (S is the keep
+net), each AND-OR gate with B1 left tied low, and its NOR with one inverter
+on the sum bit and one on the keep net. The pixel unit's group gives four
+once its flop and one mux serve the pixel stage, and the accumulate groups
+of lags 6 and 5 give six each. Each bit goes to the group nearest its sum
+register and its load together (``make compact-d-eco`` logs the choice):
+bits 0, 1, 5 and 15 in g15, bits 6 to 9, 11 and 12 in g11, and bits 2 to
+4, 10, 13 and 14 in g10.
+
+Loads
+~~~~~
+
+Every net that gains a load stays within the fanout limit of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Net
+     - Loads before
+     - Loads after
+   * - row start ``net5725``
+     - 6
+     - 7
+   * - row tag enable ``net4224``
+     - 7
+     - 8
+   * - ``row_tag_valid`` ``_1649_``
+     - 2
+     - 3
+   * - sign, ``u_pixel.lag_sum[15]``
+     - 2
+     - 5
+   * - CTRL write of byte 0, register reset released, write data bit 5
+     - 3, 1, 1
+     - 4, 2, 2
+   * - CTRL read address, read accepted
+     - 6, 4
+     - 7, 5
+   * - core reset branches ``net10054``, ``net5536``, ``net5739``
+     - 5, 6, 7
+     - 6, 7, 8
+   * - keep nets of g15, g11 and g10
+     - none
+     - 4, 6, 6
+   * - spare flops' outputs (stage, hold mux, next buffer or keep gates,
+       scan)
+     - 1
+     - 3 to 5
+
+Timing plan
+~~~~~~~~~~~
+
+Every path that the change touches is timed at 7.518 ns, setup at the slow
+corner and hold at the fast corner (``make compact-d-report``): before the
+change on sign-off's extraction of the derivative, as estimated on the
+placed spares before routing (wires from placement, single-strength spares
+driving them), and after the change on sign-off's extraction of ECO D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Path
+     - Setup before
+     - Setup estimate
+     - Setup after
+     - Hold before
+     - Hold estimate
+     - Hold after
+   * - ``clamp`` D
+     - none
+     - +4.369
+     - +4.464
+     - none
+     - +0.212
+     - +0.174
+   * - ``u_sched.row_clamp`` D
+     - none
+     - +3.852
+     - +3.703
+     - none
+     - +0.299
+     - +0.284
+   * - ``u_pair_buffer.row_tag_clamp`` D
+     - none
+     - +3.133
+     - +3.203
+     - none
+     - +0.281
+     - +0.276
+   * - ``u_pixel.row_clamp`` D
+     - none
+     - +4.917
+     - +5.282
+     - none
+     - +0.377
+     - +0.337
+   * - ``read_value[5]`` D
+     - +5.203
+     - +4.863
+     - +4.895
+     - +0.262
+     - +0.250
+     - +0.238
+   * - ``m_pix_tdata`` D, worst bit
+     - +4.659
+     - +4.437
+     - +4.682
+     - +0.262
+     - +0.273
+     - +0.266
+   * - through the CTRL write of byte 0
+     - +4.711
+     - +4.369
+     - +4.464
+     - +0.241
+     - +0.288
+     - +0.268
+   * - through the register reset released
+     - +5.098
+     - +3.737
+     - +4.308
+     - +0.478
+     - +0.670
+     - +0.543
+   * - through the CTRL read address / read accepted
+     - +5.151 / +5.501
+     - +5.024 / +5.086
+     - +5.005 / +5.153
+     - +0.168 / +0.235
+     - +0.188 / +0.266
+     - +0.181 / +0.252
+   * - through the row start
+     - +2.931
+     - +3.352
+     - +2.903
+     - +0.579
+     - +0.614
+     - +0.575
+   * - through the row tag enable
+     - +3.470
+     - +2.729
+     - +2.765
+     - +0.619
+     - +0.808
+     - +0.742
+   * - through ``row_tag_valid``
+     - +5.174
+     - +4.201
+     - +4.363
+     - +0.160
+     - +0.366
+     - +0.293
+   * - through the sign
+     - +6.139
+     - +4.956
+     - +5.126
+     - +0.220
+     - +0.273
+     - +0.250
+   * - through the reset branches, worst (recovery, removal)
+     - +2.454
+     - +2.060
+     - +2.371
+     - +0.671
+     - +0.785
+     - +0.691
+
+The pixel unit's row stage loads at the edge at which the pair buffer's
+stage may take the next row's value (cycle 37, section ECO D revision), so
+its hold is the hop that the staging depends on: +0.337 ns after the change, with 1.1 mm of wire and two
+buffers between the stages. The through-net rows that read better after
+the change than before take a different worst path once the new loads
+are on the net; none of the touched paths comes near the derivative's
+limiting paths, which stay at +0.520 ns setup and +0.056 ns hold.
+
+Results
+~~~~~~~
+
+Sign-off run ``build/compact_d/signoff`` of ECO D (flow of commit 24c6f19)
+passes in both modes at the three corners, with the ECO D RTL's bench
+runs and the routed netlist proved equal to the ECO D RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Derivative (release 1.3)
+     - ECO D
+   * - setup slack, slow corner, both modes
+     - +0.520 ns
+     - +0.520 ns
+   * - hold slack, fast corner
+     - +0.056 ns
+     - +0.056 ns
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+   * - spares used
+     - none
+     - 44 of 466
+   * - nets rerouted, wire added
+     - none
+     - 98 nets, 7.4 mm
+   * - mask layers changed against release 1.3
+     - 
+     - Metal1 to Metal5, Via1 to Via4
+   * - power on the full-rate workload
+     - 93.3 mW
+     - 93.3 mW
+
+The metal-only target is met: sign-off's counts of cells added, removed,
+resized and moved are all zero, and the layer-by-layer comparison with
+release 1.3's GDS finds changes on Metal1 to Metal5 and Via1 to Via4 alone
+(``make compact-d-masks``, ``runs/eco_d.rst``). The spare plan of the
+derivative served as intended: every function found a spare of its kind
+in the group planned for it, and the longest wires are the three hops of
+0.8 to 1.1 mm between the register file, the scheduler, the pair buffer
+and the pixel unit, each driven by two spare buffers.

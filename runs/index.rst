@@ -353,3 +353,21 @@ holds the run's RTL and scripts.
      -
      -
      -
+   * - :doc:`eco_d` (ECO D, first net search, ``build/compact_d/signoff-trial1``)
+     - 995cf6a without the buffered data bit
+     - routed; sign-off fails the port buffer check and ECO C's axi case
+     - +0.507 (stage)
+     - 0
+     - +0.058 (stage)
+     -
+     - 0
+     - 658,834
+   * - :doc:`eco_d` (ECO D, ``build/compact_d/signoff``)
+     - 24c6f19
+     - SIGNOFF PASS; --release; metal layers alone
+     - +0.520
+     - 0
+     - +0.056
+     -
+     - 0
+     - 658,834

@@ -60,6 +60,22 @@ slsc_compact,setup_slack_ns,0.520205
 slsc_compact,synth_cells,37373
 slsc_compact,timed_endpoints,23139
 slsc_compact,wire_length_um,2.98797e+06
+slsc_compact_d,bench_cycles_per_pixel,32
+slsc_compact_d,bench_pixel_latency_cycles,64
+slsc_compact_d,cell_area_um2,658834
+slsc_compact_d,core_area_um2,3.26857e+06
+slsc_compact_d,die_area_um2,3.35379e+06
+slsc_compact_d,eco_cells_changed,0
+slsc_compact_d,excepted_endpoints,14
+slsc_compact_d,exceptions,8
+slsc_compact_d,hold_slack_ns,0.056204
+slsc_compact_d,max_delays_ns,3
+slsc_compact_d,period_ns,7.518
+slsc_compact_d,power_mw,93.2726
+slsc_compact_d,setup_slack_ns,0.520084
+slsc_compact_d,synth_cells,37420
+slsc_compact_d,timed_endpoints,23150
+slsc_compact_d,wire_length_um,2.99539e+06
 slsc_eco,bench_cycles_per_pixel,32
 slsc_eco,bench_pixel_latency_cycles,64
 slsc_eco,cell_area_um2,657989
