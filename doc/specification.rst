@@ -1480,8 +1480,9 @@ moved: the register bit, its read, its three row stages and the 16 pixel
 gates are spares whose pins leave their tie nets for the design's nets,
 and the new wiring is in Metal1 to Metal5. The derivative's pins, pin
 order, outline, placement, clock tree and power grid stay as they are, and
-the core period stays 7.518 ns. The plan below was fixed before the change
-was routed, and its timing was estimated on the placed spares.
+the core period stays 7.518 ns. The plan below names each spare before
+the change is routed, and its timing estimate is taken on the placed
+spares with the new nets still unrouted.
 
 Where the change enters
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1840,4 +1841,9 @@ release 1.3's GDS finds changes on Metal1 to Metal5 and Via1 to Via4 alone
 derivative served as intended: every function found a spare of its kind
 in the group planned for it, and the longest wires are the three hops of
 0.8 to 1.1 mm between the register file, the scheduler, the pair buffer
-and the pixel unit, each driven by two spare buffers.
+and the pixel unit, each driven by two spare buffers. Two nets that the
+change loads now stand at the fanout limit of 8, the row tag enable and
+the core reset branch of the pixel unit's stage, so a later change there
+must take another branch or a buffer of its own. The groups g15, g11 and
+g10 by the pixel unit and lags 5 and 6 are spent but for their flops,
+buffers, OR gates and delay cells.

@@ -81,3 +81,21 @@ die:
 As on the released layouts, every marker is a density rule, which the
 block cannot meet without the chip's fill, or lies inside the kit's memory
 layouts. No marker lies in the block's own cells, wires or vias.
+
+ECO D on the derivative
+-----------------------
+
+ECO D's GDS (sign-off run ``build/compact_d/signoff``, ECO stage of commit
+24c6f19) took 54 minutes with the whole deck on eight threads (``make
+drc-full-compact_d``). It gives exactly the derivative's markers, so the
+change's new wiring in Metal1 to Metal5 adds none:
+
+::
+
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each
+    AFil.g2                                4
+    M1Fil.h, M2Fil.h, M3Fil.h               7, 15, 12
+    M4Fil.h, M5Fil.h                        13, 15
+    M2.c1                                  4 (RM_IHPSG13_2P_ROWDEC6, inside the kit's memory)
+    metal1_pin_Offgrid                     2048 (inside the kit's single-port memories)
+    markers 2126 in 16 rules, 1 report databases

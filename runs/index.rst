@@ -371,3 +371,12 @@ holds the run's RTL and scripts.
      -
      - 0
      - 658,834
+   * - :doc:`drc_full` (ECO D)
+     - 24c6f19
+     - full DRC deck
+     -
+     -
+     -
+     -
+     - the derivative's density and memory markers only
+     -
