@@ -380,3 +380,12 @@ holds the run's RTL and scripts.
      -
      - the derivative's density and memory markers only
      -
+   * - :doc:`release` (release 1.4, clean rebuild of all six)
+     - 6262a1f
+     - SIGNOFF PASS, all six; --release on ECO D
+     - +1.068 / +0.619 / +0.117 / +0.1225 / +0.520 / +0.520
+     - 0
+     - +0.032 / +0.032 / +0.074 / +0.074 / +0.056 / +0.056
+     -
+     - 0
+     - 654,151 / 657,990 / 671,624 / 671,695 / 658,834 / 658,834

@@ -197,3 +197,54 @@ The rebuilt check passes on all fifteen committed timing views.
 ``.ci/run`` (``make check``) from a clean clone of commit 1f583e4 with an
 empty HOME passed 12 checks in 6 minutes 45 seconds beside the release
 rebuild; the derivative's lock, design and bench checks are the new one.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ECO D on the area-reduced derivative, made in the metal
+layers of release 1.3's routed layout from its spare cells. The layouts of
+releases 1.0 to 1.3 are unchanged.
+
+``make signoff`` from a clean clone of commit 6262a1f, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade, ECO C, the
+derivative and ECO D to GDS with their hand-off views, signed off all six
+and ran the project's own checks of each, ECO D last, in 58 minutes 30
+seconds on this machine (15 cores, 48 GiB), with the flow's default of
+eight threads and, beside it, the end of the kit's whole DRC deck on ECO D
+and a CI run. Every one of the 16 fixtures failed as it should.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 34 608 608 608 608 608 608 604 (derivative and ECO D, and the other four's)
+    RESET X PASS: ECO D routed netlist (and the derivative's, and the RTL and synthesized netlists of all)
+    CLOCK CHECK PASS (six), FLOORPLAN CHECK PASS (six)
+    Verdict: EQUIVALENT (base, ECO A, both ECOs, speed grade, ECO C, derivative, ECO D)
+    SPARES CHECK PASS (speed grade; ECO C with 16 used; derivative; ECO D with 44 used)
+    GRID UNCHANGED PASS (ECO C, ECO D); LAYOUT COMPARE PASS (ECO D: 0 cells changed)
+    GDS LAYERS PASS: differing layers all allowed: Metal1 to Metal5, Via1 to Via4 (ECO D)
+    PIN ORDER CHECK PASS (both revisions; speed grade; ECO C; derivative and ECO D against release 1.0's order)
+
+The routed DEFs of all six equal those of the working build: the base, the
+ECO revision, the speed grade and ECO C are the layouts of releases 1.0 to
+1.2, the derivative's is release 1.3's, and ECO D's is the one of
+``runs/eco_d.rst``. The rebuilt check passes on all eighteen committed
+timing views. The layer table of ECO C (``make g160c-masks``) lists its
+base layers as before, its known miss.
+
+``signoff run signoff/slsc_compact_d.toml --release``
+(``build/release/compact_d``), on the layout of commit 24c6f19:
+
+::
+
+    SIGNOFF PASS slsc_compact_d: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 331b68d with an
+empty HOME passed 14 checks in 6 minutes 53 seconds beside the release
+rebuild; ECO D's function checks and the clamp staging fixture are the
+new ones.
