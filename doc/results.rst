@@ -587,6 +587,14 @@ The runs are recorded in ``runs/release.rst``.
        deck on the derivative, the layouts of releases 1.0 to 1.2 byte for
        byte, ``signoff run --release`` passes on the derivative
      - documents, run records, the tools page
+   * - 1.4
+     - 2208da1
+     - 6262a1f
+     - 58 min 30 s
+     - all six signed off with every own check, beside the end of the
+       kit's whole DRC deck on ECO D and a CI run, the layouts of releases
+       1.0 to 1.3 byte for byte, ``signoff run --release`` passes on ECO D
+     - documents, run records
 
 Release 1.0's design, flow and views are those that the rebuild of commit
 1870df9 and the release runs signed off.
