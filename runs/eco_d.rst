@@ -106,6 +106,22 @@ not touched:
      - 
      - 0 of at most 300
 
+Lines of the sign-off report of ``build/compact_d/signoff`` (with
+``--record``):
+
+::
+
+    PASS  electrical   19 of 19 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 97 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  frozen       7 of 7 items passed, 216 s
+    PASS  routing      6 of 6 items passed, 360 s
+    PASS  lvs          11 of 11 items passed, 538 s
+    PASS  drc          3 of 3 items passed, 541 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=93.273 period_ns=7.518 setup_slack_ns=0.52008 hold_slack_ns=0.056204 ... eco_cells_changed=0
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: levels, faults, record
+
 Sign-off run ``build/compact_d/signoff-trial1`` was taken on the first
 search's layout before the ECO D cases existed. It failed the port buffer
 check above, and ECO C's ``axi`` case, which writes 0xEF to CTRL, failed

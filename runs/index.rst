@@ -362,6 +362,15 @@ holds the run's RTL and scripts.
      -
      - 0
      - 658,834
+   * - :doc:`eco_d` (ECO D, corrected search, ``build/compact_d/signoff-trial2``)
+     - 24c6f19
+     - SIGNOFF FAIL on the record alone
+     - +0.520
+     - 0
+     - +0.056
+     -
+     - 0
+     - 658,834
    * - :doc:`eco_d` (ECO D, ``build/compact_d/signoff``)
      - 24c6f19
      - SIGNOFF PASS; --release; metal layers alone
