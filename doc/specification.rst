@@ -1847,3 +1847,209 @@ the core reset branch of the pixel unit's stage, so a later change there
 must take another branch or a buffer of its own. The groups g15, g11 and
 g10 by the pixel unit and lags 5 and 6 are spent but for their flops,
 buffers, OR gates and delay cells.
+
+Low-power derivative
+--------------------
+
+The low-power derivative carries the function of the ECO D revision
+(rounding to nearest, the saturation flag, ``truncate`` and ``clamp``) at
+the base clock of 7.518 ns, with single-port pair-sum banks, in a smaller L
+of the released shape with release 1.0's pins in their order. Its ports,
+registers and pixels are exactly the ECO D revision's. Its RTL is the ECO D
+revision's as ``make eco-source`` writes it, with the bank change applied to
+a copy: the lane and its bank wrapper change, and nothing else. The goals
+are 32 cycles a pixel, a latency of at most 64 cycles, at most
+3,200,000 um2 on the die's bounding box and at most 86 mW on the full-rate
+workload at the typical corner.
+
+Every two-port 256x32 bank reads an old sum on port A and writes a new one
+on port B in every active cycle, and leaves bits 31:24 unused. The
+derivative's banks are RM_IHPSG13_1P_256x48_c2_bm_bist, which hold two
+24-bit sums a word. A lane reads a word once and writes it back once with
+both sums updated, so it makes one access a cycle where the two-port bank
+made two, and the macro is 596.48 x 118.78 um against 702.83 x 136.97 um.
+
+Word map
+~~~~~~~~
+
+Lane l updates steps l to 31 of every row (Lane schedule). Word k of its
+bank holds steps l + 2k (low half) and l + 2k + 1 (high half) of a line,
+at address {0, line, k}. Step 31 is always in a high half: in lanes 1, 3
+and 5, which have an odd number of steps, it is the only step of the last
+word, whose low half is written but never read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lane
+     - Steps
+     - Words
+     - Single-step word
+   * - 0
+     - 0 to 31
+     - 16
+     - none
+   * - 1
+     - 1 to 31
+     - 16
+     - word 15, step 31
+   * - 2
+     - 2 to 31
+     - 15
+     - none
+   * - 3
+     - 3 to 31
+     - 15
+     - word 14, step 31
+   * - 4
+     - 4 to 31
+     - 14
+     - none
+   * - 5
+     - 5 to 31
+     - 14
+     - word 13, step 31
+   * - 6
+     - 6 to 31
+     - 13
+     - none
+
+A row therefore makes 103 reads and 103 writes over the seven banks, where
+the two-port banks made 203 of each. Because every lane pairs its steps from
+its own first step, the words' reads fall on one parity of the row's cycles
+and their writes on the other.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Cycles are the edges of the table in Pipeline and latency, from the edge
+that starts the row. The lane keeps its pipeline and the cycles at which
+its registers load, so only the bank's port changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Edge
+   * - Step s selected (select registers)
+     - 1 + s
+   * - Word of first step s read (not at a line's first row)
+     - 2 + s
+   * - Read word registered, both halves, with nothing in front
+     - 3 + s
+   * - Step s's sum leaves the adder, taking the half of the read word
+       that holds it
+     - between 3 + s and 4 + s
+   * - Step s's sum registered and forwarded to the pair buffer
+     - 4 + s
+   * - Word whose last step is s written: low half from the sum register,
+       high half from the adder
+     - 4 + s, or 5 + s if it waits
+
+A word is due at the edge that registers its last step's sum, because its
+low half is then in the sum register and its high half at the adder's
+output. A read always goes first. A due word that meets a read is taken
+into the lane's write-back register (48 bits of data, its {line, word} and
+a valid flag) and written at the next edge that has no read and whose cycle
+holds a sum in the sum register, which the lane checker of the testbench
+requires of every write. The write-back register is clocked only when a
+word waits.
+
+Within a row, reads fall at edges 2 + l + 2k and writes at 5 + l + 2k
+(single-step words at 35), so they never meet. Across rows they meet only
+at the start of a row: the next row's first read in lane l falls at edge
+34 + g + l, where g is the number of cycles by which the next row starts
+later than the earliest (33). Lane 0's last word (steps 30 and 31) is due
+at 35 and meets that read when g = 1; lane 1's single-step word is due at
+35 and meets it when g = 0. Each then waits one cycle and is written at
+36, where step 31's sum is in the sum register and the next row has no
+read. The other lanes' first reads come later than 35 at every gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Gap g
+     - Lane whose last word waits
+     - Latest write after due
+   * - 0
+     - 1
+     - 1 cycle
+   * - 1
+     - 0
+     - 1 cycle
+   * - 2 to 7 and more
+     - none
+     - 0
+
+The table is printed by ``model/sp_schedule.py``, which runs every lane's
+port over rows at each gap. At most one word waits, no write comes more
+than one cycle after its word is due, and a word is never read while its
+write waits: the next read of a waiting word's address comes a row later.
+A line's first row reads nothing, so none of its words waits. Window length
+and the active lines change which rows are a line's first and which line a
+row takes, but not the cycles of reads and writes. A core reset clears the
+lane's pipeline flags and the write-back register's valid flag, so a word
+that waits is dropped, and every line's next row is its first and reads
+zero, so the dropped word is never read.
+
+Two simpler plans fail, and the same script shows how:
+
+- Write-back at a fixed cycle. From the adder (edge 4 + s of the last
+  step), lane 0 writes its last word and reads the next row's first word
+  at edge 35 when g = 1, and lane 1 likewise when g = 0. From the sum
+  register (edge 5 + s), lane 0 writes word 0 at the edge that reads word 2
+  in every row. Lanes 0 and 1 use the port in every cycle of a full-rate
+  row, so there is no idle cycle to move to.
+- Words paired by ``step[4:1]``. Lane 1's words then start at even steps
+  and hold steps 1, then 2 and 3, and so on. Its reads fall on both
+  parities, and with rows at g = 0 its last word's write is still waiting
+  when the next row's first word is due, so a second word waits.
+
+Read word and halves
+~~~~~~~~~~~~~~~~~~~~
+
+Read data arrive 5.26 ns after the clock at the slow corner, so the whole
+48-bit word is registered beside the macro with nothing in front, once a
+word, and both steps take their half from that register through a 2:1
+select ahead of the adder. The register holds from the word's read until
+its second step has left the adder, because the next word's read data
+replace it only two edges later.
+
+The halves are interleaved bit by bit: bit 2b of the word is bit b of the
+low half, and bit 2b + 1 bit b of the high half. The macro's data pins
+stand 11.24 um apart along its lower edge (``A_DIN[0]`` at x 3.3 um,
+``A_DIN[24]`` at x 334.4 um, the control pins in the middle), so as
+contiguous halves a sum's bit b and b + 24 would lie about 331 um apart and
+the half select and the write data would add about 48 wires of that length
+a lane. Interleaved, the two inputs of each select and the two sources of
+each bit pair lie 11 um apart, and a sum's 24 bits spread over the whole
+edge as the two-port bank's did.
+
+A write drives ``A_REN`` low, because the macro passes the written word to
+its read data on a write with read enabled. ``A_MEN`` is asserted only on a
+read or a write, ``A_BM`` is tied to all ones, and ``A_DLY`` to 1. The
+address, write enable and write data pass a 2:1 select between the read
+address, the waiting word and the due word; their setup and hold are
+reported apart from the read data, the write enable apart from the
+address, since it now toggles every other cycle of a row.
+
+No stage is added: the pair buffer still takes each sum from the lane's
+sum register at edge 4 + s, so the latency stays at the ECO D revision's.
+
+Lane checks
+~~~~~~~~~~~
+
+The testbench's lane checker holds on the derivative unchanged: a read only
+in a step's select cycle and a write only in a cycle whose sum register
+holds a sum. The derivative's own checker file, bound to its lanes beside
+it, adds the rules of this schedule:
+
+- A bank makes at most one access a cycle.
+- No second word is due while a word waits.
+- Every word is written at most one cycle after it is due.
+- Every write goes to the address from which its word was read, or, at a
+  line's first row, to {line, k} of its steps.
+- No word is read while its write waits.
