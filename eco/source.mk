@@ -1,8 +1,13 @@
 # sources of the ECO revisions: a (rounding), ab (rounding and saturated flag)
-# abc (ab with the rounding select) and abcd (abc with the negative-pixel
-# clamp)
+# abc (ab with the rounding select), abcd (abc with the negative-pixel
+# clamp) and sp (abcd with single-port pair-sum banks, the low-power
+# derivative)
 ECO_SOURCE := build/eco/source
 ECO_INPUTS := rtl tb model tests design.json
+
+# the low-power derivative takes its own cases first, in place of ECO D's of
+# the same names
+SP_CASES := $(if $(wildcard tests/cases/sp),sp) eco_d eco_c eco
 
 # copy, patches in order, design.json with the revision's case folders
 # A patch that needs an offset or fuzz to apply is refused as well, because the
@@ -28,3 +33,4 @@ eco-source:
 	$(call eco_copy,ab,eco/a_rounding.patch eco/b_saturation_flag.patch)
 	$(call eco_copy,abc,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch,eco_c eco)
 	$(call eco_copy,abcd,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch,eco_d eco_c eco)
+	$(call eco_copy,sp,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch,$(SP_CASES))
