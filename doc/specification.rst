@@ -2053,3 +2053,177 @@ it, adds the rules of this schedule:
 - Every write goes to the address from which its word was read, or, at a
   line's first row, to {line, k} of its steps.
 - No word is read while its write waits.
+
+Outline
+~~~~~~~
+
+The die area goal is 3,200,000 um2 on the die's bounding box. With the
+released margins (10.08 um in x, 10.50 um in y), whole sites (0.48 um) and
+rows (3.78 um), and the die within one site of 3:2, the largest core of the
+released shape is 380 rows high. A 381st row gives at least 2191.68 x
+1461.18 um, or 3,202,437 um2, over the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, W x H
+     - 2185.92 x 1457.40 um (W - 1.5 H = -0.18 um)
+   * - notch, upper right, in the die and the core
+     - 874.56 x 582.12 um (1822 sites by 154 rows; 0.4 W + 0.19 um,
+       0.4 H - 0.84 um)
+   * - core box
+     - 2165.76 x 1436.40 um (4512 sites by 380 rows), notch from x 1291.20
+       and y 854.28
+   * - L-shaped core
+     - 2,601,799 um2
+   * - die bounding box
+     - 3,185,760 um2 (goal 3,200,000)
+   * - macros
+     - 7 x 596.48 x 118.78 + 2 x 784.48 x 118.78 = 682,310 um2, against
+       860,227 um2 in the area-reduced derivative
+   * - utilization with the ECO D revision's routed cells (658,834 um2)
+     - (658,834 + 682,310) / 2,601,799 = 51.5%
+   * - planned utilization, with the new lane logic
+     - 53%, held within one point by the floorplan check
+   * - density of the cells in the area the macros leave (1,919,489 um2)
+     - 34.3% with the ECO D revision's cells, about 37% with the new
+       logic, against 35.0% in the area-reduced derivative
+
+The new logic is about 585 flops: a 48-bit read word where the two-port
+lane had a 24-bit old sum, the write-back register of 56 bits, and the
+steps' word index carried down the lane, less the sum stage's step and line,
+which the due word no longer needs. With the write-back select and the
+spare gates it adds about 53,000 um2 of cells on the routed layout.
+
+Floorplan
+~~~~~~~~~
+
+Coordinates are in the core, in um. Every macro has its pins along one
+long edge and blocks Metal1 to Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 38
+
+   * - Macro
+     - Lower left
+     - Orientation
+     - Pins face
+   * - banks of lanes 0, 1, 2 (east column)
+     - (960, 407.56), (960, 268.78), (960, 20)
+     - MX, R0, MX
+     - lane 0 up into its channel at y 526 to 656, lanes 1 and 2 into the
+       channel at y 139 to 269
+   * - banks of lanes 3, 4, 5, 6 (west column)
+     - (20, 656.34), (20, 407.56), (20, 268.78), (20, 20)
+     - R0, MX, R0, MX
+     - lanes 3 and 4 into the channel at y 526 to 656, lanes 5 and 6 into
+       the channel at y 139 to 269
+   * - ring 1
+     - (960, 676)
+     - MX
+     - up into the spine's mouth, above lane 0's channel; its east part,
+       from x 1291, lies 59 um under the notch
+   * - ring 0
+     - (460, 1297.62)
+     - R0
+     - down into the hub, along the arm's top edge
+
+Banks that face one channel are 130 um apart, as released, and banks back
+to back 20 um apart, a gap closed to cells. The west column's top bank
+ends at y 775, so the hub reaches down to it and opens over the whole
+column, and the spine between the columns (x 616 to 960, 344 um) leads
+from the hub to every channel. Ring 1 cannot stand on the west column as in
+the area-reduced derivative: 784 um long, it would overhang the narrower
+bank column by 188 um and close the spine's mouth to 156 um, where the west
+lanes' wires turn down past its corner (plan 1 below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Region
+     - Place
+     - Contents
+   * - hub
+     - x 250 to 1291, y 800 to 1297; the spine's mouth, x 616 to 960,
+       y 656 to 800; the strip west of ring 0, x 250 to 455, y 1297 to 1436
+     - input, window ring control, row registers, scheduler and the seven
+       lanes' operand selects
+   * - lane channels
+     - 130 um between facing banks, with the half of the spine beside them
+     - each lane's own logic, its read word and write-back register next to
+       its bank's pins
+   * - register block
+     - x 0 to 250, y 934 to 1436, beside the AXI4-Lite pins
+     - ``slsc_reg_if`` and the register reset synchronizer
+   * - normalizer
+     - x 1580 to 2165, y 0 to 656, and x 1760 to 2165 up to the notch at
+       y 854
+     - pair buffer, reciprocal square root and history, lag units, status
+       flags and pixel unit, above the pixel pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (core um)
+     - Layer
+   * - test pins
+     - west
+     - 950 to 1030
+     - Metal3
+   * - clocks and resets
+     - west
+     - 1040 to 1070
+     - Metal3
+   * - AXI4-Lite
+     - west
+     - 1080 to 1422
+     - Metal3
+   * - channel stream
+     - inner vertical edge of the notch, 0.24 um short of it
+     - 872 to 1282
+     - Metal3
+   * - pixel stream
+     - south, under the normalizer
+     - 1720 to 2150
+     - Metal2
+
+Pins keep release 1.0's order on each edge; their positions are in
+:doc:`pin_order_sp`.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+The row bits fan out to the seven operand selects as in the area-reduced
+derivative, about 420,000 um of wire by the same estimate, but the hub box
+is now 1041 x 497 um and offers 1,078,000 um of track on each of Metal2 and
+Metal4 and 1,232,000 um on each of Metal3 and Metal5. On the placed layout
+the global router reads 2,372,000 um on Metal2 to Metal5 in the box, 59% of
+the tracks, and 152% and 126% of the adjusted tracks on Metal2 and Metal3,
+the layers that the adjustments keep for the cells' pins
+(``build/sp/fp2/report/hub.txt``).
+
+Between a lane and its bank, the bank's 108 working pins (48 data in, 48
+data out, 8 address, clock and three enables) lie along 596 um of its edge,
+and its bit mask and BIST pins are tied. The two-port bank had 86 working
+pins on 703 um, so the channel takes about half again as many wires per um
+of bank edge. A 130 um channel shared by two lanes still gives each lane
+about 150 horizontal tracks on each of Metal3 and Metal5, and each of its
+bank's pins needs one short vertical wire. The interleaved halves keep each
+bit pair's wires within 11 um of each other. Ring 1's 140 working pins face
+the spine's mouth, and the 58% of them that lie under the notch reach the
+hub through the 59 um strip between the ring and the notch, about 140
+horizontal tracks a layer.
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps the released grid and its TopMetal1 pitch of 75.6 um,
+since those straps are the pins that the chip joins. Static drop on such a
+mesh grows with the current, and the area-reduced derivative measured
+0.13% at 93.3 mW, so at 86 mW the drop stays far below 3%.
