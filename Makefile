@@ -380,7 +380,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160 g160c compact compact_d,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c compact compact_d sp,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # committed timing views of a git revision against those in the tree, by
 # clock insertion and worst port arc
@@ -704,3 +704,4 @@ include speed/g160.mk
 include speed/g160c.mk
 include speed/compact.mk
 include speed/compact_d.mk
+include speed/sp.mk

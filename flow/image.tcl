@@ -1,5 +1,8 @@
 source flow/settings/kit.tcl
 
+# a grade's settings may name other memories
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
+
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(IMAGE_DEF)

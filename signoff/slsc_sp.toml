@@ -4,12 +4,16 @@ design = "build/eco/source/sp/design.json"
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
+# a floorplan trial is judged with -D flow=fp<n>
+[vars]
+flow = "flow"
+
 # ECO D's function with single-port pair-sum banks, synthesized and laid out
 # afresh at 7.518 ns in the smaller L
 [files]
-synth = "build/sp/flow/synth/slsc.v"
-def = "build/sp/flow/final/slsc.def"
-gds = "build/sp/flow/final/slsc.gds"
+synth = "build/sp/$flow/synth/slsc.v"
+def = "build/sp/$flow/final/slsc.def"
+gds = "build/sp/$flow/final/slsc.gds"
 
 # The derivative keeps release 1.0's pins on the same edges in the same
 # order; their positions follow the smaller outline.
@@ -61,6 +65,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# release 1.0's layout, whose pin order the derivative keeps, has two-port
+# banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
