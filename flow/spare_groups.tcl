@@ -1,5 +1,8 @@
 source flow/common.tcl
-source flow/settings/spares_compact.tcl
+
+# a grade's settings may name its own spare plan
+if {![info exists spare_settings]} { set spare_settings flow/settings/spares_compact.tcl }
+source $spare_settings
 open_stage
 
 set block [ord::get_db_block]

@@ -107,6 +107,7 @@ set pin_groups {
 
 # placement
 set reserve_sdc ""
+set spare_settings flow/settings/spares_sp.tcl
 
 # clock tree
 # Inverters and single-strength buffers at the ends of the gated branches
