@@ -15,6 +15,14 @@ estimate_parasitics -placement
 # port buffers, and trees for the test controls held by case analysis
 buffer_ports
 repair_held_inputs
+
+# Timing repair may take a port buffer out of a short path, which leaves the
+# port on a register. The nets that a grade's settings name keep theirs.
+if {[info exists kept_port_nets]} {
+    foreach pattern $kept_port_nets {
+        foreach port [get_ports $pattern] { set_dont_touch [get_nets -of_objects $port] }
+    }
+}
 repair_timing -setup
 
 detailed_placement

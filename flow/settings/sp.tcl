@@ -109,6 +109,10 @@ set pin_groups {
 set reserve_sdc ""
 set spare_settings flow/settings/spares_sp.tcl
 
+# Setup repair took the core reset's port buffer out of its 3 ns path to the
+# synchronizer, so the data and reset inputs keep their port buffers.
+set kept_port_nets {core_rst_n reg_rst_n s_chan_* s_axil_* scan_in*}
+
 # clock tree
 # Inverters and single-strength buffers at the ends of the gated branches
 # slowed by up to 0.4 ns on routed wires in the area-reduced derivative's
