@@ -289,8 +289,9 @@ check-clamp-staging-fixture: eco-source
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-function-compact-d \
-             check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x check-reset-x-fixture \
-             check-assertions check-assertions-fixture check-clamp-staging-fixture
+             check-function-sp check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x \
+             check-reset-x-fixture check-assertions check-assertions-fixture check-clamp-staging-fixture \
+             check-sp-assertions check-sp-assertions-fixture
 
 .PHONY: check check-function check-function-eco check-function-eco-c check-function-compact \
         check-function-compact-d check-cases
@@ -320,11 +321,12 @@ check-function-compact-d: eco-source
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
 	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt $(CHECKS)/cases/tests/cases/eco_c/*.txt \
-	      $(CHECKS)/cases/tests/cases/eco_d/*.txt
+	      $(CHECKS)/cases/tests/cases/eco_d/*.txt $(CHECKS)/cases/tests/cases/sp/*.txt
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_c > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_d > /dev/null
+	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision sp > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
 # hand-off views of the routed block for the chip, one folder for each revision
@@ -705,3 +707,4 @@ include speed/g160c.mk
 include speed/compact.mk
 include speed/compact_d.mk
 include speed/sp.mk
+include eco/sp_function.mk

@@ -87,6 +87,121 @@ def register_write(ctrl, lines, addr, data, strb, fields=CTRL_FIELDS):
 # the pixel exists when the group settles to w.
 
 
+class RowTiming:
+    """Row starts and write-back waits of the single-port lanes, followed from
+    the records as tb/slsc_tb.sv replays them. A beat offered after gap idle
+    cycles is taken at the first edge at which s_chan_tready is 1, and the
+    bench holds the RTL's ready to its own rule: no beat while a whole row
+    waits for its start, and the fourth beat of an active line's run only from
+    14 cycles after the running row's start (46 - 32). Times count core
+    cycles from the first beat of a stretch, which starts at a drain or at the
+    end of a core reset. Records whose timing the bench does not fix, such as
+    a blocking register access, end the stretch."""
+
+    HOLD = 14
+    GAPS = 8
+    # a write offered with A is done by the time J is reached this much later
+    ASYNC_DONE = 24
+
+    def __init__(self):
+        self.gaps = [0] * (self.GAPS + 1)
+        self.waits = [0, 0]
+        self.dropped = [0, 0]
+        self.untimed = 0
+        self.row_reads = None
+        self.rows = []
+        self.after_reset = False
+        # a case starts on an idle engine just out of reset
+        self.stretch(True)
+
+    def stretch(self, timed):
+        self.finish()
+        self.timed = timed
+        self.now = 0
+        self.start = None
+        self.written = None
+
+    def record(self, text):
+        fields = text.split()
+        kind = fields[0]
+        after_reset, self.after_reset = self.after_reset, kind == "C"
+        if kind == "B":
+            self.beat(int(fields[1]), int(fields[5]), int(fields[8]))
+        elif kind == "I" and self.timed:
+            self.now += int(fields[1])
+        elif kind == "A" and self.timed:
+            self.written = self.now
+        elif kind == "J" and self.timed and self.written is not None:
+            if self.now - self.written < self.ASYNC_DONE:
+                self.stretch(False)
+            self.written = None
+        elif kind == "C" and self.timed:
+            self.reset(self.now + int(fields[1]))
+        elif kind == "D" or kind == "K":
+            self.stretch(kind == "D" or after_reset)
+            # after a drain the last row started long ago, as the bench's
+            # latest_start says; after a core reset there is none
+            if kind == "D":
+                self.start = -1000
+        elif kind != "J":
+            self.stretch(False)
+
+    def beat(self, gap, entry, hold):
+        reads = self.row_reads
+        if entry:
+            self.row_reads = None
+        if not self.timed or hold > 1 or (entry and reads is None):
+            self.untimed += bool(entry)
+            self.stretch(False)
+            return
+        taken = self.now + gap + 1
+        if self.start is not None:
+            taken = max(taken, self.start + 1, (self.start + self.HOLD) if hold else 0)
+        self.now = taken
+        if not entry:
+            return
+        start = taken + 1 if self.start is None else max(taken + 1, self.start + 32)
+        if self.start is not None:
+            # lane 1 meets a read at gap 0 and lane 0 at gap 1, two cycles
+            # after the running row's last step
+            self.rows.append((start, start - self.start - 32, reads, self.start + 33))
+        self.start = start
+
+    def reset(self, cycle):
+        """Rows that started before the reset was asserted, and write-backs
+        that waited before it; one that waits in the cycle of the reset is
+        dropped."""
+        rows, self.rows = self.rows, []
+        for start, gap, reads, due in rows:
+            if start <= cycle:
+                self.count(gap, reads, due, cycle)
+        self.stretch(False)
+
+    def count(self, gap, reads, due, cycle=None):
+        self.gaps[min(gap, self.GAPS)] += 1
+        if reads and gap < 2 and (cycle is None or due < cycle):
+            lane = 1 - gap
+            self.waits[lane] += 1
+            self.dropped[lane] += cycle == due + 1
+
+    def finish(self):
+        rows, self.rows = self.rows, []
+        for start, gap, reads, due in rows:
+            self.count(gap, reads, due)
+
+    def fourth_gap(self, gap, late):
+        """Idle cycles before the fourth beat of a row whose first three beats
+        follow at once, so that it starts gap cycles after the last row's step
+        31. A row at gap 0 is either held or taken in the last cycle that
+        still starts it at once."""
+        third = max(self.now + 1, self.start + 1) + 2
+        if gap == 0 and not late:
+            return 0
+        idle = self.start + 31 + gap - (third + 1)
+        assert idle >= 0, (self.now, self.start, gap)
+        return idle
+
+
 class Case:
     # the ECO revision: rounding in the align stage and the saturated flag
     eco = False
@@ -94,6 +209,8 @@ class Case:
     eco_c = False
     # ECO D: ECO C with CTRL bit 5, clamp
     eco_d = False
+    # the low-power derivative: ECO D with single-port pair-sum banks
+    sp = False
 
     def __init__(self, name, seed, title):
         self.name = name
@@ -127,10 +244,12 @@ class Case:
         self.clamp_switches = {"write": [], "reset": []}
         # rows with negative pixels placed around synchronous writes of clamp
         self.clamp_guard = False
+        self.timing = RowTiming()
 
     # records
     def emit(self, text):
         self.records.append(text)
+        self.timing.record(text)
         if text == "K":
             self.resetting = False
 
@@ -196,6 +315,10 @@ class Case:
             self.note_truncation(self.worlds[0], line, first, samples)
         if self.eco_d:
             self.note_clamp(self.worlds[0], line, first, samples, lag_alt)
+        # whether the row reads its old sums, known in one world only
+        reads = None
+        if len(self.worlds) == 1 and not alternative:
+            reads = not (first or self.worlds[0].lines[line].restart)
         values = [engine.row(line, first, samples) for engine in self.worlds]
         self.note_clips([engine.clips for engine in self.worlds])
         if self.eco and values[0] is not None:
@@ -212,8 +335,17 @@ class Case:
             entry = self.add_entry(line, values[0] or 0, values[1] or 0, self.group, mask)
         active = {value is not None for value in values}
         fourth = 2 if len(active) > 1 else int(active.pop())
+        self.timing.row_reads = reads
         self.beats(line, first, samples, gaps, entry, race, fourth=fourth, race_margin=race_margin)
         self.collapse()
+        return entry
+
+    def timed_row(self, line, samples, gap, first=False, late=False):
+        """A row that starts gap cycles after the last row's step 31."""
+        assert self.timing.timed and self.timing.start is not None
+        last = self.timing.start
+        entry = self.row(line, samples, first=first, gaps=(0, 0, 0, self.timing.fourth_gap(gap, late)))
+        assert self.timing.start - last - 32 == gap, (gap, self.timing.start - last)
         return entry
 
     def bad_run(self, line, length, gaps=None, samples=None):
@@ -593,7 +725,8 @@ class Case:
     def save(self, folder):
         path = os.path.join(folder, self.name + ".txt")
         revision = next((f" --revision {name}" for name, on in
-                         (("eco_d", self.eco_d), ("eco_c", self.eco_c), ("eco", self.eco)) if on), "")
+                         (("sp", self.sp), ("eco_d", self.eco_d), ("eco_c", self.eco_c), ("eco", self.eco))
+                         if on), "")
         with open(path, "w") as out:
             out.write(f"# generated by model/gen_cases.py{revision} from model/slsc_model.py: "
                       f"{self.title}\n")
@@ -907,7 +1040,64 @@ def stalls():
     for lead in range(0, 40, 3):
         case.row(rng.randrange(8), case.speckle(), gaps=(lead, 0, 0, 0))
         case.row(rng.randrange(8), case.speckle(), gaps=(0, 0, 0, lead % 7))
+    if case.sp:
+        case.title += ", rows 0 to 7 cycles apart with windows and active lines changed between them"
+        row_gaps(case)
     return case
+
+
+def row_gaps(case):
+    """Rows that start 0 to 7 cycles after the last row's step 31, on another
+    line, on the same line and as first rows. The single-port lanes' write-back
+    waits in lane 1 at gap 0 and in lane 0 at gap 1, when the new row reads."""
+    rng = case.rng
+    case.drain()
+    line = rng.randrange(8)
+    case.row(line, case.speckle())
+    plan = [(gap, kind) for _ in range(3) for gap in range(4) for kind in ("other", "same", "first")]
+    plan += [(gap, kind) for gap in range(4, 8) for kind in ("other", "same")]
+    rng.shuffle(plan)
+    for index, (gap, kind) in enumerate(plan):
+        if kind == "other":
+            line = (line + rng.randrange(1, 8)) % 8
+        elif kind == "first":
+            line = rng.randrange(8)
+        case.timed_row(line, case.speckle(), gap, first=kind == "first", late=index % 2 == 1)
+
+    # window length changed between rows, taken by the next first row
+    for _ in range(2):
+        target = rng.randrange(8)
+        case.async_write(CTRL, case.ctrl ^ 0x100, 0)
+        for gap in (0, 1):
+            line = (target + rng.randrange(1, 8)) % 8
+            case.timed_row(line, case.speckle(), gap)
+        case.join()
+        case.timed_row(target, case.speckle(), rng.randrange(2), first=True)
+        for index in range(20):
+            line = target if index % 3 else (target + rng.randrange(1, 8)) % 8
+            case.timed_row(line, case.speckle(), rng.randrange(4), late=index % 2 == 0)
+
+    # a line made inactive between rows, its rows taken without a start, and
+    # active again
+    quiet = rng.randrange(8)
+    others = [line for line in range(8) if line != quiet]
+    case.async_write(LINES, case.lines & ~(1 << quiet), 0)
+    for gap in (1, 0):
+        case.timed_row(rng.choice(others), case.speckle(), gap)
+    case.join()
+    case.row(quiet, case.speckle(), first=True)
+    for index in range(8):
+        case.timed_row(rng.choice(others), case.speckle(), rng.randrange(4))
+        if index % 2:
+            case.row(quiet, case.speckle())
+    case.async_write(LINES, case.lines | (1 << quiet), 0)
+    for gap in (0, 1):
+        case.timed_row(rng.choice(others), case.speckle(), gap)
+    case.join()
+    case.timed_row(quiet, case.speckle(), rng.randrange(2), first=True)
+    for index in range(12):
+        line = quiet if index % 2 else rng.choice(others)
+        case.timed_row(line, case.speckle(), rng.randrange(4))
 
 
 def framing():
@@ -1116,7 +1306,47 @@ def core_reset():
             for line in range(4, 8):
                 case.row(line, case.negative(line))
         case.read_all()
+    if case.sp:
+        case.title += ", a waiting write-back dropped and resets at every step of a row"
+        reset_waits(case)
     return case
+
+
+def reset_waits(case):
+    """Core resets asserted in the cycle in which a write-back waits, lane 1's
+    at gap 0 and lane 0's at gap 1, and at each step of a running row. The
+    rows after a reset carry no first flag but are their lines' first rows, so
+    they read zero old sums in banks that hold the lines' earlier sums."""
+    rng = case.rng
+    case.drain()
+    for index in range(8):
+        gap = index % 2
+        lines = rng.sample(range(8), 2)
+        if index % 4 == 3:
+            lines[1] = lines[0]
+        case.row(lines[1], case.speckle())
+        case.timed_row(lines[0], case.speckle(), rng.randrange(4))
+        case.timed_row(lines[1], case.speckle(), gap, late=index % 4 < 2)
+        # The last row's due word meets this row's first read 33 cycles after
+        # the last row's start and waits in the cycle after, when the reset
+        # comes.
+        waiting = case.timing.start - 32 - gap + 34
+        case.core_reset(waiting - case.timing.now, 2 + index % 4)
+        case.row(lines[1], case.speckle())
+        case.timed_row(lines[0], case.speckle(), 1 - gap)
+        case.timed_row(lines[1], case.speckle(), gap)
+        case.timed_row(lines[0], case.speckle(), 1 - gap)
+
+    # step s of a row is scheduled one cycle before the row start plus s
+    for step in range(34):
+        first, second = rng.sample(range(8), 2)
+        case.row(first, case.speckle())
+        case.timed_row(second, case.speckle(), rng.randrange(4))
+        case.core_reset(case.timing.start - 1 + step - case.timing.now, 2 + step % 4)
+        case.row(second, case.speckle())
+        case.timed_row(first, case.speckle(), rng.randrange(2))
+        case.timed_row(second, case.speckle(), rng.randrange(2))
+    case.read_all()
 
 
 def reg_reset():
@@ -1613,6 +1843,7 @@ CASES = [workload, basic, lines, windows, stalls, framing, core_reset, reg_reset
 ECO_CASES = [rounding, saturation]
 ECO_C_CASES = [axi, lines, core_reset, reg_reset, truncation]
 ECO_D_CASES = ECO_C_CASES
+SP_CASES = [stalls, core_reset]
 
 
 def check_rounding():
@@ -1626,21 +1857,24 @@ def check_rounding():
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench cases from the model.")
-    parser.add_argument("--revision", choices=("base", "eco", "eco_c", "eco_d"), default="base",
+    parser.add_argument("--revision", choices=("base", "eco", "eco_c", "eco_d", "sp"), default="base",
                         help="eco writes the cases of the ECO revision to tests/cases/eco, "
                              "eco_c and eco_d the ECO C and ECO D revisions' own cases to "
-                             "tests/cases/eco_c and tests/cases/eco_d")
+                             "tests/cases/eco_c and tests/cases/eco_d, and sp those of the "
+                             "low-power derivative to tests/cases/sp")
     args = parser.parse_args()
-    Case.eco = args.revision in ("eco", "eco_c", "eco_d")
-    Case.eco_c = args.revision in ("eco_c", "eco_d")
-    Case.eco_d = args.revision == "eco_d"
+    Case.eco = args.revision in ("eco", "eco_c", "eco_d", "sp")
+    Case.eco_c = args.revision in ("eco_c", "eco_d", "sp")
+    Case.eco_d = args.revision in ("eco_d", "sp")
+    Case.sp = args.revision == "sp"
     if Case.eco:
         check_rounding()
     folder = OUTPUT if args.revision == "base" else os.path.join(OUTPUT, args.revision)
     builds = {"base": CASES, "eco": CASES + ECO_CASES, "eco_c": ECO_C_CASES,
-              "eco_d": ECO_D_CASES}[args.revision]
+              "eco_d": ECO_D_CASES, "sp": SP_CASES}[args.revision]
     os.makedirs(folder, exist_ok=True)
     bare = 0
+    unreached = []
     for build in builds:
         case = build()
         case.save(folder)
@@ -1662,12 +1896,35 @@ def main():
                       + (f" ({partial} with one that tells it under one max_lag only)"
                          if partial else ""))
             bare += case.clamp_report("write")[3]
+        if Case.sp:
+            unreached += sp_report(case)
     # Every write that switches clamp needs a negative pixel on both sides, or
     # a row that takes the setting at the wrong time goes unseen. A register
     # reset may have a row positive at the old max_lag after it, which tells
     # the setting that takes the default max_lag with the old clamp.
     if bare:
         sys.exit(f"{bare} writes of clamp without a row on both sides whose pixel tells it apart")
+    if unreached:
+        sys.exit(f"the cases miss {', '.join(unreached)}")
+
+
+def sp_report(case):
+    """Row gaps and write-back waits of the single-port lanes in the case's
+    timed stretches, and what the case must reach of them."""
+    timing = case.timing
+    timing.finish()
+    counts = ", ".join(f"{count} of {gap}" for gap, count in enumerate(timing.gaps[:-1]))
+    print(f"  row gaps {counts} and {timing.gaps[-1]} of 8 or more cycles; "
+          f"{timing.untimed} rows outside timed stretches")
+    print(f"  write-backs waiting: lane 0 {timing.waits[0]}, lane 1 {timing.waits[1]}, "
+          f"of which dropped by a core reset: lane 0 {timing.dropped[0]}, lane 1 {timing.dropped[1]}")
+    unreached = []
+    if case.name == "stalls":
+        unreached += [f"stalls' gap of {gap}" for gap in range(8) if not timing.gaps[gap]]
+        unreached += [f"stalls' wait in lane {lane}" for lane in (0, 1) if not timing.waits[lane]]
+    if case.name == "core_reset":
+        unreached += [f"core_reset's drop in lane {lane}" for lane in (0, 1) if not timing.dropped[lane]]
+    return unreached
 
 
 if __name__ == "__main__":
