@@ -68,7 +68,7 @@ if args.stitched:
     masters = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
     before, after = owner[(flop, "SCD")], owner[(flop, "Q")]
 
-    # the chain's end: along Q and SCD, through buffers and delay cells
+    # the chain's end: along Q and SCD, through buffers, inverters and delay cells
     front, seen, end = [after], set(), None
     while front and not end:
         net = front.pop(0)
@@ -85,6 +85,8 @@ if args.stitched:
                 front.append(owner[(inst, "Q")])
             elif re.match(r"sg13g2_(buf|dlygate)", masters.get(inst, "")) and (inst, "X") in owner:
                 front.append(owner[(inst, "X")])
+            elif re.match(r"sg13g2_inv", masters.get(inst, "")) and (inst, "Y") in owner:
+                front.append(owner[(inst, "Y")])
     if not end:
         raise SystemExit(f"{args.source}: no scan output after {flop}")
     last, inst, pin = end

@@ -75,7 +75,11 @@ sp-spares-run:
 
 # the check must refuse a tie net with a ninth load and a spare flop that ends its chain
 sp-spares-fixture:
-	$(SP_MAKE) check-spares-compact-fixture SPARE_DEF=$(SP_FLOW)/final/$(TOP).def \
+	$(SP_MAKE) sp-spares-fixture-run
+
+.PHONY: sp-spares-fixture-run
+sp-spares-fixture-run:
+	$(MAKE) --no-print-directory check-spares-compact-fixture SPARE_DEF=$(SP_FLOW)/final/$(TOP).def \
 	    SPARES_STITCHED="$(SP_SPARES)" SPARES=$(SP)/checks/spares
 
 # the project's own checks of the routed derivative, pin order against
@@ -156,7 +160,8 @@ sp-spare-list: sp-routed-report
 .PHONY: sp-spare-list-run
 sp-spare-list-run:
 	python3 flow/spare_list.py $(SP_FLOW)/final/$(TOP).def doc/spare_cells_sp.rst $(SP_SPARES) \
-	    --slacks $(SP_ROUTED)/lag_stages.txt --title "Spare cells of the low-power derivative"
+	    --slacks $(SP_ROUTED)/lag_stages.txt --title "Spare cells of the low-power derivative" \
+	    --layout-name "low-power derivative" --target-name sp-spare-list
 
 # sign-off of the derivative and its own checks, after its views
 sp-signoff: sp-handoff
