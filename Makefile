@@ -446,9 +446,10 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 	@echo "pin order check refused the moved pin, as it should"
 
 # the whole sign-off of both revisions, the speed grade, ECO C, the
-# derivative and ECO D on it, and the project's own checks of each
-# The derivative and ECO D come last, so that the released configurations
-# are judged whatever their layouts do.
+# area-reduced derivative and ECO D on it, the low-power derivative, and
+# the project's own checks of each
+# The derivatives come last, so that the released configurations are judged
+# whatever their layouts do.
 # The hand-off views come first, since sign-off holds the committed timing
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
@@ -464,6 +465,7 @@ signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	$(MAKE) --no-print-directory g160c-checks g160c-fixtures g160c-masks
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory compact-d-signoff
+	$(MAKE) --no-print-directory sp-signoff
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -708,3 +710,4 @@ include speed/compact.mk
 include speed/compact_d.mk
 include speed/sp.mk
 include eco/sp_function.mk
+include eco/sp_power.mk

@@ -166,7 +166,7 @@ sp-spare-list-run:
 # sign-off of the derivative and its own checks, after its views
 sp-signoff: sp-handoff
 	signoff run signoff/$(TOP)_sp.toml --out $(SP_SIGNOFF)
-	$(MAKE) --no-print-directory sp-checks sp-bank-pins
+	$(MAKE) --no-print-directory sp-checks sp-bank-pins sp-power-table
 
 # the kit's whole DRC deck on the derivative's GDS
 $(eval $(call drc_full,sp,$(SP_FLOW)/final/$(TOP).gds))
