@@ -516,3 +516,102 @@ The ECO, ECO C and ECO D rules stamp the content of exactly what each step
 reads, so a new settings file no longer reruns an ECO script. ECO C's two
 misses stand in ``signoff/pending`` as ``eco_c_metal_only`` and
 ``eco_c_reset_x_routed``, with their figures.
+
+Low-power derivative plan
+-------------------------
+
+The plan for the low-power derivative (release 1.5: seven single-port
+256x48 banks holding two 24-bit sums a word, ECO D's function at 133 MHz, a
+smaller L within 3,200,000 um2, at most 86 mW) was reviewed from the
+requirements, the plan and its limits, the locked testbench and checkers,
+the released lane, scheduler and input RTL, the memory wrappers, the
+specification, the area-reduced derivative's sign-off and floorplan
+records, and the kit's SRAM Liberty, LEF and behavioural models. One lane's
+bank port was modelled over all seven lanes with random row gaps, one model
+under the locked lane checker's rule, and the power, outline and
+utilization were worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - No fixed write-back cycle avoids the reads. Written from the sum
+       register, lane 0's word (0, 1) meets the read of word (4, 5) in every
+       row; written from the adder, a row that starts one cycle after the
+       last puts lane 0's last write and the next row's first read on one
+       edge, and lane 1 likewise at no gap. Lanes 0 and 1 use the port in
+       every cycle at full rate.
+     - Elastic write-back: a 48-bit write-back register with its own
+       {line, word} and a valid flag in each lane, reads first, a waiting
+       word written at the next edge with no read and a sum in the sum
+       register (specification, section Access schedule). At most one word
+       waits, one cycle late.
+     - ``model/sp_schedule.py`` (every gap, both fixed-cycle plans
+       failing); the derivative's bank checker (``make
+       check-sp-assertions``), whose five rules fail on the lane copy with
+       write-back at a fixed cycle and the copy that pairs by
+       ``step[4:1]`` (``make check-sp-assertions-fixture``); ``stalls``
+       with row gaps 0 to 7, 26 waits in lane 0 and 97 in lane 1.
+   * - S2
+     - serious
+     - Pairing words by ``step[4:1]`` leaves lane 1 fifteen free and
+       allowed cycles for sixteen write-backs a row, so back to back its
+       last write slips until a second word waits; new rules in the locked
+       assertion file would edit a locked file.
+     - Words pair from each lane's own first step, so reads and writes
+       take opposite parities within a row and every access stays where
+       the locked checker allows it; the new rules are in the derivative's
+       own checker file, ``tb/slsc_sp_checks.sv``.
+     - The locked lane and pair buffer checkers on the derivative, 12 runs
+       (``make check-sp-assertions``); the copy paired by ``step[4:1]``
+       fails rules b to e.
+   * - S3
+     - serious
+     - The bench already runs twelve cases on ECO D, its limit, and row
+       starts 0 to 3 cycles after step 31 and a core reset with a word
+       waiting are not clearly in them; a new folder would be a thirteenth
+       run.
+     - The derivative's ``stalls`` and ``core_reset`` are model-written
+       versions of ECO D's cases of those names, in ``tests/cases/sp``,
+       taking their places; still twelve runs.
+     - Sign-off ``bench`` on the RTL and ``gatesim`` on both netlists
+       (``build/sp/signoff``); ``make check-cases``;
+       ``check-sp-assertions`` fails unless ``stalls`` shows every gap of 0
+       to 7 and waits in lanes 0 and 1, and ``core_reset`` a waiting word of
+       each dropped by a reset (8 such resets).
+   * - S4
+     - serious
+     - Access counts times Liberty energies do not predict sign-off's macro
+       figure, whose rule would also charge a single-port bank the
+       write-with-read state, and about 560 new flops at the released
+       average would take the margin to 86 mW.
+     - Two readings in the power table, sign-off's and the cycle-accurate
+       one, calibrated on the released derivative with the new logic in
+       from the start; the new registers load only when they must,
+       ``A_MEN`` only on an access and ``A_REN`` low on a write. The
+       cycle-accurate figure over 86 mW is an open item.
+     - ``make sp-power-table``, whose pin-duty rule reproduces sign-off's
+       instance table; sign-off's ``power_mw`` of 82.09 mW
+       (specification, section Power plan; README).
+
+Lesser points taken: a write drives ``A_REN`` low, since the kit's model
+passes the written word to the read data on a write with read enabled, and
+the word's second half is held in the read word from its read until used;
+the largest legal L has 380 rows (3,185,760 um2; 381 rows give
+3,202,437 um2), at 53.7% utilization and 37% cell density where the macros
+leave room (floorplan check; specification, section Outline); the halves are
+interleaved bit by bit, so each bit pair's wires lie 11 um apart and not
+331 um (specification, section Read word and halves); detailed routing was
+gated against the area-reduced derivative's route-stage global route (547
+tracks over adjusted capacity), which plan 2 meets with 13 tracks and plan 1
+did not (run record Floorplans of the low-power derivative); the TopMetal1 pitch stays 75.6 um
+(sign-off ``grid``, IR drop 0.13%); the write enable toggles every other
+cycle, so its timing is reported apart from the address (``make
+sp-bank-pins``: +1.917 ns setup, +0.151 ns hold).

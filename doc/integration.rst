@@ -467,6 +467,115 @@ ones, now sets ``clamp`` and must clear bit 5 to keep the derivative's
 pixels. ``truncate``, ``max_lag``, STATUS and every other field keep their
 meaning.
 
+Low-power derivative
+--------------------
+
+The low-power derivative is the ECO D revision's function (rounding to
+nearest, the saturation flag, CTRL bits 4 ``truncate`` and 5 ``clamp``) at
+the 133 MHz clocks, with single-port pair-sum banks inside the block and a
+smaller outline of the released shape. Registers, ports, protocols, pixels,
+the pixel rate and the latency are ECO D's. Against release 1.4 the chip
+sees the following changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4 (ECO D)
+     - Low-power derivative
+   * - die bounding box (um)
+     - 2243.04 x 1495.20
+     - 2185.92 x 1457.40
+   * - notch, upper right corner of the die (um)
+     - 897.12 x 597.24, inner corner at x 1345.92, y 897.96
+     - 874.56 x 582.12, inner corner at x 1311.36, y 875.28
+   * - core to die margin (um)
+     - 10.08 in x, 10.50 in y
+     - the same
+   * - memories inside the block
+     - seven RM_IHPSG13_2P_256x32_c2_bm_bist banks, two
+       RM_IHPSG13_1P_256x64_c2_bm_bist rings
+     - seven RM_IHPSG13_1P_256x48_c2_bm_bist banks, the same rings
+   * - pins
+     - ``doc/pin_order_compact.rst``
+     - the same pins on the same edges in release 1.0's order, at the
+       positions of ``doc/pin_order_sp.rst``
+   * - scan chain lengths, chains 0 to 7
+     - 34, 608, 608, 608, 608, 608, 608, 604
+     - 35, 692, 692, 692, 692, 692, 692, 688, spare flops included
+   * - power on the full-rate workload, typical corner
+     - 93.3 mW
+     - 82.1 mW (sign-off's reading)
+   * - timing views
+     - ``views/compact_d/``
+     - ``views/sp/``
+
+.. list-table:: Pin spans of the low-power derivative
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Span along the edge (core um)
+     - Layer
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - 950 to 1030
+     - Metal3
+   * - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - west
+     - 1040 to 1070
+     - Metal3
+   * - ``s_axil_*``
+     - west
+     - 1080 to 1422
+     - Metal3
+   * - ``s_chan_*``
+     - inner vertical edge of the notch
+     - 872 to 1282
+     - Metal3
+   * - ``m_pix_*``
+     - south
+     - 1720 to 2150
+     - Metal2
+
+The supply pins are TopMetal1 straps at the released pitch (a pair every
+75.6 um) over the smaller core. The chains are longer by the lanes' read
+words and write-back registers, so a tester's patterns are generated
+afresh for the derivative; ``scan_out`` is low after reset while
+``test_mode`` is 0, as on the area-reduced derivative.
+
+The timing views of the derivative (sign-off run ``build/sp/signoff``) give
+these clock insertion delays, as the minimum and maximum clock tree path at
+zero input slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 1.627 to 1.858
+     - 1.026 to 1.185
+     - 0.683 to 0.823
+   * - ``reg_clk``
+     - 1.806 to 1.817
+     - 1.125 to 1.132
+     - 0.755 to 0.770
+
+Each view is written in a session with only its corner's libraries and
+extraction loaded. ``m_pix_tvalid``'s clock to output is 2.312, 1.446 and
+0.961 ns at the slow, typical and fast corners. The chip balances its
+clocks to these views as it did to the released ones.
+
+The power figure is sign-off's, which weights each memory state by the
+product of its pins' duties. Charged by the cycles in which each memory
+really reads, writes or idles, the derivative takes about 10 mW more
+(:doc:`specification`, section Power plan); the supply network of the chip
+should be sized for that figure.
+
 Hand-off views
 --------------
 

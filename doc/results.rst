@@ -497,6 +497,101 @@ spares left in grey, and each changed net as lines from its first pin.
      - 0 violations, clean, no new diode
      - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
 
+Low-power derivative
+--------------------
+
+.. image:: layout_sp.png
+   :width: 480
+
+Figures of the low-power derivative come from sign-off run
+``build/sp/signoff`` of its routed layout (flow and settings of commit
+f49698c, configuration ``signoff/slsc_sp.toml``), recorded in
+``runs/sp_signoff.rst``. The floorplans judged before it are in
+``runs/sp_floorplans.rst``, and the plan is in the specification, section
+Low-power derivative. The picture is drawn from the same layout by ``make
+doc/layout_sp.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - die area, L of a 3:2 box less 40% by 40%
+     - 3,200,000 um2 bounding box
+     - 3,185,760 um2 (2185.92 x 1457.40 um), the largest on the row and
+       site grid
+     - sign-off ``goals``
+   * - power, full-rate workload, typical corner
+     - 86 mW, sign-off's figure
+     - 82.09 mW; 92.4 mW charged cycle by cycle (open)
+     - sign-off ``power``; ``make sp-power-table``
+   * - utilization of the L-shaped core
+     - the outline's, planned 53% within a point
+     - 53.7%
+     - ``make sp-checks``
+   * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
+     - 7.518 ns period
+     - slack +0.569 ns, on a bank's write data
+     - sign-off ``slack``; ``make sp-bank-pins``
+   * - hold at the fast corner, 50 ps uncertainty
+     - 0 ns, on sign-off's extraction
+     - slack +0.048 ns
+     - sign-off ``slack``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench run ``workload``
+   * - memories
+     - nine SRAMs of LANES 7
+     - two 256x64 rings, seven single-port 256x48 banks
+     - sign-off ``macros``
+   * - bank port
+     - one access a cycle, writes at most one cycle late
+     - held on all twelve runs; the wrong lane copies fail
+     - ``make check-sp-assertions``, ``make check-sp-assertions-fixture``
+   * - pins
+     - release 1.0's edges and order
+     - same order on every edge, positions in ``doc/pin_order_sp.rst``
+     - sign-off ``frozen`` (pin order); ``make sp-checks``
+   * - full scan, clock gating
+     - every flop on a chain
+     - 8 chains of 35, 692 x 6 and 688 flops, spare flops included
+     - ``make sp-checks`` (scan shift, floorplan)
+   * - scan_out after reset
+     - known on the routed netlist
+     - held low by ``test_mode``; the four-state reset check passes on the
+       routed netlist
+     - ``make sp-checks``
+   * - spare gates
+     - about 1% of cells, where changes enter, and by each lane's bank
+     - 500 of 47,064 cells (1.06%), 28 groups
+     - ``make sp-checks``; ``doc/spare_cells_sp.rst``
+   * - clock trees
+     - reg_clk within 0.15 ns of core_clk
+     - core_clk skew 0.215 ns at sign-off
+     - ``make sp-checks``; sign-off ``clocks``
+   * - static IR drop per rail
+     - 3%
+     - 0.13% at 82.1 mW
+     - sign-off ``ir``, ``power``
+   * - routing on Metal1 to Metal5, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - routed netlist equal to the derivative's RTL
+     - proved
+     - proved in full with scan_en at 0 by the equivalence check; sign-off's
+       ``equiv`` against the synthesized netlist
+     - ``make sp-checks``; sign-off ``equiv``, ``rtl``
+   * - mutants, coverage
+     - 26 of 30 and 14 of 20; 90%
+     - 29 of 30 and 20 of 20; 100% lines, 98.4% branches
+     - sign-off ``mutants``, ``coverage``
+
+
 Own checks
 ----------
 
@@ -514,9 +609,9 @@ netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
      - all eight chains of each routed netlist
    * - four-state reset
      - the RTL and the synthesized netlist of each configuration, and the
-       routed netlists of the derivative and ECO D. It fails on the routed netlists of the
-       other four, because six scan chains end on a data register without
-       reset (``runs/eco_c.rst``).
+       routed netlists of both derivatives and ECO D. It fails on the routed
+       netlists of the other four, because six scan chains end on a data
+       register without reset (``runs/eco_c.rst``).
    * - floorplan and scan targets
      - each routed design
    * - clock trees
@@ -531,13 +626,22 @@ netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
    * - hand-off SDC
      - stand-alone, for each configuration
    * - spare gates
-     - the speed grade, ECO C, the derivative and ECO D (used and left)
+     - the speed grade, ECO C, both derivatives and ECO D (used and left)
    * - power grid unchanged
      - ECO C and ECO D
    * - mask layers against the layout before the change
      - ECO C and ECO D
    * - clamp staging
      - the ECO D lines case on three wrong RTL copies
+   * - bank port
+     - the low-power derivative's own bank checker on its twelve runs, and
+       on two wrong lane copies, which it must refuse
+   * - bank pins
+     - setup and hold of every bank pin group of the low-power derivative
+       on sign-off's extraction
+   * - power readings
+     - sign-off's macro rule reproduced on both derivatives, and the
+       cycle-accurate reading
 
 Release rebuilds
 ----------------
@@ -608,7 +712,7 @@ Make targets
 ------------
 
 ``make signoff`` rebuilds every configuration, signs each off and runs its
-own checks, the derivative and ECO D last. The targets of a single configuration are
+own checks, the derivatives last. The targets of a single configuration are
 these (times on eight threads):
 
 .. list-table::
@@ -649,18 +753,28 @@ these (times on eight threads):
        compact-d-checks`` and ``make compact-d-report``), ``make
        compact-d-masks`` (cells and mask layers), ``make
        compact-d-spare-list``
+   * - low-power derivative
+     - ``make sp-layout`` (about seven minutes), ``make sp-trials`` (three
+       floorplans to global route)
+     - ``make sp-signoff`` (views, sign-off, ``make sp-checks``, ``make
+       sp-bank-pins`` and ``make sp-power-table``), ``make
+       sp-spare-list``, ``make sp-pin-order``, ``make
+       check-sp-assertions``
 
 ``make handoff`` builds the views of both 133 MHz revisions for the chip
 top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
 handoff-g160``, ``make handoff-g160c``, ``make handoff-compact`` and
-``make handoff-compact_d`` those of the other configurations. ``make views`` copies their timing views into
+``make handoff-compact_d`` and ``make handoff-sp`` those of the other
+configurations. ``make views`` copies their timing views into
 ``views/``, and ``make views-compare`` compares the committed timing views
 with those of release 1.2 (commit e9ac910). ``make drc-full-base``, ``make
 drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c``, ``make
-drc-full-compact`` and ``make drc-full-compact_d`` run the kit's whole DRC
+drc-full-compact``, ``make drc-full-compact_d`` and ``make drc-full-sp``
+run the kit's whole DRC
 deck, extra and density rules
 included, outside sign-off. ``python3 model/gen_cases.py`` (with
-``--revision eco``, ``eco_c`` or ``eco_d`` for the ECO revisions)
+``--revision eco``, ``eco_c``, ``eco_d`` or ``sp`` for the later
+revisions)
 regenerates the bench's cases from the reference model.
 
 RTL freeze

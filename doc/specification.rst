@@ -2220,6 +2220,138 @@ the spine's mouth, and the 58% of them that lie under the notch reach the
 hub through the 59 um strip between the ring and the notch, about 140
 horizontal tracks a layer.
 
+Power plan
+~~~~~~~~~~
+
+The goal is judged on sign-off's power figure, on the full-rate workload
+(``test=workload``, 6569 cycles) at the typical corner. Sign-off charges a
+macro's Liberty ``internal_power`` groups at each input pin's toggle rate,
+and weights a group with a ``when`` by the probability of its condition
+taken from each pin's duty as if the pins were independent. The clock pin's
+states are therefore weighted by products of the enables' duties, not by
+the cycles in which the macro was in them. On the area-reduced derivative
+this rule reproduces sign-off's instance table for all nine macros
+(``make sp-power-table``). The rule charges a two-port bank's read duty
+squared, since one net drives ``A_MEN`` and ``A_REN``, and it charges a
+single-port bank the write-with-read state (55.1 pJ), which never occurs
+here, whenever both enables are high part of the time. Its figure also
+moves with how the enables are driven: held high between accesses, ``A_REN``
+or ``A_WEN`` would add 2.4 to 3.5 mW on sign-off's figure with no change in
+the energy spent, so ``A_MEN`` is asserted only on an access and ``A_REN``
+is low on a write.
+
+The table therefore gives two readings: sign-off's, and a cycle-accurate
+one, which charges each cycle of each macro the energy of the state that
+the workload's access counts put it in, from the same typical Liberty. Both
+agree on the flops, clock tree and logic, which come from sign-off. The
+derivative's column was estimated before layout, from the synthesized
+netlists run on the workload, with the new logic's share scaled by the
+released derivative's ratio of sign-off's figure to the netlist's.
+
+.. list-table:: Power on the full-rate workload, mW, typical corner, before layout
+   :header-rows: 1
+
+   * - Group
+     - Area-reduced, sign-off
+     - Area-reduced, cycle-accurate
+     - Low-power, sign-off's rule
+     - Low-power, cycle-accurate
+   * - banks
+     - 42.66
+     - 48.73
+     - 28.27
+     - 37.35
+   * - rings
+     - 0.79
+     - 1.99
+     - 0.79
+     - 1.99
+   * - flops
+     - 25.27
+     - 25.27
+     - 25.87
+     - 25.87
+   * - clock tree
+     - 7.52
+     - 7.52
+     - 7.63
+     - 7.63
+   * - logic
+     - 17.00
+     - 17.00
+     - 17.88
+     - 17.88
+   * - total
+     - 93.26
+     - 100.52
+     - 80.46
+     - 90.74
+
+The released banks make 6144 - 192 l reads and 6400 - 200 l writes in
+lane l over the workload; the single-port banks make 19,776 reads and
+20,600 writes in all, 103 of each a row, and never both in one cycle. A
+two-port update costs 26.0 pJ (read) and 33.4 pJ (write) a sum, and a
+single-port word 37.8 pJ and 48.4 pJ for two sums, so the cycle-accurate
+bank energy falls by 26% a sum and 11.4 mW. Sign-off's rule reads a saving
+of 14.4 mW, because it charges the new banks' reads and writes about half
+their energy and adds 8.8 mW for the state that never occurs.
+
+The new logic is 585 flops (4819 registers against 4234). The 385 flops of
+the write-back registers are clocked only when a word waits (192 times in
+the workload), and the 336 read-word flops load once a word where the 168
+old-sum flops loaded every step, so the new logic adds about 1.6 mW, far
+less than the 4.5 mW that 585 flops would cost at the released average of
+7.75 uW. ``A_DIN`` follows the adder between writes and costs 1.9 mW of
+the banks' input pin power, against 0.6 mW before.
+
+On sign-off's rule the derivative meets 86 mW with about 5.5 mW to spare,
+most of it the layout's own wires and buffers. The cycle-accurate reading
+is about 4.7 mW over the goal: the single-port banks spend 86.2 pJ a word,
+which sign-off under-reads by 9.1 mW, against 6.1 mW for the released
+banks. That reading is not the goal's figure, but the miss is carried as
+an open item with its cause.
+
+After layout, sign-off run ``build/sp/signoff`` reads 82.09 mW, 1.64 mW over
+the estimate on the same rule, and the pin-duty rule reproduces its
+instance table for all nine macros (``make sp-power-table``,
+``build/sp-power/table.rst``):
+
+.. list-table:: Power of the low-power derivative, mW, typical corner, after layout
+   :header-rows: 1
+
+   * - Group
+     - Estimate, sign-off's rule
+     - Sign-off run
+     - Cycle-accurate, on the run
+   * - banks
+     - 28.27
+     - 28.27
+     - 37.35
+   * - rings
+     - 0.79
+     - 0.79
+     - 1.99
+   * - flops
+     - 25.87
+     - 26.70
+     - 26.70
+   * - clock tree
+     - 7.63
+     - 8.37
+     - 8.37
+   * - logic
+     - 17.88
+     - 17.96
+     - 17.96
+   * - total
+     - 80.46
+     - 82.09
+     - 92.37
+
+Of sign-off's 28.27 mW of banks, reads take 7.32 mW, writes 10.09 mW, the
+write-with-read state that never occurs 8.81 mW and ``A_DIN`` 1.92 mW;
+charged by the cycles counted, reads take 15.15 mW and writes 20.21 mW.
+
 Power grid
 ~~~~~~~~~~
 

@@ -289,3 +289,50 @@ the register file passed it. The generator stops with an error when a write
 that switches ``clamp`` lacks a negative pixel on either side; with ordinary
 rows in place of the negative ones around the writes, 45 of the 74 writes
 in ``lines`` lacked one.
+
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the derivative's RTL (``build/sp/signoff``, and ``make
+check-function-sp``) catches 29 of 30 mutants and 20 of 20 in control
+logic, with 100% of lines and 98.4% of branches covered; the three branches
+left are ECO D's (``slsc_lag_unit.sv`` line 95, ``slsc_reset_sync.sv`` lines
+27 and 28). The survivor is mutant 4, lane 2's ``next_active`` stuck at 1.
+Lane 2 then also runs steps 0 and 1, whose index wraps to word 15, a word
+that lane 2 never reads, and the pair buffer never takes those sums, so no
+output changes and no case can catch it. A copy of the lane with that
+change passes all twelve runs, and the derivative's bank checker flags its
+stray write.
+
+Draws with seeds 2, 3 and 4 (``build/sp-fn/mutants-seed*``) leave three
+survivors in the lanes, each invisible at the outputs and each flagged by
+the bank checker on a copy with the change: lane 6's ``write_direct`` with
+``!read_enable`` stuck at 0 (seed 4, the new bank logic: every due word
+waits a cycle), lane 0's ``select_active`` stuck at 1 (seed 4) and lane 6's
+``operand_active`` stuck at 1 (seed 3). The others are in ECO D's logic
+(the reset synchronizer under ``test_mode``, a clock gate's scan pin, the
+input's ``line_slot`` and the reciprocal square root). Sign-off's mutant
+check runs the bench alone, without the bound checkers, so these count as
+survivors there.
+
+The derivative's cases catch what ECO D's could not: none of ECO D's
+twelve runs has a reading row at gap 1, so lane 0 never waited, and a copy
+whose lane 0 write-back register never fills passes ECO D's ``stalls``,
+``core_reset``, ``lines`` and ``workload``, but fails the derivative's
+``stalls`` (66 errors) and ``core_reset`` (7 errors).
+
+``make check-sp-assertions-fixture`` runs the twelve runs on two wrong
+copies of the lane, written by ``checks/sp_lane_break.py``. Between them
+they break every rule of the bank checker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - Rules that fail
+   * - write-back at a fixed cycle (the due cycle, reads or not)
+     - one access a cycle, write address
+   * - words paired by ``step[4:1]``
+     - second word while one waits, lateness, write address, read while
+       waiting
