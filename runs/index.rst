@@ -398,3 +398,48 @@ holds the run's RTL and scripts.
      -
      - 0
      - 654,151 / 657,990 / 671,624 / 671,695 / 658,834 / 658,834
+   * - :doc:`sp_floorplans` (low-power derivative, three floorplans)
+     - 7c285b1
+     - global route of all three; plans 1 and 2 routed
+     - +0.938 / +0.837 / +0.705 placed; -2.647 / +0.815 / +0.307 at global route
+     - 0
+     -
+     - 858 / 4 / 1,115
+     - 0 (plans 1 and 2)
+     -
+   * - :doc:`sp_floorplans` (plan 2 routed with its own 28 spare groups)
+     - d7dd723
+     - routed
+     - +0.688 (flow)
+     - 0
+     - +0.071 (flow)
+     - 13 at the route stage
+     - 0
+     - 714,202
+   * - :doc:`sp_signoff` (trial of plan 2, ``build/sp/trial2-signoff``)
+     - 7c285b1
+     - SIGNOFF FAIL: crossings, frozen, rebuilt, record (configuration)
+     - +0.410
+     - 0
+     - +0.050
+     -
+     - 0
+     - 712,007
+   * - :doc:`sp_signoff` (own spares, before the port buffer fix)
+     - d7dd723
+     - SIGNOFF FAIL: electrical (core_rst_n without a port buffer)
+     - +0.664
+     - 0
+     - +0.070
+     -
+     - 0
+     - 714,202
+   * - :doc:`sp_signoff` (low-power derivative, ``build/sp/signoff``)
+     - f49698c
+     - SIGNOFF PASS; --release
+     - +0.569
+     - 0
+     - +0.048
+     - 8 at the route stage
+     - 0
+     - 713,678
