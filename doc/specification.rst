@@ -2358,4 +2358,6 @@ Power grid
 The derivative keeps the released grid and its TopMetal1 pitch of 75.6 um,
 since those straps are the pins that the chip joins. Static drop on such a
 mesh grows with the current, and the area-reduced derivative measured
-0.13% at 93.3 mW, so at 86 mW the drop stays far below 3%.
+0.13% at 93.3 mW. At the estimated 80.5 mW over a core 5% smaller the same
+grid gives about 0.12%, far below 3%; sign-off measured 0.133% (1.60 mV)
+at 82.1 mW.
