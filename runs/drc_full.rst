@@ -99,3 +99,24 @@ change's new wiring in Metal1 to Metal5 adds none:
     M2.c1                                  4 (RM_IHPSG13_2P_ROWDEC6, inside the kit's memory)
     metal1_pin_Offgrid                     2048 (inside the kit's single-port memories)
     markers 2126 in 16 rules, 1 report databases
+
+Low-power derivative
+--------------------
+
+The low-power derivative's GDS (sign-off run ``build/sp/signoff``, flow of
+commit f49698c) took 52 minutes with the whole deck on six threads (``make
+drc-full-sp``). Its density markers are those of a die without fill, and
+every ``metal1_pin_Offgrid`` marker lies inside a memory: 1024 in each ring,
+as before, and 768 in each single-port bank. The two-port banks' ``M2.c1``
+markers are gone with them.
+
+::
+
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each
+    AFil.g2                                5
+    M1Fil.h, M2Fil.h, M3Fil.h               9, 15, 15
+    M4Fil.h, M5Fil.h                        15, 15
+    metal1_pin_Offgrid                     7424 (all inside the kit's single-port memories)
+    markers 7506 in 15 rules, 1 report databases
+
+No marker lies in the block's own cells, wires or vias.

@@ -443,3 +443,12 @@ holds the run's RTL and scripts.
      - 8 at the route stage
      - 0
      - 713,678
+   * - :doc:`drc_full` (low-power derivative)
+     - f49698c
+     - full DRC deck
+     -
+     -
+     -
+     -
+     - density markers and markers inside the memories only
+     -
