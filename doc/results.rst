@@ -597,7 +597,7 @@ Own checks
 
 ``make signoff`` runs the project's own checks of each configuration after
 its sign-off, and every one passes but the reset check on four routed
-netlists. The release 1.3 rebuild's output is in ``runs/release.rst``.
+netlists. The release rebuilds' output is in ``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +698,15 @@ The runs are recorded in ``runs/release.rst``.
      - all six signed off with every own check, beside the end of the
        kit's whole DRC deck on ECO D and a CI run, the layouts of releases
        1.0 to 1.3 byte for byte, ``signoff run --release`` passes on ECO D
+     - documents, run records
+   * - 1.5
+     - named in the README
+     - a07d272
+     - 72 min 6 s
+     - all seven signed off with every own check, beside the full DRC deck
+       on the low-power derivative and a CI run, the layouts of releases
+       1.0 to 1.4 byte for byte, ``signoff run --release`` passes on the
+       low-power derivative
      - documents, run records
 
 Release 1.0's design, flow and views are those that the rebuild of commit

@@ -452,3 +452,12 @@ holds the run's RTL and scripts.
      -
      - density markers and markers inside the memories only
      -
+   * - :doc:`release` (release 1.5, clean rebuild of all seven)
+     - a07d272
+     - SIGNOFF PASS, all seven; --release on the low-power derivative
+     - +1.068 / +0.619 / +0.117 / +0.1225 / +0.520 / +0.520 / +0.569
+     - 0
+     - +0.032 / +0.032 / +0.074 / +0.074 / +0.056 / +0.056 / +0.048
+     -
+     - 0
+     - 654,151 / 657,990 / 671,624 / 671,695 / 658,834 / 658,834 / 713,678

@@ -248,3 +248,56 @@ base layers as before, its known miss.
 empty HOME passed 14 checks in 6 minutes 53 seconds beside the release
 rebuild; ECO D's function checks and the clamp staging fixture are the
 new ones.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the low-power derivative: ECO D's function with
+single-port pair-sum banks, laid out afresh in a smaller outline. The
+layouts of releases 1.0 to 1.4 are unchanged.
+
+``make signoff`` from a clean clone of commit a07d272, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade, ECO C, the
+area-reduced derivative, ECO D and the low-power derivative to GDS with
+their hand-off views, signed off all seven and ran the project's own checks
+of each, the low-power derivative last with its bank pin report and power
+table, in 72 minutes 6 seconds on this machine (15 cores, 48 GiB), with the
+flow's default of eight threads and, beside it, the kit's whole DRC deck on
+the low-power derivative and a CI run. Every one of the 20 fixtures failed
+as it should.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 35 692 692 692 692 692 692 688 (low-power derivative, and the other six's)
+    RESET X PASS: low-power derivative's routed netlist (and the area-reduced derivative's and ECO D's)
+    CLOCK CHECK PASS (seven), FLOORPLAN CHECK PASS (seven)
+    Verdict: EQUIVALENT (eight runs: base, ECO A, both ECOs, speed grade, ECO C, both derivatives, ECO D)
+    SPARES CHECK PASS (speed grade; ECO C; area-reduced derivative; ECO D; low-power derivative)
+    PIN ORDER CHECK PASS (every revision; both derivatives against release 1.0's order)
+
+The routed DEFs of all seven equal those of the working build: releases
+1.0 to 1.4 byte for byte, and the low-power derivative's is the one of
+``runs/sp_signoff.rst``. The rebuilt check passes on all 21 committed
+timing views, and the power table equals the working build's. The stage
+scripts that changed since release 1.4 (the spare stage's settings file,
+the port nets kept through repair, the picture's settings) leave the
+released layouts as they were.
+
+``signoff run signoff/slsc_sp.toml --release`` (``build/release/sp``), on
+the layout of commit f49698c:
+
+::
+
+    SIGNOFF PASS slsc_sp: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit b5398a1 with an
+empty HOME passed 17 checks in 9 minutes 21 seconds beside the release
+rebuild; the low-power derivative's function checks, its bank checker and
+the checker's fixture are the new ones.
