@@ -700,7 +700,7 @@ The runs are recorded in ``runs/release.rst``.
        1.0 to 1.3 byte for byte, ``signoff run --release`` passes on ECO D
      - documents, run records
    * - 1.5
-     - named in the README
+     - 4eb1bb2
      - a07d272
      - 72 min 6 s
      - all seven signed off with every own check, beside the full DRC deck
