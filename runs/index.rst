@@ -461,3 +461,21 @@ holds the run's RTL and scripts.
      -
      - 0
      - 654,151 / 657,990 / 671,624 / 671,695 / 658,834 / 658,834 / 713,678
+   * - :doc:`mutants` (low-power derivative, ``build/sp-fn/signoff-function-sp`` and ``build/sp/signoff``)
+     - 9b080ca
+     - bench, mutants, coverage; 12 of 12 runs, 29/30 and 20/20 mutants, 100% lines and 98.4% branches
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`sp_power` (``make sp-power-table``, ``build/sp-power``)
+     - a07d272
+     - power readings; 82.09 mW on sign-off's figure, 92.37 mW cycle-accurate
+     -
+     -
+     -
+     -
+     -
+     -
