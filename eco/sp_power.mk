@@ -106,3 +106,46 @@ sp-power-table-fixture: sp-power-table
 	$(call sp_power_new,new_short_line,sed -e '/^u_window\.u_ring1\.u_macro\t/s/\t[^\t]*$$//',^POWER TABLE FAIL: .*cannot parse .u_window\.u_ring1\.u_macro)
 	$(call sp_power_new,new_bank_power,awk 'BEGIN { FS = OFS = "\t" } /^g_lane\[5\]\.u_lane\.u_bank\.u_macro\t/ { $$3 *= 1.1 } 1',^POWER TABLE FAIL: the pin-duty rule misses .* in $(SP_POWER_BAD)/new_bank_power)
 	@echo "the power table refused all five runs, as it should"
+
+# Sign-off's power of the low-power derivative by unit and by kind, with the
+# clock gates' enable duty from the workload bench. Set SP_BREAKDOWN_BEFORE to
+# an earlier breakdown.tsv for a table of the changes.
+SP_BREAKDOWN_RUN ?= build/sp/signoff
+SP_BREAKDOWN_GATES ?= $(SP_POWER)/sp/bench.log
+SP_BREAKDOWN_BEFORE ?=
+SP_BREAKDOWN ?= $(SP_POWER)/breakdown
+SP_BREAKDOWN_CLOCKS := core_clk reg_clk
+SP_BREAKDOWN_NAMES ?=
+SP_BREAKDOWN_SCRIPT = python3 flow/power_breakdown.py $(SP_BREAKDOWN_NAMES) --stdcells $(firstword $(SP_POWER_LIBS)) \
+    $(addprefix --liberty ,$(wordlist 2,$(words $(SP_POWER_LIBS)),$(SP_POWER_LIBS))) \
+    $(addprefix --clock ,$(SP_BREAKDOWN_CLOCKS)) --gates $(SP_BREAKDOWN_GATES)
+
+.PHONY: sp-power-breakdown sp-power-breakdown-fixture
+
+# The bench log is read as it stands, because remaking it needs make eco-source.
+sp-power-breakdown:
+	@mkdir -p $(SP_BREAKDOWN)
+	$(SP_BREAKDOWN_SCRIPT) --run $(SP_BREAKDOWN_RUN) $(if $(SP_BREAKDOWN_BEFORE),--before $(SP_BREAKDOWN_BEFORE)) \
+	    -o $(SP_BREAKDOWN) > $(SP_BREAKDOWN)/breakdown.log || { cat $(SP_BREAKDOWN)/breakdown.log; exit 1; }
+	@tail -2 $(SP_BREAKDOWN)/breakdown.log
+
+# The breakdown must refuse a copy of the run whose instance table lacks a
+# bank, so that it no longer adds up to report.json's power, or has a line
+# cut short.
+SP_BREAKDOWN_BAD := $(SP_POWER)/breakdown-fixture
+
+define sp_breakdown_bad_run
+	rm -rf $(SP_BREAKDOWN_BAD)/$(1) && mkdir -p $(SP_BREAKDOWN_BAD)/$(1)/power
+	ln -s $(abspath $(SP_BREAKDOWN_RUN))/report.json $(SP_BREAKDOWN_BAD)/$(1)/report.json
+	ln -s $(abspath $(SP_BREAKDOWN_RUN))/layout $(SP_BREAKDOWN_BAD)/$(1)/layout
+	$(2) $(SP_BREAKDOWN_RUN)/power/instances.tsv > $(SP_BREAKDOWN_BAD)/$(1)/power/instances.tsv
+	@if $(SP_BREAKDOWN_SCRIPT) --run $(SP_BREAKDOWN_BAD)/$(1) -o $(SP_BREAKDOWN_BAD)/$(1) > $(SP_BREAKDOWN_BAD)/$(1)/check.log; then \
+	    echo "sp-power: the breakdown passed the run $(1)"; exit 1; fi
+	@grep -q '$(3)' $(SP_BREAKDOWN_BAD)/$(1)/check.log || { cat $(SP_BREAKDOWN_BAD)/$(1)/check.log; exit 1; }
+	@grep '^POWER BREAKDOWN FAIL' $(SP_BREAKDOWN_BAD)/$(1)/check.log
+endef
+
+sp-power-breakdown-fixture: sp-power-breakdown
+	$(call sp_breakdown_bad_run,no_bank,grep -v '^g_lane\[3\]\.u_lane\.u_bank\.u_macro\s',^POWER BREAKDOWN FAIL: .*the instances add up to .* report.json)
+	$(call sp_breakdown_bad_run,short_line,sed -e '/^u_window\.u_ring1\.u_macro\t/s/\t[^\t]*$$//',^POWER BREAKDOWN FAIL: .*cannot parse .u_window\.u_ring1\.u_macro)
+	@echo "the breakdown refused both runs, as it should"
