@@ -1,7 +1,8 @@
 # sources of the ECO revisions: a (rounding), ab (rounding and saturated flag)
 # abc (ab with the rounding select), abcd (abc with the negative-pixel
 # clamp) and sp (abcd with single-port pair-sum banks, the low-power
-# derivative)
+# derivative, in its revision B: shared operand selects, the pair ring and
+# the reciprocal history read in place)
 ECO_SOURCE := build/eco/source
 ECO_INPUTS := rtl tb model tests design.json
 
@@ -33,4 +34,4 @@ eco-source:
 	$(call eco_copy,ab,eco/a_rounding.patch eco/b_saturation_flag.patch)
 	$(call eco_copy,abc,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch,eco_c eco)
 	$(call eco_copy,abcd,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch,eco_d eco_c eco)
-	$(call eco_copy,sp,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch,$(SP_CASES))
+	$(call eco_copy,sp,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch eco/sp_rev_b.patch,$(SP_CASES))

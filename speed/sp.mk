@@ -19,7 +19,7 @@ SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_FLOW) DESIGN_JSON=$(SP_DESIGN)
 .PHONY: sp-synth sp-place sp-layout
 
 # the derivative's sources, written with every revision's
-$(SP_DESIGN): eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch \
+$(SP_DESIGN): eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch eco/sp_rev_b.patch \
     eco/copy_design.py eco/source.mk design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/sp/*)
 	$(MAKE) --no-print-directory eco-source
 
