@@ -1,7 +1,9 @@
 import argparse
+import hashlib
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 
 def section(text, name):
@@ -52,12 +54,70 @@ def read_grid(path):
     return [match.group(0) for match in head], shapes, {name: vias[name][0] for name in used}
 
 
+# macros' masters, places and orientations
+MACRO = re.compile(r"^\s*- (\S+) (RM_\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
+
+
+def read_macros(path):
+    macros = sorted(" ".join(match.groups()).replace("\\", "") for match in MACRO.finditer(open(path).read()))
+    if not macros:
+        raise RuntimeError(f"{path} places no macro")
+    return macros
+
+
+# A digest keeps, for each special net and layer, its shape count and the
+# hash of its sorted shapes, with the header, the used vias and the macros,
+# so that a layout can be held against another one that is no longer built.
+def digest_lines(path):
+    head, shapes, vias = read_grid(path)
+    groups = {}
+    for (net, layer, shape), number in shapes.items():
+        groups.setdefault((net, layer), []).extend([shape] * number)
+    lines = [f"head {line}" for line in head]
+    lines += [f"via {name} {hashlib.sha256(vias[name].encode()).hexdigest()[:16]}" for name in sorted(vias)]
+    for (net, layer), members in sorted(groups.items()):
+        text = "\n".join(sorted(members)).encode()
+        lines.append(f"shapes {net} {layer} {len(members)} {hashlib.sha256(text).hexdigest()[:16]}")
+    lines += [f"macro {macro}" for macro in read_macros(path)]
+    return lines
+
+
+def compare_digest(reference, path):
+    expected = [line for line in open(reference).read().splitlines() if line and not line.startswith("#")]
+    if not any(line.startswith("shapes ") for line in expected) or not any(line.startswith("macro ") for line in expected):
+        raise RuntimeError(f"{reference} holds no shapes or no macros")
+    found = digest_lines(path)
+    failures = [f"only in the reference: {line}" for line in expected if line not in found]
+    failures += [f"only in {path}: {line}" for line in found if line not in expected]
+    for failure in failures:
+        print(f"fail: {failure}")
+    shapes = sum(int(line.split()[3]) for line in expected if line.startswith("shapes "))
+    macros = sum(line.startswith("macro ") for line in expected)
+    if failures:
+        print(f"GRID UNCHANGED FAIL: {len(failures)} lines of the digest differ from {reference}")
+        return 1
+    print(f"GRID UNCHANGED PASS: {shapes} shapes and {macros} macros as in {reference}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("first", help="DEF before the change")
-    parser.add_argument("second", help="DEF after it")
+    parser.add_argument("first", help="DEF before the change, or with --digest the digest of it")
+    parser.add_argument("second", nargs="?", help="DEF after it")
+    parser.add_argument("--digest", action="store_true", help="the first is a digest written by --write")
+    parser.add_argument("--write", help="write the digest of the first DEF to this file")
+    parser.add_argument("--comment", default="", help="comment line for the written digest")
     args = parser.parse_args()
     try:
+        if args.write:
+            lines = digest_lines(args.first)
+            Path(args.write).write_text(f"# {args.comment}\n" * bool(args.comment) + "\n".join(lines) + "\n")
+            print(f"wrote {args.write}: {len(lines)} lines")
+            return 0
+        if not args.second:
+            raise RuntimeError("no second DEF")
+        if args.digest:
+            return compare_digest(args.first, args.second)
         first, second = read_grid(args.first), read_grid(args.second)
     except Exception as error:
         print(f"GRID UNCHANGED FAIL: could not run: {type(error).__name__}: {error}")
