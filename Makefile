@@ -291,7 +291,7 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-function-compact-d \
              check-function-sp check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x \
              check-reset-x-fixture check-assertions check-assertions-fixture check-clamp-staging-fixture \
-             check-sp-assertions check-sp-assertions-fixture
+             check-sp-assertions check-sp-assertions-fixture ci-flow-sp
 
 .PHONY: check check-function check-function-eco check-function-eco-c check-function-compact \
         check-function-compact-d check-cases

@@ -10,6 +10,7 @@ memory_hold_margin $memory_hold_margin
 # the window rings over their pins' load limit, so design repair follows it.
 repair_design {*}$design_repair_options
 repair_timing -setup
+if {$recover_power_percent > 0} { repair_timing -recover_power $recover_power_percent }
 repair_design {*}$design_repair_options
 repair_timing -hold -hold_margin $hold_margin
 

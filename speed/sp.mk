@@ -6,6 +6,10 @@ ifdef SP_FLOORPLAN
 export SP_FLOORPLAN
 SP_FLOW := $(SP)/fp$(SP_FLOORPLAN)
 endif
+ifdef SP_FLOW_PLAN
+export SP_FLOW_PLAN
+SP_FLOW := $(SP)/pw$(SP_FLOW_PLAN)
+endif
 SP_DESIGN := $(ECO_SOURCE)/sp/design.json
 SP_SETTINGS := flow/settings/sp.tcl
 SP_SIGNOFF := $(SP)/signoff
@@ -31,6 +35,15 @@ sp-place: $(SP_DESIGN)
 
 sp-layout: $(SP_DESIGN)
 	$(SP_MAKE) layout
+
+# what CI runs on the derivative's layout: the floorplan check with its
+# restated band on the placed design and on the routed one
+.PHONY: ci-flow-sp
+ci-flow-sp: $(SP_DESIGN)
+	$(SP_MAKE) place
+	$(SP_MAKE) check-floorplan FLOORPLAN_STAGE=detail
+	$(SP_MAKE) layout
+	$(SP_MAKE) check-floorplan FLOORPLAN_STAGE=final
 
 # the floorplans judged at global route, one build folder each, and their table
 SP_TRIALS := 1 2 3
@@ -83,7 +96,9 @@ sp-spares-fixture-run:
 	    SPARES_STITCHED="$(SP_SPARES)" SPARES=$(SP)/checks/spares
 
 # the project's own checks of the routed derivative, pin order against
-# release 1.0's page included
+# release 1.0's page included, and its power grid and macros against
+# release 1.5's
+SP_GRID_REFERENCE := checks/sp_grid_release_1_5.txt
 sp-checks: $(SP_DESIGN) $(HANDOFF)/sp/$(TOP).lef
 	@mkdir -p $(SP)/checks
 	python3 flow/pin_order.py $(SP_FLOW)/final/$(TOP).def $(SP)/checks/pin_order.rst --derivative sp
@@ -93,13 +108,16 @@ sp-checks: $(SP_DESIGN) $(HANDOFF)/sp/$(TOP).lef
 	$(SP_MAKE) check-reset-x check-clocks
 	$(MAKE) --no-print-directory sp-reset-x-routed
 	$(SP_MAKE) check-floorplan FLOORPLAN_STAGE=final
+	python3 checks/grid_unchanged.py --digest $(SP_GRID_REFERENCE) $(SP_FLOW)/final/$(TOP).def
 	$(SP_MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) --no-print-directory sp-spares sp-spares-fixture sp-fixtures
 
 # the scan check must refuse an output gate on scan_en, the order check two
-# exchanged pins, and the floorplan check a die one row taller
+# exchanged pins, the floorplan check a die one row taller, and the grid
+# check a strap moved by 1 um and a ring moved by 0.36 um
 SP_FLOORPLAN_BAD := $(SP)/checks/floorplan_bad
 SP_PIN_ORDER_BAD := $(SP)/checks/pin_order_bad
+SP_GRID_BAD := $(SP)/checks/grid_bad
 sp-fixtures: $(SP_DESIGN)
 	$(SP_MAKE) sp-scan-gate-fixture
 	python3 checks/pin_order_break.py --swap doc/pin_order_sp.rst $(SP_PIN_ORDER_BAD)/pin_order.rst
@@ -120,6 +138,19 @@ sp-fixtures: $(SP_DESIGN)
 	    (tail $(SP_FLOORPLAN_BAD)/check.log; exit 1)
 	@grep '^fail:\|^FLOORPLAN' $(SP_FLOORPLAN_BAD)/check.log
 	@echo "floorplan check refused the taller die, as it should"
+	python3 checks/grid_unchanged_break.py $(SP_FLOW)/final/$(TOP).def $(SP_GRID_BAD)/strap/$(TOP).def
+	@if python3 checks/grid_unchanged.py --digest $(SP_GRID_REFERENCE) $(SP_GRID_BAD)/strap/$(TOP).def \
+	    > $(SP_GRID_BAD)/strap/check.log 2>&1; then echo "grid check passed a moved strap"; exit 1; fi
+	@grep -q '^fail: only in .*: shapes VDD TopMetal1 ' $(SP_GRID_BAD)/strap/check.log || \
+	    (tail $(SP_GRID_BAD)/strap/check.log; exit 1)
+	@mkdir -p $(SP_GRID_BAD)/macro
+	sed -e '/u_window.u_ring1.u_macro RM_/s/( 970080 /( 970440 /' $(SP_FLOW)/final/$(TOP).def > $(SP_GRID_BAD)/macro/$(TOP).def
+	@if python3 checks/grid_unchanged.py --digest $(SP_GRID_REFERENCE) $(SP_GRID_BAD)/macro/$(TOP).def \
+	    > $(SP_GRID_BAD)/macro/check.log 2>&1; then echo "grid check passed a moved ring"; exit 1; fi
+	@grep -q '^fail: only in .*: macro u_window.u_ring1.u_macro .* 970440 ' $(SP_GRID_BAD)/macro/check.log || \
+	    (tail $(SP_GRID_BAD)/macro/check.log; exit 1)
+	@grep -h '^fail:\|^GRID' $(SP_GRID_BAD)/strap/check.log $(SP_GRID_BAD)/macro/check.log
+	@echo "grid check refused the moved strap and the moved ring, as it should"
 
 SP_GATE := $(SP)/checks/scan_gate
 .PHONY: sp-scan-gate-fixture

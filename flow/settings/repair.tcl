@@ -1,3 +1,7 @@
+# Power recovery after setup repair, in percent of the paths with slack that
+# it may downsize (0: none).
+set recover_power_percent 0
+
 # Hold margins of repair. Hold into the memories needs 0.1 ns more, which is
 # added to their clock pins' hold uncertainty in the flow alone.
 set hold_margin 0.05

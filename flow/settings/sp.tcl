@@ -21,7 +21,10 @@ set core_height 1436.40
 set notch_width 874.56
 set notch_height 582.12
 set utilization_max 0.60
-set utilization_plan 0.53
+# Revision B's synthesized cells (483,126 um2) grow by release 1.5's ratio of
+# routed to synthesized cell area (1.259) to about 608,000 um2, which with
+# the macros' 682,310 um2 fills 49.6% of the L core.
+set utilization_plan 0.50
 set utilization_band 0.01
 
 # floorplans
@@ -49,7 +52,7 @@ switch $sp_floorplan {
                         {1580 0 2165 854  1300 676 1580 854}}
             registers  {{u_reg_if.* u_reg_reset.*}
                         {0 934 250 1436}}
-            hub        {{u_input.* u_rows.* u_sched.* u_window.* g_lane*.u_lane.u_select.*}
+            hub        {{u_input.* u_rows.* u_sched.* u_window.* u_operands.*}
                         {$hub_box  250 1297 455 1436  660 676 1291 934}}
         }]
         set spine {616 0 960 800}
@@ -69,7 +72,7 @@ switch $sp_floorplan {
                         {1580 0 2165 656  1760 656 2165 854}}
             registers  {{u_reg_if.* u_reg_reset.*}
                         {0 934 250 1436}}
-            hub        {{u_input.* u_rows.* u_sched.* u_window.* g_lane*.u_lane.u_select.*}
+            hub        {{u_input.* u_rows.* u_sched.* u_window.* u_operands.*}
                         {$hub_box  250 1297 455 1436  616 656 960 800}}
         }]
         set spine {616 0 960 656}
@@ -89,7 +92,7 @@ switch $sp_floorplan {
                         {1700 0 2165 854  1300 676 1700 854}}
             registers  {{u_reg_if.* u_reg_reset.*}
                         {0 934 250 1436}}
-            hub        {{u_input.* u_rows.* u_sched.* u_window.* g_lane*.u_lane.u_select.*}
+            hub        {{u_input.* u_rows.* u_sched.* u_window.* u_operands.*}
                         {$hub_box  250 1297 455 1436  804 676 1291 934}}
         }]
         set spine {804 0 1091 800}
@@ -136,3 +139,20 @@ set scan_enable_cap_margin 20
 # scan
 set scan_out_gate sg13g2_and2_1
 set scan_never_last {spare_*}
+
+# clock tree for power
+# Leaves of up to 16 sinks within 120 um take 414 fewer clock buffers than the
+# released leaves of 8 within 80 um, 0.75 mW less in the tree, with less skew.
+set leaf_fanout 16
+set leaf_diameter 120
+
+# flow items for power, judged after layout: a trial build sets SP_FLOW_PLAN
+# 1: the released leaves, with power recovery after setup repair
+# 2: the released leaves alone
+set sp_flow_plan 0
+if {[info exists ::env(SP_FLOW_PLAN)]} { set sp_flow_plan $::env(SP_FLOW_PLAN) }
+if {$sp_flow_plan in {1 2}} {
+    set leaf_fanout 8
+    set leaf_diameter 80
+}
+if {$sp_flow_plan == 1} { set recover_power_percent 100 }
