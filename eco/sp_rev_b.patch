@@ -344,7 +344,7 @@ diff -ruN a/rtl/slsc_operands.sv b/rtl/slsc_operands.sv
 +endmodule
 diff -ruN a/rtl/slsc_pair_buffer.sv b/rtl/slsc_pair_buffer.sv
 --- a/rtl/slsc_pair_buffer.sv	2026-12-23 17:59:36.258750374 +0000
-+++ b/rtl/slsc_pair_buffer.sv	2026-12-23 18:25:47.881574460 +0000
++++ b/rtl/slsc_pair_buffer.sv	2026-12-23 19:12:53.581166428 +0000
 @@ -38,16 +38,26 @@
      end
    end
@@ -391,7 +391,7 @@ diff -ruN a/rtl/slsc_pair_buffer.sv b/rtl/slsc_pair_buffer.sv
        delay_valid[0] <= input_pair_valid;
        delay_step[1] <= energy_step;
        for (int entry = 1; entry < DEPTH; entry++) begin
-@@ -77,17 +89,24 @@
+@@ -77,17 +89,33 @@
  
    always_ff @(posedge core_clk) begin
      energy <= position_sum[0][18:0];
@@ -418,11 +418,20 @@ diff -ruN a/rtl/slsc_pair_buffer.sv b/rtl/slsc_pair_buffer.sv
    assign pair_valid = delay_valid[DEPTH-1];
    assign pair_step = {LAGS{delay_step[DEPTH-1]}};
 -  assign pair_sum = delay_sum[DEPTH-1];
-+  assign pair_sum = ring_sum[slot];
++  // The slot never passes 4; entry 0 stands for the codes above it, so that
++  // no code reads outside the ring.
++  always_comb begin
++    pair_sum = ring_sum[0];
++    for (int entry = 1; entry < DEPTH; entry++) begin
++      if (slot == 3'(entry)) begin
++        pair_sum = ring_sum[entry];
++      end
++    end
++  end
  
    // row tag
    // The tag is sent with step 31, after which the pixel unit holds it until
-@@ -124,7 +143,4 @@
+@@ -124,7 +152,4 @@
      end
    end
  
