@@ -17,10 +17,27 @@ buffer_ports
 repair_held_inputs
 
 # Timing repair may take a port buffer out of a short path, which leaves the
-# port on a register. The nets that a grade's settings name keep theirs.
+# port on a register. The nets that a grade's settings name keep theirs. A
+# named port that timing-driven placement left on two or more cells first
+# gets a single buffer beside its pin.
 if {[info exists kept_port_nets]} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
     foreach pattern $kept_port_nets {
-        foreach port [get_ports $pattern] { set_dont_touch [get_nets -of_objects $port] }
+        foreach port [get_ports $pattern] {
+            set net [get_nets -of_objects $port]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] > 1} {
+                set name [get_full_name $port]
+                set box [[$block findBTerm $name] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+                insert_buffer -net $net -buffer_cell $port_buffer_cell -location [list $x $y] \
+                    -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+                puts "port buffer added on $name, which drove [llength $loads] cells"
+            }
+            set_dont_touch [get_nets -of_objects $port]
+        }
     }
 }
 repair_timing -setup

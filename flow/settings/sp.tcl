@@ -21,7 +21,7 @@ set core_height 1436.40
 set notch_width 874.56
 set notch_height 582.12
 set utilization_max 0.60
-# Revision B's synthesized cells (483,126 um2) grow by release 1.5's ratio of
+# Revision B's synthesized cells (482,915 um2) grow by release 1.5's ratio of
 # routed to synthesized cell area (1.259) to about 608,000 um2, which with
 # the macros' 682,310 um2 fills 49.6% of the L core.
 set utilization_plan 0.50
@@ -113,8 +113,12 @@ set reserve_sdc ""
 set spare_settings flow/settings/spares_sp.tcl
 
 # Setup repair took the core reset's port buffer out of its 3 ns path to the
-# synchronizer, so the data and reset inputs keep their port buffers.
-set kept_port_nets {core_rst_n reg_rst_n s_chan_* s_axil_* scan_in*}
+# synchronizer, so the data and reset inputs keep their port buffers. In
+# revision B timing-driven placement left scan_en on two cells, one of them
+# on the register reset synchronizer with 18 ps of shift-mode hold, so a
+# port on more than one cell gets a buffer first.
+set kept_port_nets {core_rst_n reg_rst_n s_chan_* s_axil_* scan_in* scan_en}
+set port_buffer_cell sg13g2_buf_4
 
 # clock tree
 # Inverters and single-strength buffers at the ends of the gated branches
@@ -141,7 +145,7 @@ set scan_out_gate sg13g2_and2_1
 set scan_never_last {spare_*}
 
 # clock tree for power
-# Leaves of up to 16 sinks within 120 um take 414 fewer clock buffers than the
+# Leaves of up to 16 sinks within 120 um take 412 fewer clock buffers than the
 # released leaves of 8 within 80 um, 0.75 mW less in the tree, with less skew.
 set leaf_fanout 16
 set leaf_diameter 120
