@@ -82,7 +82,8 @@ sp-power-table: $(foreach revision,abc sp,$(SP_POWER)/$(revision)/bench.log $(SP
 
 # The table must refuse a copy of either sign-off run whose instance table
 # lacks a bank, has a line cut short, or gives a bank more internal power
-# than its activity explains.
+# than its activity explains, and a copy of the new run whose logic takes
+# 10 mW more, which passes sign-off's figure but not the cycle-accurate one.
 SP_POWER_BAD := $(SP_POWER)/fixture
 
 define sp_power_bad_run
@@ -105,7 +106,20 @@ sp-power-table-fixture: sp-power-table
 	$(call sp_power_new,new_no_bank,grep -v '^g_lane\[3\]\.u_lane\.u_bank\.u_macro\s',^POWER TABLE FAIL: .*has no g_lane\[3\]\.u_lane\.u_bank\.u_macro)
 	$(call sp_power_new,new_short_line,sed -e '/^u_window\.u_ring1\.u_macro\t/s/\t[^\t]*$$//',^POWER TABLE FAIL: .*cannot parse .u_window\.u_ring1\.u_macro)
 	$(call sp_power_new,new_bank_power,awk 'BEGIN { FS = OFS = "\t" } /^g_lane\[5\]\.u_lane\.u_bank\.u_macro\t/ { $$3 *= 1.1 } 1',^POWER TABLE FAIL: the pin-duty rule misses .* in $(SP_POWER_BAD)/new_bank_power)
-	@echo "the power table refused all five runs, as it should"
+	rm -rf $(SP_POWER_BAD)/new_over_goal && mkdir -p $(SP_POWER_BAD)/new_over_goal/power
+	ln -s $(abspath $(SP_POWER_NEW_RUN))/activity $(SP_POWER_BAD)/new_over_goal/activity
+	awk 'BEGIN { FS = OFS = "\t" } /^u_sched\.running\$$/ { $$3 += 0.010; $$6 += 0.010 } 1' \
+	    $(SP_POWER_NEW_RUN)/power/instances.tsv > $(SP_POWER_BAD)/new_over_goal/power/instances.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"].update({key: report["figures"][key] + 10 for key in ("power_mw", "internal_power_mw", "sequential_power_mw")}); \
+	    json.dump(report, open(sys.argv[2], "w"))' $(SP_POWER_NEW_RUN)/report.json $(SP_POWER_BAD)/new_over_goal/report.json
+	touch -r $(SP_POWER_NEW_RUN)/report.json $(SP_POWER_BAD)/new_over_goal/report.json
+	@if $(SP_POWER_TABLE) --run $(SP_POWER_RUN) --new-run $(SP_POWER_BAD)/new_over_goal -o $(SP_POWER_BAD)/new_over_goal/table.rst \
+	    > $(SP_POWER_BAD)/new_over_goal/check.log; then echo "sp-power: the table passed the run new_over_goal"; exit 1; fi
+	@grep -q '^POWER TABLE FAIL: the low-power derivative.s run .* mW charged cycle by cycle, over the goal of 86 mW' \
+	    $(SP_POWER_BAD)/new_over_goal/check.log || { tail -3 $(SP_POWER_BAD)/new_over_goal/check.log; exit 1; }
+	@grep '^POWER TABLE FAIL' $(SP_POWER_BAD)/new_over_goal/check.log
+	@echo "the power table refused all six runs, as it should"
 
 # Sign-off's power of the low-power derivative by unit and by kind, with the
 # clock gates' enable duty from the workload bench. Set SP_BREAKDOWN_BEFORE to

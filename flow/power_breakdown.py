@@ -14,7 +14,7 @@ from power_table import InputError, liberty_tree, list_table, need, read_counts,
 KINDS = ("sequential", "clock", "combinational", "memory")
 KIND_TITLES = ("Sequential", "Clock tree and gates", "Combinational", "Memory")
 SHARED = "clock tree, shared"
-UNIT_ORDER = ("g_lane", "u_rows", "u_pair_buffer", "u_recip", "u_rsqrt", "u_lag", "u_pixel", "u_input", "u_window",
+UNIT_ORDER = ("g_lane", "u_operands", "u_rows", "u_pair_buffer", "u_recip", "u_rsqrt", "u_lag", "u_pixel", "u_input", "u_window",
               "u_reg_if", "u_sched", "u_status", "spares", "top", SHARED)
 NUMBERED_UNIT = re.compile(r"(g_lane|u_lag)\[?(\d+)\]?$")
 

@@ -1057,13 +1057,20 @@ def build(args):
         {(split['read'][0] + split['write'][0]) * 1e3:.2f} mW by the rule against
         {(split['read'][1] + split['write'][1]) * 1e3:.2f} mW counted.""")
     lines += paragraph(f"""
-        Against the goal of {args.goal:g} mW on sign-off's figure, the released derivative reads
+        Against the goal of {args.goal:g} mW on both readings, the released derivative reads
         {total_released * 1e3:.2f} mW by sign-off and {total_states * 1e3:.2f} mW with cycle-accurate
         macros. The low-power derivative was estimated at {total_new_duty * 1e3:.2f} mW under sign-off's
         rule and {total_new_states * 1e3:.2f} mW cycle-accurate, and its sign-off run reads
         {measured_total * 1e3:.2f} mW and {measured_total_states * 1e3:.2f} mW, so it
         {'meets' if measured_total * 1e3 <= args.goal else 'misses'} the goal by
-        {abs(args.goal - measured_total * 1e3):.2f} mW.""")
+        {abs(args.goal - measured_total * 1e3):.2f} mW on sign-off's figure and
+        {'meets' if measured_total_states * 1e3 <= args.goal else 'misses'} it by
+        {abs(args.goal - measured_total_states * 1e3):.2f} mW charged cycle by cycle.""")
+    args.misses = [f"the low-power derivative's run {args.new_run} takes {value * 1e3:.2f} mW {reading}, "
+                   f"over the goal of {args.goal:g} mW"
+                   for value, reading in ((measured_total, "by sign-off"),
+                                          (measured_total_states, "charged cycle by cycle"))
+                   if value * 1e3 > args.goal]
     return "\n".join(lines)
 
 
@@ -1413,6 +1420,9 @@ def main():
         return 1
     Path(args.output).write_text(text)
     print(text)
+    if args.misses:
+        print(f"POWER TABLE FAIL: {'; '.join(args.misses)} ({args.output})")
+        return 1
     print(f"POWER TABLE PASS: {args.output}")
     return 0
 
