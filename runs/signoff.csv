@@ -94,16 +94,16 @@ slsc_eco,timed_endpoints,18680
 slsc_eco,wire_length_um,3.70643e+06
 slsc_sp,bench_cycles_per_pixel,32
 slsc_sp,bench_pixel_latency_cycles,64
-slsc_sp,cell_area_um2,713678
+slsc_sp,cell_area_um2,615200
 slsc_sp,core_area_um2,3.10271e+06
 slsc_sp,die_area_um2,3.18576e+06
 slsc_sp,excepted_endpoints,14
 slsc_sp,exceptions,8
-slsc_sp,hold_slack_ns,0.048281
+slsc_sp,hold_slack_ns,0.083345
 slsc_sp,max_delays_ns,3
 slsc_sp,period_ns,7.518
-slsc_sp,power_mw,82.0925
-slsc_sp,setup_slack_ns,0.569492
-slsc_sp,synth_cells,39013
-slsc_sp,timed_endpoints,26345
-slsc_sp,wire_length_um,3.25864e+06
+slsc_sp,power_mw,72.6461
+slsc_sp,setup_slack_ns,0.564251
+slsc_sp,synth_cells,32658
+slsc_sp,timed_endpoints,23745
+slsc_sp,wire_length_um,2.32894e+06
