@@ -615,3 +615,81 @@ did not (run record Floorplans of the low-power derivative); the TopMetal1 pitch
 (sign-off ``grid``, IR drop 0.13%); the write enable toggles every other
 cycle, so its timing is reported apart from the address (``make
 sp-bank-pins``: +1.917 ns setup, +0.151 ns hold).
+
+Power recovery plan
+-------------------
+
+The plan for revision B of the low-power derivative (release 1.6: the same
+function, outline, pins, macros, grid and bank schedule, at most 86 mW
+charged cycle by cycle from release 1.5's 92.37 mW) was reviewed from the
+requirements, the plan, the released lane, operand select, pair buffer,
+reciprocal and lag RTL with the derivative's patches, the specification's
+power plan, the power and sign-off run records, the locked checkers and
+cases, and the kit's typical Liberty. Each item's saving was worked again
+as registers times enable duty times the Liberty's energies, and its area
+against the utilization band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The first item list (pair buffer ring, reciprocal history ring,
+       holding ``A_DIN``) nets about 3 mW against 6.37 mW needed, and the
+       largest candidate is missing: 28 byte-wide 32:1 operand selects whose
+       selects change every step, of which the j selects are the same in
+       all lanes and lane l's i operand is the j operand of l steps before.
+     - Every item estimated from the breakdown before its RTL; one shared
+       pair of j selects with a six-stage 16-bit delay whose tap l is lane
+       l's i operand; the pair ring kept; the history ring dropped. Two
+       further items found in the breakdown: the lanes' step pipeline in
+       common and the reciprocal reads in place (specification, section
+       Recovery items).
+     - The breakdown by unit and kind (``make sp-power-breakdown``,
+       specification section Power breakdown); the estimate before layout,
+       81.31 mW cycle-accurate against the 84.4 mW gate (``make
+       sp-power-table``); the table of each item measured after layout
+       against its estimate (run record Power recovery of the low-power
+       derivative); the bench and the locked lane, pair buffer and bank
+       checkers on revision B, 12 runs (``make check-sp-assertions``), with
+       mutants of the taps, the ring's slot and the history read caught
+       by the bench.
+   * - P2
+     - serious
+     - ``A_DIN`` cannot be held between writes without moving a write: a
+       register takes the high half an edge late, so writes fall on the
+       reads' parity and every word waits.
+     - Dropped from the plan.
+     - Not applicable; the locked bank checker holds the schedule on
+       revision B (``make check-sp-assertions``).
+   * - P3
+     - serious
+     - Added cells would break the utilization band while the outline
+       cannot grow (release 1.5: 53.65% against a band up to 54.0%).
+     - Each item carries its area; the shared selects free about
+       62,000 um2; the utilization plan is restated from revision B's
+       synthesized cells and release 1.5's growth ratio (50% with a band of
+       one point), the outline staying; the hub keeps its boxes at lower
+       density (specification, section Floorplan and utilization).
+     - The floorplan check with the restated band on the placed design
+       (48.6%) and the routed one in CI (``make ci-flow-sp``) and in ``make
+       sp-checks``; the power grid and macro placement against release
+       1.5's digest (``checks/sp_grid_release_1_5.txt``), whose check
+       refuses a moved strap and a moved ring.
+
+Lesser points taken: the pair buffer item counts 600 flops, the 19-bit
+energy register staying as it is; the bank figure includes ``A_DIN``'s pin
+power, which is unchanged; a case for a surviving mutant could only take
+the place of another of the derivative's ten case names, and none was
+needed, since the two survivors (lane 2's ``next_active`` stuck at 1 and
+the scheduler's ``sum_valid`` without reset) lie outside the new logic and
+change no output (run record Power recovery of the low-power derivative);
+the clock tree plan is reported with the tree's power, slews, skew and the
+register clock's offset before and after; the own checks compare the power
+grid and macro placement with release 1.5's and not the clock tree.

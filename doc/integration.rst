@@ -576,6 +576,54 @@ really reads, writes or idles, the derivative takes about 10 mW more
 (:doc:`specification`, section Power plan); the supply network of the chip
 should be sized for that figure.
 
+Low-power derivative, revision B
+--------------------------------
+
+Release 1.6 replaces the low-power derivative's layout with revision B,
+which takes the logic's waste out of release 1.5: the lanes share their
+operand selects and step pipeline, the pair buffer waits in a gated ring,
+and the lag units read the reciprocal history in place. Function,
+registers, ports, protocols, pixels, the pixel rate and the latency are
+release 1.5's, and so are the outline, the pins and their positions, the
+macros and their places, and the power grid. Against release 1.5 the chip
+sees the following changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.5
+     - Release 1.6 (revision B)
+   * - power on the full-rate workload, typical corner, sign-off's reading
+     - 82.1 mW
+     - 72.5 mW
+   * - the same, memories charged cycle by cycle
+     - 92.4 mW
+     - 82.8 mW
+   * - scan chain lengths, chains 0 to 7
+     - 35, 692, 692, 692, 692, 692, 692, 688
+     - 35, 625, 625, 625, 625, 625, 625, 619, spare flops included
+   * - ``core_clk`` insertion, slow / typical / fast (ns)
+     - 1.627 to 1.858 / 1.026 to 1.185 / 0.683 to 0.823
+     - 1.577 to 1.775 / 1.006 to 1.152 / 0.679 to 0.802
+   * - ``reg_clk`` insertion, slow / typical / fast (ns)
+     - 1.806 to 1.817 / 1.125 to 1.132 / 0.755 to 0.770
+     - 1.703 to 1.723 / 1.059 to 1.078 / 0.712 to 0.732
+   * - ``m_pix_tvalid`` clock to output, slow / typical / fast (ns)
+     - 2.312 / 1.446 / 0.961
+     - 2.418 / 1.505 / 0.984
+   * - timing views
+     - ``views/sp/`` of release 1.5
+     - ``views/sp/``, rebuilt
+   * - pins, outline, supply straps, memories
+     - ``doc/pin_order_sp.rst``
+     - unchanged
+
+Its chains are shorter by the lanes' operand and step registers, so a
+tester's patterns are generated afresh. The supply network can be sized
+for the cycle-accurate figure of 82.8 mW, 9.6 mW below release 1.5's.
+
 Hand-off views
 --------------
 

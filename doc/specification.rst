@@ -2528,7 +2528,8 @@ register of five 120-bit entries that all loaded every cycle. The sums now
 wait in a ring of five entries. A slot counter, reset to 0, steps 0 to 4
 every cycle; at each edge the slot's entry takes the step's sums if the
 step has a pair (``sum_valid`` and a step of 1 or more), through its own
-clock gate, and ``pair_sum`` is the slot's entry. Because the slot repeats
+clock gate, and ``pair_sum`` is the slot's entry (entry 0 for the codes 5
+to 7, which the slot never takes, so that no code reads an unknown value). Because the slot repeats
 every five cycles, the entry read after edge c is the one written at edge
 c - 4 from the sums of cycle c - 5, which is what the fifth entry of the
 shift register held. Pair valids and the pair's step keep their delay
@@ -2561,3 +2562,63 @@ the lag units' next edge. The history gains a seventh entry and the lag
 units read entries 2 to 7 and entry 1 directly. At a step 0, which has
 reciprocal but no pair, the history shifts and the read registers would
 not have, but no lag unit takes a weight in the cycle after a step 0.
+
+Floorplan and utilization
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision B keeps release 1.5's plan 2: the same outline of 380 rows, bank
+and ring places and orientations, power grid and pins. Its RTL changes
+only where the hub and the lanes meet:
+
+- The hub region holds ``u_operands`` in place of the 28 operand selects.
+  The 512 row bits now reach two selects, so the hub carries about a third
+  of the wire it did, and the region keeps its boxes: the freed area lowers
+  its density rather than moving a boundary that the rings and the spine
+  fix.
+- Each lane still takes 32 operand wires from the hub, now from the taps
+  instead of its own selects, and the common step, line and first-row flag
+  (11 wires) fan out to all seven lanes. The channels between the bank
+  columns carry the same bank pins as before and need no change.
+
+Revision B synthesizes to 482,915 um2 of cells against 567,023 um2 for
+release 1.5. Release 1.5's routed cells were 1.259 times its synthesized
+ones (spares, clock tree, repair and hold buffers), so revision B should
+route to about 608,000 um2, which with the macros' 682,310 um2 fills 49.6%
+of the 2,601,799 um2 L core. The utilization plan is therefore 50%, with
+the released band of one point either way; release 1.5 planned 53%. The
+floorplan check applies the band to the routed design and its upper edge
+to the placed one.
+
+On the placed design revision B fills 48.7% of the core with 1.07 ns of
+setup slack at placement and 0.89 ns after global route, and the global
+router finds 1 track over the adjusted capacity and none in the hub
+(release 1.5's record: 52.2%, 0.84 ns, 0.82 ns, 4 tracks, 2 in the hub).
+At the route stage's global route no gcell edge exceeds the adjusted
+capacity, against 7 edges and 8 tracks for release 1.5, with 2,329,000 um
+of wire against 3,259,000 um. The hub's Metal2 to Metal5 demand is
+879,100 um against 2,372,000 um (``build/sp/flow/report/hub.txt``).
+
+Estimate before layout
+^^^^^^^^^^^^^^^^^^^^^^
+
+Made as release 1.5's was, from the synthesized netlist run on the workload
+with the logic's share scaled by release 1.5's ratio of sign-off's figure
+to the netlist's (``make sp-power-table``), revision B reads 71.04 mW on
+sign-off's rule and 81.31 mW cycle-accurate, against 80.46 mW and 90.74 mW
+for release 1.5, so it passes the 84.4 mW gate with 3.1 mW to spare
+(71.00 mW and 81.28 mW after the ring read's change for unused slot codes).
+Synthesis gives 4,348 registers against 4,819.
+
+Clock tree for power
+^^^^^^^^^^^^^^^^^^^^
+
+The flow's items were judged on the routed layout. Release 1.5's tree
+limited a leaf to 8 sinks within 80 um. Revision B's leaves take up to 16
+sinks within 120 um, still with buffers of drive 2 and up: the tree has 412
+fewer buffers and takes 0.75 mW less, its core clock sinks spread less
+(0.178 ns against 0.196 ns at the slow corner) and setup gained 0.07 ns
+in the trial.
+Power recovery after setup repair, which downsizes cells on paths with
+slack, raised the logic's power by 0.2 mW on this design and is not used.
+The figures are in the run record Power recovery of the low-power
+derivative.

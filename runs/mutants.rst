@@ -336,3 +336,37 @@ they break every rule of the bank checker:
    * - words paired by ``step[4:1]``
      - second word while one waits, lateness, write address, read while
        waiting
+
+Low-power derivative, revision B
+--------------------------------
+
+Sign-off's mutant check on revision B's RTL (``signoff run
+signoff/slsc_sp.toml --only lock,design,bench,mutants,coverage``, build
+folder ``build/sp/function-revb``, RTL of commit 2dd93c7) draws other
+mutants than on release 1.5, since the RTL changed: 28 of 30 caught and 3
+proven equivalent (93.3%), control 20 of 20 with 2 proven equivalent and 1
+set aside by the check's own rule; coverage 100% of lines and 98.5% of
+branches.
+
+Mutants of the new logic were all caught by the bench: a wrong tap for
+lane 3's ``new_i``, a bit of lane 1's ``departing_i`` stuck at 0, the ring
+slot's compare inverted in one entry's clock enable, a history entry's
+address and a bit of a lag's ``mant_i`` inverted, and a bit of the common
+``select_step`` stuck at 1. The two survivors are not in it:
+
+- lane 2's ``next_active`` stuck at 1, as in release 1.5: lane 2 then also
+  runs steps 0 and 1, whose only effect is a write of word 15, which no
+  read of lane 2 uses;
+- the scheduler's ``sum_valid`` without its reset: the flop loads the reset
+  pipeline's 0 at the first edge in reset, and the core reset reaches the
+  scheduler through its synchronizer for at least two edges, so no run can
+  leave a reset with it set.
+
+The first run of revision B (same folder, before commit cfdbb73) failed at
+25 of 30 (83.3%): the pair ring's entries were an unpacked array, which the
+check's front end kept as a memory cell, so its prover could not model the
+design and tried no survivor for equivalence. Three survivors of that draw
+(a clock gate's scan pin, lane 2's and lane 3's ``sum_active`` in
+``write_waiting``) lie in logic that lanes 2 to 6 never reach or that scan
+alone uses. With the ring as a packed vector, the prover ran and the three
+were proven equivalent.
