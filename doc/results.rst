@@ -504,11 +504,12 @@ Low-power derivative
    :width: 480
 
 Figures of the low-power derivative come from sign-off run
-``build/sp/signoff`` of its routed layout (flow and settings of commit
-f49698c, configuration ``signoff/slsc_sp.toml``), recorded in
-``runs/sp_signoff.rst``. The floorplans judged before it are in
-``runs/sp_floorplans.rst``, and the plan is in the specification, section
-Low-power derivative. The picture is drawn from the same layout by ``make
+``build/sp/signoff`` of its revision B routed layout (flow and settings of
+commit 785d51e, RTL patch of commit 2dd93c7, configuration
+``signoff/slsc_sp.toml``), recorded in ``runs/sp_power_recovery.rst``.
+Release 1.5's layout is recorded in ``runs/sp_signoff.rst`` and its
+floorplans in ``runs/sp_floorplans.rst``; the plan is in the
+specification, sections Low-power derivative and Revision B. The picture is drawn from the same layout by ``make
 doc/layout_sp.png``.
 
 .. list-table::
@@ -525,20 +526,20 @@ doc/layout_sp.png``.
        site grid
      - sign-off ``goals``
    * - power, full-rate workload, typical corner
-     - 86 mW, sign-off's figure
-     - 82.09 mW; 92.4 mW charged cycle by cycle (open)
+     - 86 mW, sign-off's figure and charged cycle by cycle
+     - 72.65 mW; 82.92 mW charged cycle by cycle
      - sign-off ``power``; ``make sp-power-table``
    * - utilization of the L-shaped core
-     - the outline's, planned 53% within a point
-     - 53.7%
+     - the outline's, planned 50% within a point
+     - 49.9%
      - ``make sp-checks``
    * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
      - 7.518 ns period
-     - slack +0.569 ns, on a bank's write data
+     - slack +0.564 ns, on a bank's write data
      - sign-off ``slack``; ``make sp-bank-pins``
    * - hold at the fast corner, 50 ps uncertainty
      - 0 ns, on sign-off's extraction
-     - slack +0.048 ns
+     - slack +0.083 ns
      - sign-off ``slack``
    * - pixel rate, latency
      - 32 cycles, 64 cycles
@@ -558,7 +559,7 @@ doc/layout_sp.png``.
      - sign-off ``frozen`` (pin order); ``make sp-checks``
    * - full scan, clock gating
      - every flop on a chain
-     - 8 chains of 35, 692 x 6 and 688 flops, spare flops included
+     - 8 chains of 35, 625 x 6 and 619 flops, spare flops included
      - ``make sp-checks`` (scan shift, floorplan)
    * - scan_out after reset
      - known on the routed netlist
@@ -567,15 +568,16 @@ doc/layout_sp.png``.
      - ``make sp-checks``
    * - spare gates
      - about 1% of cells, where changes enter, and by each lane's bank
-     - 500 of 47,064 cells (1.06%), 28 groups
+     - 500 of 39,583 cells (1.26%), 28 groups
      - ``make sp-checks``; ``doc/spare_cells_sp.rst``
    * - clock trees
      - reg_clk within 0.15 ns of core_clk
-     - core_clk skew 0.215 ns at sign-off
+     - core_clk sink spread 0.188 ns (slow), register clock 0.082 ns
+       early at the port registers
      - ``make sp-checks``; sign-off ``clocks``
    * - static IR drop per rail
      - 3%
-     - 0.13% at 82.1 mW
+     - 0.11% at 72.6 mW
      - sign-off ``ir``, ``power``
    * - routing on Metal1 to Metal5, DRC, LVS, antennas
      - none
@@ -586,9 +588,14 @@ doc/layout_sp.png``.
      - proved in full with scan_en at 0 by the equivalence check; sign-off's
        ``equiv`` against the synthesized netlist
      - ``make sp-checks``; sign-off ``equiv``, ``rtl``
+   * - power grid and macro placement
+     - release 1.5's
+     - the same shapes on every layer and the same nine macro places
+     - ``make sp-checks`` (digest ``checks/sp_grid_release_1_5.txt``)
    * - mutants, coverage
      - 26 of 30 and 14 of 20; 90%
-     - 29 of 30 and 20 of 20; 100% lines, 98.4% branches
+     - 28 of 30 with 3 proven equivalent, and 20 of 20; 100% lines, 98.5%
+       branches
      - sign-off ``mutants``, ``coverage``
 
 

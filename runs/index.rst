@@ -479,3 +479,66 @@ holds the run's RTL and scripts.
      -
      -
      -
+   * - :doc:`sp_power_recovery` (revision B, first function run, ring as an unpacked array)
+     - cfdbb73 (before)
+     - mutants 83.3%: the prover could not model the ring
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`sp_power_recovery` (revision B placed, ``build/sp/flow/report``)
+     - e298afc
+     - global route after placement; 48.6%, hub overflow 0
+     - +0.889
+     - 0
+     -
+     - 1
+     -
+     - 583,261
+   * - :doc:`sp_power_recovery` (released leaves, ``build/sp/signoff-leaves8``)
+     - cfdbb73
+     - SIGNOFF FAIL: rebuilt, record; 73.16 mW
+     - +0.530
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 619,030
+   * - :doc:`sp_power_recovery` (power recovery after repair, ``build/sp/pw1``)
+     - cfdbb73
+     - sign-off power alone; 73.41 mW, not taken
+     - +0.275 (flow)
+     -
+     - +0.058 (flow)
+     -
+     - 0
+     - 620,066
+   * - :doc:`sp_power_recovery` (leaves of 16, ``build/sp/pw2``)
+     - cfdbb73
+     - sign-off power alone; 72.51 mW
+     - +0.670 (flow)
+     -
+     - +0.073 (flow)
+     -
+     - 0
+     - 615,441
+   * - :doc:`sp_power_recovery` (ring read fixed, ``build/sp/signoff-try5``)
+     - 2dd93c7
+     - SIGNOFF FAIL: electrical (scan_en without port buffer); hold +0.018 ns in shift mode
+     - +0.542
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 616,713
+   * - :doc:`sp_power_recovery` (revision B, ``build/sp/signoff``)
+     - 785d51e
+     - SIGNOFF PASS; 72.65 mW, 82.92 mW charged cycle by cycle
+     - +0.564
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 615,200
