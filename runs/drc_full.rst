@@ -120,3 +120,24 @@ markers are gone with them.
     markers 7506 in 15 rules, 1 report databases
 
 No marker lies in the block's own cells, wires or vias.
+
+Low-power derivative, revision B
+--------------------------------
+
+Revision B's GDS (sign-off run ``build/sp/signoff``, flow of commit
+785d51e) took 59 minutes with the whole deck on six threads (``make
+drc-full-sp``), beside the release rebuild and a CI run. It gives release
+1.5's markers but one more ``M1Fil.h`` density window: the die has no fill.
+All 7424 ``metal1_pin_Offgrid`` markers lie inside the memories' outlines
+(1024 in each ring, 768 in each bank).
+
+::
+
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each
+    AFil.g2                                5
+    M1Fil.h, M2Fil.h, M3Fil.h               10, 15, 15
+    M4Fil.h, M5Fil.h                        15, 15
+    metal1_pin_Offgrid                     7424 (all inside the kit's single-port memories)
+    markers 7507 in 15 rules, 1 report databases
+
+No marker lies in the block's own cells, wires or vias.
