@@ -301,3 +301,58 @@ the layout of commit f49698c:
 empty HOME passed 17 checks in 9 minutes 21 seconds beside the release
 rebuild; the low-power derivative's function checks, its bank checker and
 the checker's fixture are the new ones.
+
+Release 1.6
+-----------
+
+Release 1.6 replaces the low-power derivative's layout with its revision
+B (``runs/sp_power_recovery.rst``). Releases 1.0 to 1.4 are unchanged, and
+release 1.5's layout stays buildable from its commit.
+
+``make signoff`` from a clean clone of commit 4ca861a, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade, ECO C, the
+area-reduced derivative, ECO D and the low-power derivative to GDS with
+their hand-off views, signed off all seven and ran the project's own checks
+of each, the low-power derivative last with its bank pin report and power
+table, in 92 minutes 30 seconds on this machine (15 cores, 48 GiB), with
+the flow's default of eight threads and, beside it, the kit's whole DRC
+deck on the low-power derivative, a CI run and ``--release``. Every one of
+the 21 fixtures failed as it should, the grid and macro digest's among them.
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 35 625 625 625 625 625 625 619 (low-power derivative, and the other six's)
+    RESET X PASS: low-power derivative's routed netlist (and the area-reduced derivative's and ECO D's)
+    CLOCK CHECK PASS (seven), FLOORPLAN CHECK PASS (seven)
+    GRID UNCHANGED PASS: 44035 shapes and 9 macros as in checks/sp_grid_release_1_5.txt
+    Verdict: EQUIVALENT (eight runs: base, ECO A, both ECOs, speed grade, ECO C, both derivatives, ECO D)
+    POWER TABLE PASS: build/sp-power/table.rst (72.65 mW by sign-off, 82.92 mW charged cycle by cycle)
+
+The routed DEFs of all seven equal those of the working build: releases
+1.0 to 1.4 byte for byte, and the low-power derivative's is the one of
+``runs/sp_power_recovery.rst``. The rebuilt check passes on all 21
+committed timing views, the clone's tree is unchanged after the run, and
+the power table equals the working build's but for its time stamp. The
+stage scripts that changed since release 1.5 (power recovery after repair,
+off unless a grade sets it; the buffer for a kept port on several cells,
+which only the low-power derivative's settings name) leave the other
+layouts as they were.
+
+``signoff run signoff/slsc_sp.toml --release`` (``build/release/sp``), on
+the layout of commit 785d51e:
+
+::
+
+    SIGNOFF PASS slsc_sp: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 4ca861a with an
+empty HOME passed 18 checks in 13 minutes 40 seconds beside the release
+rebuild; the low-power derivative's floorplan check on its placed and
+routed layout (``ci-flow-sp``) is the new one.
