@@ -715,6 +715,15 @@ The runs are recorded in ``runs/release.rst``.
        1.0 to 1.4 byte for byte, ``signoff run --release`` passes on the
        low-power derivative
      - documents, run records
+   * - 1.6
+     - 0330255
+     - 4ca861a
+     - 92 min 30 s
+     - all seven signed off with every own check, beside the full DRC deck
+       on revision B, a CI run and ``--release``, the layouts of releases
+       1.0 to 1.4 byte for byte, ``signoff run --release`` passes on the
+       low-power derivative's revision B
+     - documents, run records
 
 Release 1.0's design, flow and views are those that the rebuild of commit
 1870df9 and the release runs signed off.
