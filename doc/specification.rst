@@ -2309,7 +2309,8 @@ most of it the layout's own wires and buffers. The cycle-accurate reading
 is about 4.7 mW over the goal: the single-port banks spend 86.2 pJ a word,
 which sign-off under-reads by 9.1 mW, against 6.1 mW for the released
 banks. That reading is not the goal's figure, but the miss is carried as
-an open item with its cause.
+an open item with its cause. Revision B (section Revision B) meets the goal
+on both readings.
 
 After layout, sign-off run ``build/sp/signoff`` reads 82.09 mW, 1.64 mW over
 the estimate on the same rule, and the pin-duty rule reproduces its
