@@ -542,3 +542,48 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 615,200
+   * - :doc:`sp_power_recovery` (breakdown of release 1.5, ``make sp-power-breakdown``)
+     - b31f1ae
+     - power by unit and kind; 82.092 mW, 1,410 flops clocked every cycle
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`sp_power_recovery` (estimate before layout, ``make sp-power-table``)
+     - 2dd93c7
+     - synthesized netlist on the workload; 81.28 mW cycle-accurate against the 84.4 mW gate
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`mutants` (revision B, ``build/sp/function-revb``)
+     - 2dd93c7
+     - mutants 93.3% (28 of 30, 3 equivalent), control 20 of 20; coverage 100% / 98.5%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`drc_full` (low-power derivative, revision B)
+     - 785d51e
+     - full DRC deck; 7507 markers, density and off-grid pins inside memories
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release` (release 1.6, clean rebuild of all seven)
+     - 4ca861a
+     - SIGNOFF PASS seven configurations, 92 min 30 s; --release on revision B
+     - +0.564
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 615,200
