@@ -2623,3 +2623,251 @@ Power recovery after setup repair, which downsizes cells on paths with
 slack, raised the logic's power by 0.2 mW on this design and is not used.
 The figures are in the run record Power recovery of the low-power
 derivative.
+
+Low-power derivative in a smaller outline
+-----------------------------------------
+
+Revision B cut the hub's routing demand to about a third, and the global
+router finds no edge over the adjusted capacity in it, yet its outline is
+the one sized for release 1.5's 28 operand selects. Level ``slsc_sp_small``
+lays revision B's RTL, unchanged, into the largest L of the same shape
+within 2,900,000 um2 on the die's bounding box, as a configuration of its
+own beside the released one (``signoff/slsc_sp_small.toml``, settings
+``flow/settings/sp_small.tcl``, build folder ``build/sp_small``). Its
+function, ports, registers, pixels, bank schedule, clocks and port budgets
+are revision B's, so its bench runs, locked checkers, mutants and coverage
+are revision B's too.
+
+Outline
+~~~~~~~
+
+With the released margins (10.08 um in x, 10.50 um in y), whole sites
+(0.48 um) and rows (3.78 um), the die within one site of 3:2 and the notch
+40% by 40% of the die, the largest L within the goal is 362 rows high. A
+363rd row needs a die of at least 2089.44 x 1393.14 um, or 2,910,871 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, W x H
+     - 2084.16 x 1389.36 um (W - 1.5 H = +0.12 um)
+   * - notch, upper right, in the die and the core
+     - 833.76 x 555.66 um (1737 sites by 147 rows; 0.4 W + 0.10 um,
+       0.4 H - 0.08 um)
+   * - core box
+     - 2064.00 x 1368.36 um (4300 sites by 362 rows), notch from x 1230.24
+       and y 812.70
+   * - L-shaped core
+     - 2,361,008 um2, against 2,601,799 um2 for release 1.6
+   * - die bounding box
+     - 2,895,649 um2 (goal 2,900,000)
+   * - utilization with revision B's routed cells (615,200 um2) and the
+       macros (682,310 um2)
+     - 54.96%, against 49.9% for release 1.6
+   * - density of the cells in the area the macros leave (1,678,698 um2)
+     - 36.6%, against 37% for release 1.5 and 35.0% for the area-reduced
+       derivative
+   * - utilization plan
+     - 55%, held within one point by the floorplan check on the routed
+       design; the placed design may not exceed 56%
+
+Revision B placed at 584,054 um2 of cells in release 1.6, which fills 53.6%
+of the smaller core before the clock tree, repair and hold buffers. Its
+routed cells grew from there by 5.3%, which gives the plan's 55%.
+
+Floorplan
+~~~~~~~~~
+
+The core is 101.76 um narrower and 68.04 um lower than release 1.6's, and
+the notch's lower edge falls from y 854.28 to 812.70 and its left edge from
+x 1291.20 to 1230.24. The plan keeps release 1.6's structure: a column of
+four banks on the west, three banks and ring 1 on the east, the spine
+between them from the hub down to every channel, ring 0 along the arm's
+top edge, the register block by the AXI4-Lite pins and the normalizer above
+the pixel pins. Each bank's pins face its lane's channel, facing banks are
+130 um apart and banks back to back 20 um, a gap closed to cells.
+Coordinates are in the core, in um.
+
+Ring 1's strip under the notch
+    Ring 1 faces up, and the pins of its east part reach the hub through
+    the strip between the ring and the notch. At release 1.6's place (top
+    at y 794.78) the strip would fall from 59.5 um to 17.92 um, 57 tracks
+    on Metal3 and Metal5 after the router's adjustments against 191, while
+    66% of the ring's 140 working pins (64 data in, 64 data out, 8 address,
+    the clock and three enables) lie under the notch. Moving the ring west
+    cannot restore it, since the ring starts no further west than the
+    spine's east edge. Ring 1 is lowered by 42 um to y 634 instead. The
+    strip is then 59.92 um high (71 adjusted tracks on Metal3 and 121 on
+    Metal5), and lane 0's bank, which faces no other bank, keeps 107.66 um
+    up to the ring's back, more than the 65 um that a lane has in a shared
+    channel. The floorplan check holds at least 59.5 um between the notch
+    and a macro whose pins face up under it.
+
+Spine
+    Revision B sends each lane 32 operand wires from the taps and about 24
+    common step wires (``select_step``, ``product_step``, ``product_line``,
+    ``product_first``, ``next_running``, ``next_step``, ``row_line`` and
+    ``row_first``). In release 1.6's placement global route
+    (``build/sp/flow/report/route.guide``, flow 785d51e) 494 guides on
+    Metal2 and Metal4 cross the spine at y 700, between lane 3's bank and
+    ring 1, where all seven lanes' wires pass, against 859 adjusted
+    vertical tracks in its 344 um (2.5 tracks per um after the router's
+    adjustments of 0.65 on Metal2 and 0.15 on Metal4). Between the back to
+    back banks, at y 300 to 450, 123 to 150 guides cross. The spine is
+    narrowed so that the east column moves west and the normalizer gets
+    back the area that the narrower core takes.
+
+Normalizer
+    The normalizer's units (pair buffer, reciprocal square root and
+    history, lag units, status flags and pixel unit) placed at 297,888 um2
+    of cells in release 1.6, 64.2% of its 463,950 um2 region. At release
+    1.6's spine the smaller core leaves the region about 357,600 um2 (83%),
+    and each 10 um taken from the spine gives back about 8,100 um2.
+
+Ring 0
+    Ring 0 stays 20 um below the core's top, at y 1229.58. Its east end
+    keeps at least 30 um from the notch's edge, so that the channel stream's
+    410 um span fits on that edge beside it and the strip between them is
+    not closed to cells: the ring starts at x 410 and ends at x 1194.48,
+    35.76 um west of the edge.
+
+Two floorplans are judged first. They differ in the spine alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 24 28
+
+   * - Plan
+     - East column and ring 1 at x
+     - Spine
+     - Spine's vertical tracks at y 700, adjusted, against 494 guides
+     - Normalizer region, and its density with release 1.6's cells
+   * - 1
+     - 865.00
+     - 248.5 um
+     - 621 (80%)
+     - 434,508 um2 (68.6%)
+   * - 2
+     - 838.00
+     - 221.5 um
+     - 554 (89%)
+     - 456,432 um2 (65.3%)
+
+Both keep these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 14 36
+
+   * - Macro
+     - Lower left
+     - Orientation
+     - Pins face
+   * - banks of lanes 0, 1, 2 (east column at x)
+     - (x, 407.56), (x, 268.78), (x, 20)
+     - MX, R0, MX
+     - lane 0 up into its channel at y 526 to 634, lanes 1 and 2 into the
+       channel at y 139 to 269
+   * - banks of lanes 3, 4, 5, 6 (west column)
+     - (20, 656.34), (20, 407.56), (20, 268.78), (20, 20)
+     - R0, MX, R0, MX
+     - lanes 3 and 4 into the channel at y 526 to 656, lanes 5 and 6 into
+       the channel at y 139 to 269
+   * - ring 1
+     - (x, 634)
+     - MX
+     - up into the spine's mouth and, from x 1230.24, into the 59.92 um
+       strip under the notch
+   * - ring 0
+     - (410, 1229.58)
+     - R0
+     - down into the hub, along the arm's top edge
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Region
+     - Place
+     - Contents
+   * - hub
+     - x 250 to 1230, y 800 to 1229; the spine's mouth, from x 616.48 to
+       the east column, y 656 to 800; the strip west of ring 0, x 250 to
+       405, y 1229 to 1368
+     - input, window ring control, row registers, scheduler and
+       ``u_operands``
+   * - lane channels
+     - 130 um from each bank's pin edge, with the half of the spine beside
+       them
+     - each lane's own logic; lane 0's channel ends at ring 1's back
+   * - register block
+     - x 0 to 250, y 866 to 1368, beside the AXI4-Lite pins
+     - ``slsc_reg_if`` and the register reset synchronizer
+   * - normalizer
+     - from 620 um east of the east column's x to the core's east edge,
+       y 0 to 614 (20 um under ring 1), and from 15.52 um east of ring 1's
+       end up to the notch at y 812
+     - the normalizer's units, above the pixel pins
+
+Pins keep release 1.0's order on each edge. The west spans move down by
+the 68.04 um that the core loses in height, the pixel span west by the
+101.76 um it loses in width, and the channel stream keeps its 410 um on
+the notch's 555.66 um edge, from 12 um above its lower end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (core um)
+     - Layer
+   * - test pins
+     - west
+     - 882 to 962
+     - Metal3
+   * - clocks and resets
+     - west
+     - 972 to 1002
+     - Metal3
+   * - AXI4-Lite
+     - west
+     - 1012 to 1354
+     - Metal3
+   * - channel stream
+     - inner vertical edge of the notch, 0.24 um short of it
+     - 825 to 1235
+     - Metal3
+   * - pixel stream
+     - south, under the normalizer
+     - 1618 to 2048
+     - Metal2
+
+Power grid, clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one, sited by the new outline: Metal1 rails,
+Metal5 straps 1.2 um wide every 20 rows, TopMetal1 straps 2.2 um wide on
+the 75.6 um pitch from 13.6 um, which are the pins the chip joins, and the
+memories' own Metal5 straps. A check holds the straps to those widths,
+pitch and offsets. At revision B's 72.65 mW the same mesh over a core 9%
+smaller gives about 0.12% of static drop, against the limit of 3%.
+
+The clock tree, spare groups and scan chains are revision B's plan: leaves
+of up to 16 sinks within 120 um with buffers of drive 2 and up, about 1%
+of spare cells in revision B's groups, each placed by its registers after
+global placement, no spare flop at the end of a chain, and every scan
+output held low outside test.
+
+Floorplans judged
+~~~~~~~~~~~~~~~~~
+
+The same cells fill about 53.6% of the smaller core at placement against
+revision B's 48.7%, so revision B's record (1 track over the adjusted
+capacity at placement, none at the route stage) is a comparison and not a
+gate. A plan is judged at the route stage's first global route, after the
+clock tree and repair, against the area-reduced derivative's record, the
+nearest in fill (54.4% placed, 547 tracks over the adjusted capacity at
+the route stage, routed with no violation), with the demand in ring 1's
+strip and in the hub, and with timing nearly met. The best plan is routed.
