@@ -24,10 +24,12 @@ SYNTH_SDC ?= constraints/func.sdc constraints/reserve.sdc
 CONSTRAINTS ?= constraints/func.sdc constraints/margins.sdc constraints/reserve.sdc
 GRADE_SETTINGS ?=
 export GRADE_SETTINGS
+# settings that the grade's own file sources
+GRADE_SETTINGS_BASE ?=
 ifdef CORE_PERIOD_NS
 export CORE_PERIOD_NS
 endif
-COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
+COMMON := flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) $(GRADE_SETTINGS) $(GRADE_SETTINGS_BASE)
 
 .PHONY: all synth floorplan place report image doc-image cts route gds layout check-floorplan \
         check-floorplan-fixture equiv signoff-early ci-flow clean FORCE
@@ -86,11 +88,11 @@ SPARES_SCRIPT ?= flow/spares.tcl
 SPARES_SETTINGS ?=
 $(eval $(call layout_stage,spares,$(SPARES_SCRIPT),$(SPARES_SCRIPT) flow/settings/spares.tcl $(SPARES_SETTINGS),$(SPARES_FROM)))
 $(eval $(call layout_stage,detail,flow/place_detail.tcl,flow/place_detail.tcl $(CONSTRAINTS),$(DETAIL_FROM)))
-$(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/settings/route.tcl $(CONSTRAINTS),detail))
+$(eval $(call layout_stage,report,flow/report_place.tcl,flow/report_place.tcl flow/guide_demand.py flow/settings/route.tcl $(CONSTRAINTS),detail))
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS),detail))
 $(eval $(call layout_stage,repair,flow/repair.tcl,flow/repair.tcl flow/settings/repair.tcl $(CONSTRAINTS),cts))
-$(eval $(call layout_stage,route,flow/route.tcl,flow/route.tcl flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,repair))
+$(eval $(call layout_stage,route,flow/route.tcl,flow/route.tcl flow/guide_demand.py flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,repair))
 # A speed grade closes timing on extracted wires before the final stage.
 FINAL_FROM ?= route
 $(eval $(call layout_stage,closure,flow/closure.tcl,flow/closure.tcl flow/settings/route.tcl flow/settings/repair.tcl constraints/func.sdc constraints/margins.sdc,route))
@@ -291,7 +293,7 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-function-compact-d \
              check-function-sp check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x \
              check-reset-x-fixture check-assertions check-assertions-fixture check-clamp-staging-fixture \
-             check-sp-assertions check-sp-assertions-fixture ci-flow-sp
+             check-sp-assertions check-sp-assertions-fixture ci-flow-sp ci-flow-sp-small
 
 .PHONY: check check-function check-function-eco check-function-eco-c check-function-compact \
         check-function-compact-d check-cases
@@ -382,7 +384,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160 g160c compact compact_d sp,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c compact compact_d sp sp_small,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # committed timing views of a git revision against those in the tree, by
 # clock insertion and worst port arc
@@ -466,6 +468,7 @@ signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	$(MAKE) --no-print-directory compact-signoff
 	$(MAKE) --no-print-directory compact-d-signoff
 	$(MAKE) --no-print-directory sp-signoff
+	$(MAKE) --no-print-directory sp-small-signoff
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -711,3 +714,4 @@ include speed/compact_d.mk
 include speed/sp.mk
 include eco/sp_function.mk
 include eco/sp_power.mk
+include speed/sp_small.mk

@@ -158,6 +158,42 @@ foreach inst $macros {
     }
     result $open "$name faces its pins to free core"
 }
+
+# strip under the notch
+# A macro whose pins face up under the notch reaches the hub through the
+# strip between its pin edge and the notch, which the settings keep from
+# narrowing.
+if {[info exists notch_strip_min]} {
+    foreach inst $macros {
+        lassign [core_box [$inst getBBox]] x0 y0 x1 y1
+        if {[$inst getOrient] ne "MX" || $x1 <= $notch_x || $y1 > $notch_y} continue
+        set covered 0
+        foreach other $macros {
+            lassign [core_box [$other getBBox]] ox0 oy0 ox1 oy1
+            if {$other ne $inst && $ox0 < $x1 && $ox1 > max($x0, $notch_x) && $oy0 >= $y1 && $oy0 < $notch_y} { set covered 1 }
+        }
+        if {$covered} continue
+        set working 0
+        set under 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+            }
+            if {$tied} continue
+            incr working
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok && $x / double($unit) - $core_margin_x > $notch_x} { incr under }
+        }
+        set strip [expr {$notch_y - $y1}]
+        result [expr {$strip >= $notch_strip_min - 0.005}] \
+            [format "%s has %.2f um up to the notch over its pins (at least %.2f), %d of its %d working pins under the notch" \
+                [$inst getName] $strip $notch_strip_min $under $working]
+    }
+}
+
 set crowded {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
@@ -279,10 +315,11 @@ proc output_gate {iterm} {
 
 # The chain goes from each SCD on a net to that flop's Q, and through
 # buffers, inverters and delay cells alone, which repair may have put there,
-# or a scan output's gate, to the next SCD or to the scan output.
+# or a scan output's gate, to the next SCD or to the scan output. A chain
+# bit on a wide net can sit ten buffers down its repaired tree.
 proc chain_step {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {

@@ -190,3 +190,10 @@ proc insts_of {master} {
     }
     lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }
 }
+
+# routing demand in the settings' demand boxes, from a guide file
+proc report_box_demand {guide file} {
+    set arguments [list --origin $::core_margin_x $::core_margin_y --adjust {*}$::layer_adjustments --out $file]
+    foreach {name box} $::demand_boxes { lappend arguments --box $name {*}$box }
+    puts [exec python3 flow/guide_demand.py $guide {*}$arguments]
+}

@@ -2,7 +2,8 @@ import re
 import sys
 
 layout, target = sys.argv[1], sys.argv[2]
-derivatives = {"compact": ("compact", "the area-reduced derivative"), "sp": ("sp", "the low-power derivative")}
+derivatives = {"compact": ("compact", "the area-reduced derivative"), "sp": ("sp", "the low-power derivative"),
+               "sp_small": ("sp-small", "the low-power derivative in the smaller outline")}
 derivative = sys.argv[3:4] == ["--derivative"] and (sys.argv[4:] or ["compact"])[0] in derivatives and len(sys.argv) <= 5
 if sys.argv[3:] and not derivative:
     sys.exit(f"unknown options {sys.argv[3:]}")

@@ -98,6 +98,7 @@ if {[file exists $out/congestion.rpt]} {
 }
 puts $hub_report "overflow in the hub: $hub_overflow tracks on $hub_edges gcell edges, of $overflow tracks in the die"
 close $hub_report
+if {[info exists demand_boxes]} { report_box_demand $out/route.guide $out/demand.txt }
 
 # window ring data nets
 # Each ring data pin is followed through buffers and inverters to the first

@@ -31,9 +31,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out/congestion.rpt
+# A floorplan trial keeps the first routes' guides and overflow for its table.
+set route_report_options {}
+if {[info exists demand_boxes]} { set route_report_options [list -verbose -guide_file $out/route.guide] }
+global_route -congestion_report_file $out/congestion.rpt {*}$route_report_options
 estimate_parasitics -global_routing
 report_corners $out/timing_global.txt
+if {[info exists demand_boxes]} { report_box_demand $out/route.guide $out/demand.txt }
 
 # repair on global routes, only where a check fails
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
