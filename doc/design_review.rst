@@ -693,3 +693,76 @@ change no output (run record Power recovery of the low-power derivative);
 the clock tree plan is reported with the tree's power, slews, skew and the
 register clock's offset before and after; the own checks compare the power
 grid and macro placement with release 1.5's and not the clock tree.
+
+Area recovery plan
+------------------
+
+The plan for the low-power derivative in the smaller outline (level
+``slsc_sp_small``: revision B's RTL, unchanged, in the largest L of the same
+shape within 2,900,000 um2) was reviewed from the requirements, the plan,
+the released specification, settings, floorplan, pin, grid and macro
+scripts, sign-off configuration and run records of the low-power derivative
+and the area-reduced derivative's floorplan trials, and the kit's SRAM and
+technology LEFs. The outline (362 rows, 4300 sites, a notch of 1737 sites
+by 147 rows, an L core of 2,361,008 um2 at 54.96% utilization with revision
+B's routed cells), the macros' fit, pin spans, strap positions, port
+budgets and CI time were worked again, as was the routing through the
+strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious
+     - At release 1.6's macro places ring 1's top stays at y 794.78 while
+       the notch's lower edge falls to 812.70, so the strip through which
+       the ring's pins under the notch reach the hub shrinks from 59.5 um
+       to 17.92 um (57 adjusted tracks on Metal3 and Metal5 against 191),
+       with 92 working pins loading it to about 160%. Moving the ring west
+       cannot restore it, and the floorplan check's pin-face test looks
+       only 10 um past the pin edge.
+     - Ring 1 is lowered by 42 um to y 634, which leaves a 59.92 um strip
+       and lane 0's bank 107.66 um up to the ring's back; the specification
+       states the strip's height, adjusted tracks and pins; the floorplan
+       check holds at least 59.5 um between the notch and a macro whose
+       pins face up under it.
+     - The strip's demand at each trial's global route (run record
+       Floorplans of the low-power derivative in the smaller outline:
+       57.3% of adjusted Metal3 and 32.1% of Metal5 in plan 2, with 68 of
+       140 pins under the notch); the floorplan check on the placed and
+       routed design, and its fixture with ring 1 at y 676, which it
+       refuses with a 17.92 um strip (``make sp-small-fixtures``).
+   * - K2
+     - serious
+     - Judging trials against revision B's record (48.7% placed, 1 track
+       over the adjusted capacity) would gate detailed routing on a figure
+       that the smaller core cannot be expected to reach at about 53.7%
+       placed, and three refused trials would leave no layout for the
+       views, power table, notes and DRC deck.
+     - Revision B's record is a comparison; trials are judged at the route
+       stage's first global route against the area-reduced derivative's
+       547 tracks, with timing nearly met; the best is routed; the new
+       configuration goes last in ``make signoff``.
+     - The trials table in the same run record (1 and 4 tracks over the
+       adjusted capacity at the route stage, both routed clean); ``make
+       signoff`` from a clean checkout (run record Releases, release 1.7).
+
+Lesser points taken: the die is 2,895,649 um2; at the released spine the
+normalizer region would fall from about 464,000 um2 to about 360,000 um2
+with the same cells, so the specification gives the region's cell area
+(297,888 um2) and density before the trials, and plan 2 restores the region
+to 456,432 um2; ring 0 starts at x 410 so that its east end keeps 35.76 um
+from the notch edge and the channel stream keeps its 410 um span; the lanes
+take about 24 common step wires from ``u_operands``, and the spine was
+narrowed from the 494 guides measured across its top; the released grid
+check compares a digest of release 1.5's outline, so a short check holds
+the new level's straps to the released widths, pitch and offsets
+(``checks/grid_straps.py``), and refuses a strap moved by 1 um; the
+integration notes give the clocks' insertion delays and the clock-to-output
+delay of ``m_pix_tvalid``.

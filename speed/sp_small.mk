@@ -32,6 +32,7 @@ sp-small-layout: $(SP_DESIGN)
 ci-flow-sp-small: $(SP_DESIGN)
 	$(SP_SMALL_MAKE) place
 	$(SP_SMALL_MAKE) check-floorplan FLOORPLAN_STAGE=detail
+	$(MAKE) --no-print-directory sp-small-floorplan-fixture SP_SMALL_FIXTURE_STAGE=detail
 	signoff run signoff/$(TOP)_sp_small.toml --early $(SP_SMALL_FLOW)/detail/$(TOP).def
 
 # the floorplans routed, one build folder each, and their table at
@@ -107,19 +108,7 @@ sp-small-fixtures: $(SP_DESIGN)
 	    $(SP_SMALL_PIN_ORDER_BAD)/check.log || (tail $(SP_SMALL_PIN_ORDER_BAD)/check.log; exit 1)
 	@grep '^fail:\|^PIN' $(SP_SMALL_PIN_ORDER_BAD)/check.log
 	@echo "pin order check refused the exchanged pins, as it should"
-	@mkdir -p $(SP_SMALL_FLOORPLAN_BAD)
-	sed -e '/u_window.u_ring1.u_macro RM_/s/ $(SP_SMALL_RING1_Y) ) / 686500 ) /' $(SP_SMALL_FLOW)/final/$(TOP).def \
-	    > $(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def
-	@grep -q 'u_window.u_ring1.u_macro RM_.* 686500 ) ' $(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def || \
-	    { echo "floorplan fixture: ring 1 was not moved"; exit 1; }
-	@if CHECK_DEF=$(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def $(SP_SMALL_ENV) $(PNR_RUN) checks/floorplan_check.tcl \
-	    > $(SP_SMALL_FLOORPLAN_BAD)/check.log 2>&1; then \
-	    echo "floorplan check passed ring 1 at y 676"; exit 1; fi
-	@grep -q '^FLOORPLAN CHECK FAIL' $(SP_SMALL_FLOORPLAN_BAD)/check.log && \
-	    grep -q '^fail: u_window.u_ring1.u_macro has 17.92 um up to the notch over its pins (at least 59.50)' \
-	    $(SP_SMALL_FLOORPLAN_BAD)/check.log || (tail $(SP_SMALL_FLOORPLAN_BAD)/check.log; exit 1)
-	@grep '^fail:\|^FLOORPLAN' $(SP_SMALL_FLOORPLAN_BAD)/check.log
-	@echo "floorplan check refused ring 1 at y 676, as it should"
+	$(MAKE) --no-print-directory sp-small-floorplan-fixture
 	@mkdir -p $(SP_SMALL_STRAPS_BAD)
 	python3 checks/grid_straps_break.py $(SP_SMALL_FLOW)/final/$(TOP).def $(SP_SMALL_STRAPS_BAD)/$(TOP).def
 	@if python3 checks/grid_straps.py $(SP_SMALL_STRAPS_BAD)/$(TOP).def $(SP_SMALL_STRAP_LEFS) --reference $(SP_SMALL_STRAPS) \
@@ -133,6 +122,25 @@ sp-small-fixtures: $(SP_DESIGN)
 sp-small-spares-fixture-run:
 	$(MAKE) --no-print-directory check-spares-compact-fixture SPARE_DEF=$(SP_SMALL_FLOW)/final/$(TOP).def \
 	    SPARES_STITCHED="$(SP_SMALL_SPARES)" SPARES=$(SP_SMALL_CHECKS)/spares
+
+# the floorplan check on ring 1 at y 676, on the routed layout or, in CI, the
+# placed one
+SP_SMALL_FIXTURE_STAGE ?= final
+.PHONY: sp-small-floorplan-fixture
+sp-small-floorplan-fixture:
+	@mkdir -p $(SP_SMALL_FLOORPLAN_BAD)
+	sed -e '/u_window.u_ring1.u_macro RM_/s/ $(SP_SMALL_RING1_Y) ) / 686500 ) /' $(SP_SMALL_FLOW)/$(SP_SMALL_FIXTURE_STAGE)/$(TOP).def \
+	    > $(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def
+	@grep -q 'u_window.u_ring1.u_macro RM_.* 686500 ) ' $(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def || \
+	    { echo "floorplan fixture: ring 1 was not moved"; exit 1; }
+	@if CHECK_DEF=$(SP_SMALL_FLOORPLAN_BAD)/$(TOP).def $(SP_SMALL_ENV) $(PNR_RUN) checks/floorplan_check.tcl \
+	    > $(SP_SMALL_FLOORPLAN_BAD)/check.log 2>&1; then \
+	    echo "floorplan check passed ring 1 at y 676"; exit 1; fi
+	@grep -q '^FLOORPLAN CHECK FAIL' $(SP_SMALL_FLOORPLAN_BAD)/check.log && \
+	    grep -q '^fail: u_window.u_ring1.u_macro has 17.92 um up to the notch over its pins (at least 59.50)' \
+	    $(SP_SMALL_FLOORPLAN_BAD)/check.log || (tail $(SP_SMALL_FLOORPLAN_BAD)/check.log; exit 1)
+	@grep '^fail:\|^FLOORPLAN' $(SP_SMALL_FLOORPLAN_BAD)/check.log
+	@echo "floorplan check refused ring 1 at y 676, as it should"
 
 # setup and hold of every bank pin, and the read data, on sign-off's extraction
 SP_SMALL_BANK_PINS := $(SP_SMALL)/bank_pins
