@@ -107,3 +107,18 @@ slsc_sp,setup_slack_ns,0.564251
 slsc_sp,synth_cells,32658
 slsc_sp,timed_endpoints,23745
 slsc_sp,wire_length_um,2.32894e+06
+slsc_sp_small,bench_cycles_per_pixel,32
+slsc_sp_small,bench_pixel_latency_cycles,64
+slsc_sp_small,cell_area_um2,616499
+slsc_sp_small,core_area_um2,2.81649e+06
+slsc_sp_small,die_area_um2,2.89565e+06
+slsc_sp_small,excepted_endpoints,14
+slsc_sp_small,exceptions,8
+slsc_sp_small,hold_slack_ns,0.059431
+slsc_sp_small,max_delays_ns,3
+slsc_sp_small,period_ns,7.518
+slsc_sp_small,power_mw,72.7294
+slsc_sp_small,setup_slack_ns,0.429466
+slsc_sp_small,synth_cells,32658
+slsc_sp_small,timed_endpoints,23745
+slsc_sp_small,wire_length_um,2.24357e+06
