@@ -80,8 +80,8 @@ def read_straps(path, margins, macro_grid, lef_paths):
 
 
 # Pitch and offset of each class. Lines made of abutting pieces are left out
-# of the pitch because the grid's channel repair builds its extra straps that
-# way, at places set by the outline and the macros.
+# of the pitch: the grid script adds such extra lines off the pitch beside
+# the memories, at places that the outline and the macros set.
 def signatures(straps):
     lines = defaultdict(list)
     for key, line, span, origin, over in straps:
@@ -186,7 +186,7 @@ def main():
         failures += len(problems)
         if not problems:
             places = ", ".join(microns(line, units) for line, _ in repaired)
-            note = f", channel repair off the pitch at {axis} {places} um" * bool(repaired)
+            note = f", lines of abutting pieces off the pitch at {axis} {places} um" * bool(repaired)
             print(f"pass: {text} pitch {microns(pitch, units)} um offset {microns(offset, units)} um, "
                   f"{entry['count']} straps{note}")
     if failures:

@@ -42,15 +42,24 @@ def hotspot(folder, overflow):
 # routes and the demand in the settings' boxes
 def route_stage(folder):
     path = Path(folder) / "route" / "log.txt"
+    # The router's iterations print their overflow, and its final congestion
+    # report the total that remains.
     overflow = None
+    iterations = None
+    final = False
     for line in path.read_text().splitlines():
         found = re.search(r"Overflow(?: of the first routes)?: (\d+) tracks on (\d+) gcell edges", line)
         if found:
-            overflow = (int(found[1]), int(found[2]))
+            iterations = (int(found[1]), int(found[2]))
+        if "Final congestion report" in line:
+            final = True
+        found = re.match(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", line)
+        if final and found:
+            overflow = int(found[1])
         if "global_route: wall" in line:
             break
-    if overflow is None:
-        sys.exit(f"{path}: no overflow of the first global route")
+    if overflow is None or iterations is None:
+        sys.exit(f"{path}: no overflow or no final congestion report of the first global route")
     timing = {}
     for line in (Path(folder) / "route" / "timing_global.txt").read_text().splitlines()[1:]:
         corner, setup, _, hold, _ = line.split()
@@ -64,7 +73,7 @@ def route_stage(folder):
     for box in ("ring1_strip", "hub"):
         if not any(key[0] == box for key in demand):
             sys.exit(f"{folder}: route/demand.txt has no box {box}")
-    return overflow, timing, demand
+    return (overflow, iterations[0]), timing, demand
 
 
 route = sys.argv[1:2] == ["--route"]
@@ -79,10 +88,10 @@ for folder in folders:
 
 if route:
     print()
-    print(f"{'floorplan':10s} {'overflow':>9s} {'edges':>6s} {'setup_ns':>9s} {'hold_ns':>8s} "
+    print(f"{'floorplan':10s} {'overflow':>9s} {'last_it':>8s} {'setup_ns':>9s} {'hold_ns':>8s} "
           f"{'strip_M3':>9s} {'strip_M5':>9s} {'hub_M2-M5_um':>13s}")
     for folder in folders:
-        (tracks, edges), timing, demand = route_stage(folder)
+        (tracks, last), timing, demand = route_stage(folder)
         hub = sum(demand[("hub", layer)][0] for layer in ("Metal2", "Metal3", "Metal4", "Metal5"))
-        print(f"{Path(folder).name:10s} {tracks:9d} {edges:6d} {timing['slow'][0]:9.3f} {timing['fast'][1]:8.3f} "
+        print(f"{Path(folder).name:10s} {tracks:9d} {last:8d} {timing['slow'][0]:9.3f} {timing['fast'][1]:8.3f} "
               f"{demand[('ring1_strip', 'Metal3')][1]:8.1f}% {demand[('ring1_strip', 'Metal5')][1]:8.1f}% {hub:13.0f}")
