@@ -749,7 +749,7 @@ strips.
        stage's first global route against the area-reduced derivative's
        547 tracks, with timing nearly met; the best is routed; the new
        configuration goes last in ``make signoff``.
-     - The trials table in the same run record (1 and 4 tracks over the
+     - The trials table in the same run record (1 and 0 tracks over the
        adjusted capacity at the route stage, both routed clean); ``make
        signoff`` from a clean checkout (run record Releases, release 1.7).
 

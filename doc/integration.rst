@@ -597,22 +597,22 @@ sees the following changes.
      - Release 1.6 (revision B)
    * - power on the full-rate workload, typical corner, sign-off's reading
      - 82.1 mW
-     - 72.5 mW
+     - 72.6 mW
    * - the same, memories charged cycle by cycle
      - 92.4 mW
-     - 82.8 mW
+     - 82.9 mW
    * - scan chain lengths, chains 0 to 7
      - 35, 692, 692, 692, 692, 692, 692, 688
      - 35, 625, 625, 625, 625, 625, 625, 619, spare flops included
    * - ``core_clk`` insertion, slow / typical / fast (ns)
      - 1.627 to 1.858 / 1.026 to 1.185 / 0.683 to 0.823
-     - 1.577 to 1.775 / 1.006 to 1.152 / 0.679 to 0.802
+     - 1.552 to 1.784 / 0.995 to 1.145 / 0.674 to 0.793
    * - ``reg_clk`` insertion, slow / typical / fast (ns)
      - 1.806 to 1.817 / 1.125 to 1.132 / 0.755 to 0.770
-     - 1.703 to 1.723 / 1.059 to 1.078 / 0.712 to 0.732
+     - 1.616 to 1.629 / 1.011 to 1.015 / 0.679 to 0.688
    * - ``m_pix_tvalid`` clock to output, slow / typical / fast (ns)
      - 2.312 / 1.446 / 0.961
-     - 2.418 / 1.505 / 0.984
+     - 2.415 / 1.504 / 0.983
    * - timing views
      - ``views/sp/`` of release 1.5
      - ``views/sp/``, rebuilt
@@ -622,7 +622,72 @@ sees the following changes.
 
 Its chains are shorter by the lanes' operand and step registers, so a
 tester's patterns are generated afresh. The supply network can be sized
-for the cycle-accurate figure of 82.8 mW, 9.6 mW below release 1.5's.
+for the cycle-accurate figure of 82.9 mW, 9.5 mW below release 1.5's. The
+insertion delays and clock-to-output delay are those of the committed
+views.
+
+Low-power derivative in the smaller outline
+-------------------------------------------
+
+Release 1.7 adds level ``slsc_sp_small``: revision B's RTL, unchanged, in
+the largest L of the same shape within 2,900,000 um2, 9.1% less die than
+release 1.6. Function, registers, ports, protocols, pixels, the pixel rate,
+the latency, the scan chains and the clocks' budgets are revision B's, and
+release 1.0's pins keep their order on each edge. Release 1.6's layout and
+views stay as they are. Against release 1.6 the chip sees the following
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.6 (``slsc_sp``)
+     - Release 1.7 (``slsc_sp_small``)
+   * - die, W x H
+     - 2185.92 x 1457.40 um, 3,185,760 um2
+     - 2084.16 x 1389.36 um, 2,895,649 um2
+   * - notch, upper right
+     - 874.56 x 582.12 um
+     - 833.76 x 555.66 um
+   * - pin positions
+     - ``doc/pin_order_sp.rst``
+     - ``doc/pin_order_sp_small.rst``: west pins 68.04 um lower, pixel
+       pins 101.76 um further west, channel pins on the notch edge within
+       y 835.5 to 1245.5 of the die
+   * - abstract and timing views
+     - ``views/sp/``
+     - ``views/sp_small/``
+   * - supply straps (the chip's join pins)
+     - TopMetal1, 2.2 um on a 75.6 um pitch
+     - the same widths, pitch and offsets from the core's corner, sited by
+       the new outline
+   * - power on the full-rate workload, typical corner, sign-off's reading
+     - 72.6 mW
+     - 72.7 mW
+   * - the same, memories charged cycle by cycle
+     - 82.9 mW
+     - 83.0 mW
+   * - static IR drop at sign-off
+     - 0.106%
+     - 0.101%
+   * - scan chain lengths, chains 0 to 7
+     - 35, 625, 625, 625, 625, 625, 625, 619
+     - unchanged
+   * - ``core_clk`` insertion, slow / typical / fast (ns)
+     - 1.552 to 1.784 / 0.995 to 1.145 / 0.674 to 0.793
+     - 1.662 to 1.806 / 1.056 to 1.169 / 0.719 to 0.812
+   * - ``reg_clk`` insertion, slow / typical / fast (ns)
+     - 1.616 to 1.629 / 1.011 to 1.015 / 0.679 to 0.688
+     - 1.695 to 1.710 / 1.055 to 1.071 / 0.710 to 0.728
+   * - ``m_pix_tvalid`` clock to output, slow / typical / fast (ns)
+     - 2.415 / 1.504 / 0.983
+     - 2.317 / 1.467 / 0.992
+
+The chip's clock balancing moves by the new insertion delays, about
+0.06 ns later on ``core_clk`` and 0.08 ns on ``reg_clk`` at the slow corner.
+The chains keep revision B's lengths, but stitching follows placement, so
+a tester's patterns are generated afresh from the new netlist.
 
 Hand-off views
 --------------

@@ -599,6 +599,238 @@ doc/layout_sp.png``.
      - sign-off ``mutants``, ``coverage``
 
 
+Low-power derivative in the smaller outline
+-------------------------------------------
+
+.. image:: layout_sp_small.png
+   :width: 480
+
+Figures of the low-power derivative in the smaller outline (level
+``slsc_sp_small``) come from sign-off run ``build/sp_small/signoff`` of its
+routed layout (flow and settings of commit 02affef, revision B's RTL,
+configuration ``signoff/slsc_sp_small.toml``), recorded in
+``runs/sp_small_signoff.rst``, and ``signoff run --release`` passes on it
+(``build/release/sp_small``). Its floorplans are in
+``runs/sp_small_floorplans.rst``; the plan is in the specification, section
+Low-power derivative in a smaller outline. The picture is drawn from the
+same layout by ``make doc/layout_sp_small.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - die area, L of a 3:2 box less 40% by 40%
+     - 2,900,000 um2 bounding box
+     - 2,895,649 um2 (2084.16 x 1389.36 um), the largest on the row and
+       site grid
+     - sign-off ``goals``
+   * - power, full-rate workload, typical corner
+     - 86 mW, sign-off's figure and charged cycle by cycle
+     - 72.73 mW; 83.01 mW charged cycle by cycle
+     - sign-off ``power``; ``make sp-small-power-table``
+   * - utilization of the L-shaped core
+     - planned 55% within a point
+     - 55.0%
+     - ``make sp-small-checks``
+   * - setup, slow corner, 5% OCV, 225 ps uncertainty, both modes
+     - 7.518 ns period
+     - slack +0.429 ns, on lane 0's bank write data
+     - sign-off ``slack``; ``make sp-small-bank-pins``
+   * - hold at the fast corner, 50 ps uncertainty
+     - 0 ns, on sign-off's extraction
+     - slack +0.059 ns
+     - sign-off ``slack``
+   * - bank pins, slow / fast corner
+     - 0 ns
+     - ``A_DIN`` setup +0.429 ns, hold +0.148 ns; ``A_WEN`` setup
+       +1.593 ns, hold +0.137 ns
+     - ``make sp-small-bank-pins``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32.000, 64
+     - bench run ``workload``
+   * - pins
+     - release 1.0's edges and order
+     - same order on every edge, positions in ``doc/pin_order_sp_small.rst``
+     - sign-off ``frozen`` (pin order); ``make sp-small-checks``
+   * - ring 1's strip under the notch
+     - at least 59.5 um
+     - 59.92 um, 68 of ring 1's 140 working pins under the notch
+     - ``make sp-small-checks`` (floorplan), in CI on the placed design
+   * - full scan
+     - every flop on a chain
+     - 8 chains of 35, 625 x 6 and 619 flops, spare flops included
+     - ``make sp-small-checks`` (scan shift, floorplan)
+   * - four-state reset
+     - no control output unknown after reset
+     - passes on the RTL, synthesized and routed netlists
+     - ``make sp-small-checks``
+   * - spare gates
+     - about 1% of cells, in revision B's groups
+     - 500 of 39,668 cells (1.26%), 28 groups
+     - ``make sp-small-checks``
+   * - clock trees
+     - reg_clk within 0.15 ns of core_clk
+     - core_clk skew 0.135 ns (slow), register clock 0.008 ns early on
+       average (slow), 0.082 ns early at the port registers
+     - ``make sp-small-checks``; sign-off ``clocks``
+   * - static IR drop per rail
+     - 3%
+     - 0.101% at 72.7 mW
+     - sign-off ``ir``, ``power``
+   * - power grid
+     - the released widths, pitch and offsets
+     - six strap classes as in release 1.6
+     - ``make sp-small-checks`` (``checks/grid_straps.py``)
+   * - routing on Metal1 to Metal5, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+   * - routed netlist equal to revision B's RTL
+     - proved
+     - EQUIVALENT with scan_en at 0
+     - ``make sp-small-checks``; sign-off ``equiv``, ``rtl``
+   * - mutants, coverage
+     - 85% and 70% of the control; 90%
+     - 28 of 30 with 3 proven equivalent, and 20 of 20; 100% lines,
+       98.5% branches
+     - sign-off ``mutants``, ``coverage``
+
+The RTL is revision B's as ``make eco-source`` writes it, so its bench runs,
+locked checkers, mutants and coverage are revision B's, and sign-off ran
+them again on this configuration.
+
+
+Open items
+----------
+
+Every configuration is signed off; what stays open is listed here by
+configuration, with its record.
+
+Open on the released configurations:
+
+- ECO A's rounding took 1.85 to 2.10 ns of the align stage against 1.5 ns
+  planned, leaving 0.57 ns. ECO B needs three flops, not one
+  (``runs/eco_b.rst``).
+- Hold is the thin margin of the 133 MHz revisions (+32 ps).
+- The speed grade's setup margin lies on the lag weight paths (reciprocal
+  to weight multiply). Its utilization is held within a point of the plan,
+  not half a point, because the spares and repair at the shorter period
+  fill the fixed outline further.
+- Case analysis holds ``scan_en`` in both modes of the 133 MHz revisions,
+  so its tree is not timed. On the base it reaches its last sink in 10.5 ns
+  with 0.27 ns of slew margin at the slow corner, within a 40 ns shift
+  (``runs/scan_enable.rst``).
+- Sign-off leaves out the kit's extra and density DRC rules, because they
+  take over an hour on this die. Run once on every released GDS, both
+  derivatives' and ECO D's, they find only density rules (the chip provides
+  fill and TopMetal2) and markers inside the kit's memories
+  (``runs/drc_full.rst``).
+- Two mutants survive sign-off's draw on the base and one on the ECO
+  revision and the speed grade, and ECO C keeps the ECO revision's control
+  mutant. No port can see them, and bound testbench checkers outside
+  sign-off catch both (``make check-assertions``, ``runs/mutants.rst``).
+- No test drives the align stage's saturation at +65535, because the ports
+  cannot reach it (design review, E4).
+- The flow's RC script times Via1 to Via4 at a tenth of the LEF's
+  resistance, so the flows of releases 1.0 and 1.1 read hold up to 44 ps
+  better than sign-off. ECO C's stage and views use the LEF's values, and
+  the stage meets sign-off within 4 ps. Release 1.2's views of the other
+  three configurations read ``core_clk``'s insertion 54 to 102 ps early,
+  and release 1.3 re-extracts them (``runs/views_lef_vias.rst``).
+
+ECO C misses two targets, which stand in ``signoff/pending`` as the
+project's own rows with their figures. No sign-off check fails, so the list
+holds no other row.
+
+- Metal-only change (``eco_c_metal_only``). The lag units' spare groups
+  stand at each unit's mean place, and the nearest spare OR gate stood 114
+  to 528 um from each rounding net. A rounding gate there costs the align
+  stage up to 0.9 ns of its 0.37 to 0.50 ns, so the seven rounding gates
+  are new cells and the base layers change. The specification (section ECO
+  C on the speed grade, Limit of the spares) sets the next spare plan.
+- Reset on the routed netlist (``eco_c_reset_x_routed``). Six scan chains
+  end on a data register without reset, whose value shows at ``scan_out``
+  until it first loads, so the check fails on the routed netlists of
+  release 1.1 and ECO C alike (``runs/eco_c.rst``).
+
+Open on the derivative:
+
+- The setup margin lies on ring 1's read data, and the hold margin at the
+  channel stream's beat registers, just above the flow's hold margin of
+  0.05 ns.
+- Global routing leaves 547 tracks over the router's adjusted capacity
+  along the hub's floor, every such edge with free tracks, and lower layer
+  adjustments did not remove them. Detailed routing ends clean. The
+  floorplan was chosen on routed results as well, because global-route
+  figures move by hundreds of tracks between runs with small changes
+  (``runs/compact_floorplans.rst``).
+- The align stages' valid, first and last flags are placed 68 to 109 um
+  from the nearest spare OR and AND-OR, which stand within 11 um of the
+  stage registers' mean.
+- ``core_clk``'s tree, of buffers of drive 2 and up, is about 0.2 ns longer
+  than the released ones.
+
+Open on the low-power derivative (revision B, release 1.6; run record
+``runs/sp_power_recovery.rst``):
+
+- Closed since release 1.5: charged cycle by cycle the derivative takes
+  82.92 mW, under 86 mW (92.37 mW before), and sign-off reads 72.65 mW
+  (``make sp-power-table``, which now fails above 86 mW on either reading).
+  Hold at sign-off is +0.083 ns, above the flow's 0.05 ns margin.
+- The pair ring saved 2.5 mW of the 4.0 mW estimated: all five entries'
+  data pins follow the adder's sums every cycle, which the Liberty charges
+  whether or not an entry is clocked. Gating each entry's data was not
+  tried.
+- Power recovery after setup repair raised the power by 0.25 mW on this
+  design and is not used.
+- ``A_DIN`` follows the adder between writes (1.9 mW of sign-off's figure);
+  holding it would move writes and was left out (design review, P2).
+- Sign-off's mutant draw leaves two survivors outside the new logic that
+  change no output: lane 2's ``next_active`` stuck at 1, as in release 1.5,
+  and the scheduler's ``sum_valid`` without its reset, which the reset
+  pipeline clears at the first edge of every reset (``runs/mutants.rst``).
+
+Open on ECO D:
+
+- Two nets that gained a load stand at the fanout limit of 8 after the
+  change: the pair buffer's row tag enable and the core reset branch of
+  the pixel unit's stage. A later change that needs either must take
+  another branch.
+- The pair buffer's stage takes its core reset from a branch 231 um away,
+  the nearest with a free load.
+- Two tie-low nets of groups g10 and g11 are left with no load, since every
+  input they held now carries a pixel gate.
+- The ECO D RTL keeps the ECO revision's surviving control mutant. One
+  hand-written mutant of the new logic (the gate reading bit 14 for the
+  sign) passed the first cases and is caught now that the truncation case
+  sends pixels of 0x4000 and more with ``clamp`` set
+  (``runs/mutants.rst``).
+
+Open on the low-power derivative in the smaller outline (release 1.7; run
+records ``runs/sp_small_floorplans.rst`` and ``runs/sp_small_signoff.rst``):
+
+- Revision B's open items hold here too, since the RTL is revision B's:
+  the pair ring's data pins, ``A_DIN`` between writes and the two mutant
+  survivors.
+- Setup is +0.429 ns and hold +0.059 ns at sign-off, against +0.564 ns
+  and +0.083 ns in release 1.6. The worst setup path ends on lane 0's
+  ``A_DIN``, behind 1.39 ns of hold delay cells.
+- Plan 1, with a spine 27 um wider, has 4.5% less wire and was not signed
+  off.
+- The strap check leaves out of the pitch a TopMetal1 line made of
+  abutting pieces, which the grid script adds beside the memories (VDD at
+  x 15.32 and 1226 um), so a moved strap built that way would pass it.
+  Vias and the Metal1 rails are not checked.
+- The floorplan check walks a chain through at most 16 buffers or
+  inverters between two scan flops; it read a real chain of plan 2 as cut
+  at its earlier limit of 8.
+
+
 Own checks
 ----------
 
@@ -649,6 +881,12 @@ netlists. The release rebuilds' output is in ``runs/release.rst``.
    * - power readings
      - sign-off's macro rule reproduced on both derivatives, and the
        cycle-accurate reading
+   * - supply straps
+     - the low-power derivative in the smaller outline against release
+       1.6's widths, pitch and offsets
+   * - strip under the notch
+     - the low-power derivative in the smaller outline, on the placed and
+       routed design
 
 Release rebuilds
 ----------------
@@ -785,16 +1023,24 @@ these (times on eight threads):
        sp-bank-pins`` and ``make sp-power-table``), ``make
        sp-spare-list``, ``make sp-pin-order``, ``make
        check-sp-assertions``
+   * - low-power derivative in the smaller outline
+     - ``make sp-small-layout`` (about a minute), ``make sp-small-trials``
+       (two floorplans to the route stage, with their table)
+     - ``make sp-small-signoff`` (views, sign-off, ``make sp-small-checks``,
+       ``make sp-small-bank-pins`` and ``make sp-small-power-table``),
+       ``make sp-small-pin-order``, ``make ci-flow-sp-small``
 
 ``make handoff`` builds the views of both 133 MHz revisions for the chip
 top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
 handoff-g160``, ``make handoff-g160c``, ``make handoff-compact`` and
-``make handoff-compact_d`` and ``make handoff-sp`` those of the other
+``make handoff-compact_d``, ``make handoff-sp`` and ``make
+handoff-sp_small`` those of the other
 configurations. ``make views`` copies their timing views into
 ``views/``, and ``make views-compare`` compares the committed timing views
 with those of release 1.2 (commit e9ac910). ``make drc-full-base``, ``make
 drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c``, ``make
-drc-full-compact``, ``make drc-full-compact_d`` and ``make drc-full-sp``
+drc-full-compact``, ``make drc-full-compact_d``, ``make drc-full-sp`` and
+``make drc-full-sp_small``
 run the kit's whole DRC
 deck, extra and density rules
 included, outside sign-off. ``python3 model/gen_cases.py`` (with

@@ -2844,6 +2844,8 @@ the notch's 555.66 um edge, from 12 um above its lower end.
      - 1618 to 2048
      - Metal2
 
+Their positions are in :doc:`pin_order_sp_small`.
+
 Power grid, clock tree and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2871,3 +2873,48 @@ clock tree and repair, against the area-reduced derivative's record, the
 nearest in fill (54.4% placed, 547 tracks over the adjusted capacity at
 the route stage, routed with no violation), with the demand in ring 1's
 strip and in the hub, and with timing nearly met. The best plan is routed.
+Plan 2 was routed; the trials are in the run record Floorplans of the
+low-power derivative in the smaller outline.
+
+Results
+~~~~~~~
+
+Sign-off run ``build/sp_small/signoff`` (flow commit 02affef, plan 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (revision B)
+     - Smaller outline
+   * - die bounding box (goal 2,900,000 um2)
+     - 3,185,760 um2
+     - 2,895,649 um2
+   * - utilization of the L core (plan)
+     - 49.9% (50%)
+     - 55.0% (55%)
+   * - setup, slow corner
+     - +0.564 ns
+     - +0.429 ns
+   * - hold, fast corner
+     - +0.083 ns
+     - +0.059 ns
+   * - power, sign-off's reading (goal 86 mW)
+     - 72.65 mW
+     - 72.73 mW
+   * - power, memories charged cycle by cycle (goal 86 mW)
+     - 82.92 mW
+     - 83.01 mW
+   * - static IR drop (limit 3%)
+     - 0.106%
+     - 0.101%
+   * - cycles a pixel, latency
+     - 32, 64
+     - 32, 64
+
+The worst setup path runs, as in release 1.6, into a bank's write data: from
+the common step pipeline (``u_operands.product_step[0]``) through lane 0's
+adder to ``A_DIN[47]`` of its bank, +0.429 ns at the slow corner. The
+bank's clock arrives 0.26 ns before the launching register's, and the pin
+carries 1.39 ns of hold delay cells against the bank's hold time. The power
+rises by 0.08 mW on either reading.

@@ -587,3 +587,30 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 615,200
+   * - :doc:`sp_small_floorplans` (smaller outline, plans 1 and 2, ``build/sp_small/fp1``, ``fp2``)
+     - 02affef
+     - routed both; route stage's first global route judged
+     - +0.542 / +0.511 (flow)
+     - 0
+     - +0.054 / +0.060 (flow)
+     - 1 / 0
+     - 0
+     - 615,835 / 616,499
+   * - :doc:`sp_small_floorplans` (plan 2 trial sign-off, ``build/sp_small/signoff-fp2``)
+     - 02affef
+     - sign-off; fails rebuilt and record alone
+     - +0.429
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 616,499
+   * - :doc:`sp_small_signoff` (smaller outline, ``build/sp_small/signoff``)
+     - 02affef
+     - SIGNOFF PASS, 31 checks; --release PASS, 32 (``build/release/sp_small``)
+     - +0.429
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 616,499
