@@ -141,3 +141,25 @@ All 7424 ``metal1_pin_Offgrid`` markers lie inside the memories' outlines
     markers 7507 in 15 rules, 1 report databases
 
 No marker lies in the block's own cells, wires or vias.
+
+Low-power derivative in the smaller outline
+-------------------------------------------
+
+The smaller outline's GDS (sign-off run ``build/sp_small/signoff``, flow of
+commit 02affef) took 62 minutes with the whole deck on six threads (``make
+drc-full-sp_small``), beside sign-off runs, a CI run and the release
+rebuild. It gives revision B's markers but one ``M3Fil.h`` density window
+fewer: the die has no fill. All 7424 ``metal1_pin_Offgrid`` markers lie
+inside the memories' outlines, read from the report database against the
+nine macro places of the routed DEF.
+
+::
+
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each
+    AFil.g2                                5
+    M1Fil.h, M2Fil.h, M3Fil.h               10, 15, 14
+    M4Fil.h, M5Fil.h                        15, 15
+    metal1_pin_Offgrid                     7424 (all inside the kit's single-port memories)
+    markers 7506 in 15 rules, 1 report databases
+
+No marker lies in the block's own cells, wires or vias.

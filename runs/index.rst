@@ -614,3 +614,12 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 616,499
+   * - :doc:`drc_full` (smaller outline)
+     - 02affef
+     - full DRC deck; 7506 markers, density and off-grid pins inside memories
+     -
+     -
+     -
+     -
+     -
+     -
