@@ -623,3 +623,12 @@ holds the run's RTL and scripts.
      -
      -
      -
+   * - :doc:`release` (release 1.7, clean rebuild of all eight)
+     - 1a658e6
+     - SIGNOFF PASS eight configurations, 104 min 31 s; --release on the smaller outline
+     - +0.429
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 616,499

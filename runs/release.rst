@@ -356,3 +356,65 @@ the layout of commit 785d51e:
 empty HOME passed 18 checks in 13 minutes 40 seconds beside the release
 rebuild; the low-power derivative's floorplan check on its placed and
 routed layout (``ci-flow-sp``) is the new one.
+
+Release 1.7
+-----------
+
+Release 1.7 adds the low-power derivative in the smaller outline (level
+``slsc_sp_small``, ``runs/sp_small_signoff.rst``). Releases 1.0 to 1.4 and
+1.6 are unchanged, and release 1.5's layout stays buildable from its
+commit.
+
+``make signoff`` from a clean clone of commit 1a658e6, with an empty build
+folder, rebuilt the base, the ECO revision, the speed grade, ECO C, the
+area-reduced derivative, ECO D, the low-power derivative and, last, the
+smaller outline to GDS with their hand-off views, signed off all eight and
+ran the project's own checks of each, with the bank pin reports and power
+tables of both low-power layouts, in 104 minutes 31 seconds on this
+machine (15 cores, 48 GiB), with the flow's default of eight threads and,
+beside it, a CI run and the end of the kit's whole DRC deck on the smaller
+outline. Every one of the 26 fixtures failed as it should, the five of the
+smaller outline among them (an output gate on ``scan_en``, two exchanged
+pins, ring 1 at y 676, a moved strap, a ninth load on a tie net with a
+spare flop at a chain's end).
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp_small: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 35 625 625 625 625 625 625 619 (both low-power layouts, and the other six's)
+    RESET X PASS: low-power derivative's routed netlist in the smaller outline (and three other routed netlists)
+    CLOCK CHECK PASS (eight), FLOORPLAN CHECK PASS (eight)
+    GRID STRAPS PASS: 6 strap classes keep the pitch and offset of checks/sp_grid_straps_release_1_6.txt
+    Verdict: EQUIVALENT (nine runs: base, ECO A, both ECOs, speed grade, ECO C, both derivatives, ECO D, smaller outline)
+    POWER TABLE PASS: build/sp_small/power/table.rst (72.73 mW by sign-off, 83.01 mW charged cycle by cycle)
+
+The routed DEFs of all eight are byte for byte those of the working build
+or of release 1.6's commit 0330255, built again in a clean clone for the
+four that the working build did not hold (ECO revision, speed grade, ECO C
+and ECO D): releases 1.0 to 1.4 and 1.6 are unchanged. The smaller
+outline's sign-off figures equal those of ``build/sp_small/signoff``, and
+the rebuilt check passes on all 24 committed timing views. The clone's
+tree is unchanged after the run. The stage scripts that changed since
+release 1.6 (the guides and the router's report kept at the route stage,
+the demand report, both only where a configuration names demand boxes)
+leave the other layouts as they were.
+
+``signoff run signoff/slsc_sp_small.toml --release``
+(``build/release/sp_small``), on the layout of commit 02affef:
+
+::
+
+    SIGNOFF PASS slsc_sp_small: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 1a658e6 with an
+empty HOME passed 19 checks in 14 minutes 49 seconds beside the release
+rebuild; ``ci-flow-sp-small`` (the floorplan check and its ring 1 fixture
+on the placed design, and ``signoff run --early``) is the new one and took
+61 seconds.
