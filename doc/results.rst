@@ -962,6 +962,15 @@ The runs are recorded in ``runs/release.rst``.
        1.0 to 1.4 byte for byte, ``signoff run --release`` passes on the
        low-power derivative's revision B
      - documents, run records
+   * - 1.7
+     - 9eebb1c
+     - 1a658e6
+     - 104 min 31 s
+     - all eight signed off with every own check, beside a CI run and the
+       end of the full DRC deck on the smaller outline, the layouts of
+       releases 1.0 to 1.4 and 1.6 byte for byte, ``signoff run --release``
+       passes on the smaller outline
+     - documents, run records, the tools page
 
 Release 1.0's design, flow and views are those that the rebuild of commit
 1870df9 and the release runs signed off.
