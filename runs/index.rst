@@ -632,3 +632,21 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 616,499
+   * - :doc:`sp_small_floorplans` (revision B's route stage rerun with guides kept, ``build/tmp/sp_revb``)
+     - 02affef
+     - route stage; the same routed DEF, overflow read from the final report
+     - +0.535 (flow)
+     - 0
+     - +0.073 (flow)
+     - 0
+     -
+     - 615,200
+   * - :doc:`sp_small_signoff` (revision B signed off again for the power comparison, ``build/sp/signoff``)
+     - 785d51e
+     - SIGNOFF PASS, 32 checks; breakdown by kind against the smaller outline
+     - +0.564
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 615,200
