@@ -715,3 +715,4 @@ include speed/sp.mk
 include eco/sp_function.mk
 include eco/sp_power.mk
 include speed/sp_small.mk
+include eco/eco_e.mk

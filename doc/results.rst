@@ -849,8 +849,9 @@ netlists. The release rebuilds' output is in ``runs/release.rst``.
    * - four-state reset
      - the RTL and the synthesized netlist of each configuration, and the
        routed netlists of both derivatives and ECO D. It fails on the routed
-       netlists of the other four, because six scan chains end on a data
-       register without reset (``runs/eco_c.rst``).
+       netlists of the other four (``make reset-x-routed``), because six
+       scan chains end on a data register without reset
+       (``runs/eco_c.rst``), and each is listed in ``signoff/pending``.
    * - floorplan and scan targets
      - each routed design
    * - clock trees
