@@ -291,9 +291,9 @@ check-clamp-staging-fixture: eco-source
 # what CI runs, one check at a time
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CHECKS_CI := check-function check-function-eco check-function-eco-c check-function-compact check-function-compact-d \
-             check-function-sp check-cases ci-flow check-scan-shift check-scan-shift-fixture check-reset-x \
-             check-reset-x-fixture check-assertions check-assertions-fixture check-clamp-staging-fixture \
-             check-sp-assertions check-sp-assertions-fixture ci-flow-sp ci-flow-sp-small
+             check-function-sp check-cases ci-flow ci-early-g160 ci-early-compact check-scan-shift check-scan-shift-fixture \
+             check-reset-x check-reset-x-fixture check-assertions check-assertions-fixture check-clamp-staging-fixture \
+             check-sp-assertions check-sp-assertions-fixture ci-flow-sp ci-early-sp ci-flow-sp-small
 
 .PHONY: check check-function check-function-eco check-function-eco-c check-function-compact \
         check-function-compact-d check-cases

@@ -28,6 +28,12 @@ compact-place: $(COMPACT_DESIGN)
 compact-layout: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) layout
 
+# early sign-off on the synthesized netlist
+.PHONY: ci-early-compact
+ci-early-compact: $(COMPACT_DESIGN)
+	$(COMPACT_MAKE) synth
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_FLOW)/synth/$(TOP).v --out $(COMPACT)/signoff-early
+
 # hand-off views, from the routed layout that compact-layout builds
 COMPACT_ENV := GRADE_SETTINGS=$(COMPACT_SETTINGS)
 $(eval $(call handoff_views,compact,$(COMPACT_FLOW)/final,$(COMPACT_ENV),$(COMPACT_SETTINGS)))

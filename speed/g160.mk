@@ -21,6 +21,12 @@ g160-place: $(G160_DESIGN)
 g160-layout: $(G160_DESIGN)
 	$(G160_MAKE) layout
 
+# early sign-off on the synthesized netlist
+.PHONY: ci-early-g160
+ci-early-g160: $(G160_DESIGN)
+	$(G160_MAKE) synth
+	signoff run signoff/$(TOP)_160.toml --early $(G160_FLOW)/synth/$(TOP).v --out $(G160)/signoff-early
+
 # hand-off views, from the routed layout that g160-layout builds
 G160_ENV := CORE_PERIOD_NS=$(G160_PERIOD) GRADE_SETTINGS=flow/settings/g160.tcl
 $(eval $(call handoff_views,g160,$(G160_FLOW)/final,$(G160_ENV),flow/settings/g160.tcl))

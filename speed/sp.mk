@@ -45,6 +45,12 @@ ci-flow-sp: $(SP_DESIGN)
 	$(SP_MAKE) layout
 	$(SP_MAKE) check-floorplan FLOORPLAN_STAGE=final
 
+# early sign-off on the placed design
+.PHONY: ci-early-sp
+ci-early-sp: $(SP_DESIGN)
+	$(SP_MAKE) $(SP_FLOW)/detail/$(TOP).odb
+	signoff run signoff/$(TOP)_sp.toml --early $(SP_FLOW)/detail/$(TOP).def --out $(SP)/signoff-early
+
 # the floorplans judged at global route, one build folder each, and their table
 SP_TRIALS := 1 2 3
 .PHONY: sp-trials
