@@ -22,20 +22,22 @@ def pin_text(index, pin):
     return re.search(rf"\.{pin}\s*\(([^()]*)\)", statements[index])[1]
 
 
-# Moves the second input of chain 0's output gate from test_mode to
-# scan_en, which functional mode also holds low but shift mode does not.
+# Moves the test_mode input of chain 0's output gate to scan_en, which
+# functional mode also holds low but shift mode does not. The gate is the
+# AND that drives scan_out[0] through buffers, whatever its name.
 if args.gate:
-    gate = "scan_out_gate0"
-    if gate not in netlist.cells:
-        raise SystemExit(f"{args.source} has no {gate}")
+    _, _, gate = netlist.source("scan_out[0]")
+    if gate is None or not netlist.cells[gate][0].startswith("sg13g2_and2_"):
+        raise SystemExit(f"{args.source} has no AND gate before scan_out[0]")
     index = netlist.cells[gate][2]
-    if netlist.source(pin_text(index, "B").strip())[0] != "test_mode":
-        raise SystemExit(f"{gate} in {args.source} does not take test_mode on B")
-    statements[index] = re.sub(r"\.B\s*\([^()]*\)", ".B(scan_en)", statements[index])
+    held = [pin for pin in ("A", "B") if netlist.source(pin_text(index, pin).strip())[0] == "test_mode"]
+    if len(held) != 1:
+        raise SystemExit(f"{gate} in {args.source} does not take test_mode on one input")
+    statements[index] = re.sub(rf"\.{held[0]}\s*\([^()]*\)", f".{held[0]}(scan_en)", statements[index])
     with open(target, "w") as out:
         out.write(f"// made by checks/scan_shift_break.py from {args.source}, {gate} on scan_en\n")
         out.write(";".join(statements))
-    print(f"moved {gate}'s B from test_mode to scan_en")
+    print(f"moved {gate}'s {held[0]} from test_mode to scan_en")
     raise SystemExit(0)
 
 # Swaps the scan inputs of the tenth reg_clk flop and the 300th flop of core

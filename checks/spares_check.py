@@ -10,7 +10,8 @@ parser.add_argument("layout", help="routed DEF")
 parser.add_argument("--settings", help="spare settings, flow/settings/spares.tcl or with --stitched spares_compact.tcl")
 parser.add_argument("--lef", action="append", default=[], help="cell LEF, once per file")
 parser.add_argument("--groups", type=int, help="group count, in place of the settings' own")
-parser.add_argument("--used", help="spares that an ECO connected, an instance a line with its function after it")
+parser.add_argument("--used", action="append", default=[],
+                    help="spares that an ECO connected, an instance a line with its function after it; once per ECO")
 parser.add_argument("--stitched", action="store_true",
                     help="spare flops are scan flops on the chains and clock trees, reset by a tie-high cell")
 arguments = parser.parse_args()
@@ -123,17 +124,24 @@ def read_layout(path):
     return components, nets
 
 
-def read_used(path):
+# The lists of successive ECOs are merged, and a spare on two lines is
+# refused, since one ECO must never rewire another's spare.
+def read_used(paths):
     used = {}
-    for line in open(path):
-        words = line.split("#", 1)[0].split(None, 1)
-        if words:
-            used[words[0]] = words[1].strip() if len(words) > 1 else ""
+    for path in paths:
+        for line in open(path):
+            words = line.split("#", 1)[0].split(None, 1)
+            if not words:
+                continue
+            function = words[1].strip() if len(words) > 1 else ""
+            if words[0] in used:
+                fail(f"{words[0]} is listed as used twice, for {used[words[0]] or 'no function'} and {function or 'no function'}")
+            used[words[0]] = function
     return used
 
 
 try:
-    used = read_used(arguments.used) if arguments.used else {}
+    used = read_used(arguments.used)
     settings = read_settings(arguments.settings)
     lefs = arguments.lef or [os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
     masters = read_lef(lefs)

@@ -11,7 +11,9 @@ parser.add_argument("layout", help="routed DEF")
 parser.add_argument("target", help="page to write")
 parser.add_argument("--settings", help="spare settings, flow/settings/spares.tcl or with --stitched spares_compact.tcl")
 parser.add_argument("--lef", action="append", required=True, help="cell LEF, once per file")
-parser.add_argument("--used", help="spares that an ECO connected, an instance a line with its function after it")
+parser.add_argument("--used", action="append", default=[],
+                    help="spares that an ECO connected, an instance a line with its function after it; once per ECO")
+parser.add_argument("--change", action="append", default=[], help="name of each ECO whose list --used gives, in order")
 parser.add_argument("--title", default="Spare cells")
 parser.add_argument("--layout-name", default="area-reduced derivative", help="the layout's name in the page, with --stitched")
 parser.add_argument("--target-name", default="spare-list-compact", help="the make target that writes the page, with --stitched")
@@ -110,12 +112,22 @@ for body in sections["NETS"]:
     connected.update(re.findall(r"\( (\S+) (\S+) \)", head))
 
 # spares that an ECO connected
+# The lists of successive ECOs are merged, and a spare on two lines stops
+# the page, since one ECO must never rewire another's spare.
 used = {}
-if arguments.used:
-    for line in open(arguments.used):
+used_by = {}
+if len(arguments.used) > 1 and len(arguments.change) != len(arguments.used):
+    stop("several --used lists need a --change name each")
+for index, path in enumerate(arguments.used):
+    for line in open(path):
         words = line.split("#", 1)[0].split(None, 1)
-        if words:
-            used[words[0]] = words[1].strip() if len(words) > 1 else ""
+        if not words:
+            continue
+        if words[0] in used:
+            stop(f"{words[0]} is listed as used twice")
+        used[words[0]] = words[1].strip() if len(words) > 1 else ""
+        if len(arguments.used) > 1:
+            used_by[words[0]] = arguments.change[index]
 
 # spares by group
 groups = {}
@@ -375,6 +387,7 @@ coordinates with the origin at the lower left corner of the die.
 # those left for the next one.
 if arguments.used:
     rows = sorted((f"g{group}", member[0], f"``{member[6]}``", f"``{member[1]}``", used[member[6]])
+                  + ((used_by[member[6]],) if used_by else ())
                   for group, members in groups.items() for member in members if member[6] in used)
     left_by_kind = [(kind, f"``{master}``", placed, sum(1 for row in rows if row[1] == kind),
                      sum(1 for members in groups.values() for member in members if member[0] == kind and member[6] not in used))
@@ -387,6 +400,12 @@ if arguments.used:
                 f"area-reduced derivative of ``slsc``, and {spares - len(rows)} are left. A used spare keeps its "
                 "master and place, and a used spare flop its clock and its place on its scan chain. A spare "
                 "that is left keeps its inputs tied and its output open, or, for a flop, on its chain.")
+    elif used_by:
+        counts = " and ".join(f"{sum(1 for name in used_by if used_by[name] == change)} by {change}"
+                              for change in arguments.change)
+        text = (f"The changes connect {len(rows)} of the {spares} spare cells in the routed layout of the "
+                f"160 MHz speed grade of ``slsc``, {counts}, and {spares - len(rows)} are left. A used spare keeps "
+                "its master and place, and a spare that is left keeps its inputs tied low and its output open.")
     else:
         text = (f"The change connects {len(rows)} of the {spares} spare cells in the routed layout of the "
                 f"160 MHz speed grade of ``slsc``, and {spares - len(rows)} are left. A used spare keeps its master "
@@ -402,7 +421,7 @@ if arguments.used:
 Used spares
 -----------
 
-{table(("Group", "Kind", "Spare", "Master", "Function"), rows) if rows else "No spare is used."}
+{table(("Group", "Kind", "Spare", "Master", "Function") + (("Change",) if used_by else ()), rows) if rows else "No spare is used."}
 
 Spares left by kind
 -------------------
