@@ -766,3 +766,94 @@ the new level's straps to the released widths, pitch and offsets
 (``checks/grid_straps.py``), and refuses a strap moved by 1 um; the
 integration notes give the clocks' insertion delays and the clock-to-output
 delay of ``m_pix_tvalid``.
+
+Scan output ECO plan
+--------------------
+
+The plan for ECO E (each ``scan_out`` driven by the AND of its chain's last
+flop and ``test_mode``, on ECO C's layout from its spares in the metal
+layers alone, and on the ECO revision from new cells) was reviewed from the
+requirements, the ECO C and ECO D configurations, stages, spare scripts and
+pages, the scan stitch and its settings, the constraints, the reset
+synchronizers, the scan shift, floorplan and spare checks, the pin page and
+the committed views. The spare groups were ranked by distance to the scan
+output pins (g12 251 to 305 um, g33 269 to 324, g32 318 to 372, g06 537 to
+592, g16 663 to 717, g13 665 to 720).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The ECO scripts' spare query lists every spare by name, used or
+       not, and ECO E is the first change to start from a layout with used
+       spares (16 by ECO C). The third nearest AND gate to the pins is
+       ``spare_g32_and0``, ECO C's ``u_reg_if.truncate_next``, and
+       rewiring it would leave the truncate bit's input undriven. The mask,
+       scan shift and reset checks would pass, and the spare check and
+       page read the used list into a map, so only sign-off's equivalence
+       would see it, after a full route.
+     - The stage's pool holds only spares whose every input is on their
+       group's tie net and whose output is open, and the stage stops when
+       it is given another; the spare check and page merge ECO C's and
+       ECO E's lists and refuse a name listed twice.
+     - ``make g160e-fixtures``: the stage offered ``spare_g32_and0`` for
+       chain 0 stops ("not a free spare"), and the spare check refuses
+       ``spare_g32_and0`` listed for both changes; the spare check on the
+       merged lists in ``make g160e-checks``.
+   * - G2
+     - serious
+     - The scan shift and floorplan checks accept only an ``and2`` at a
+       scan output. A mux2 stops the chain walk and a NAND with an inverter
+       is refused as inverting. A choice by distance over all kinds would
+       pick muxes for most chains, and both checks would fail.
+     - The gates are ``and2`` spares, chosen by distance to each chain's
+       last flop and twice to its port; the specification gives each
+       gate's place, wire, load, slew and shift slack.
+     - Scan shift and floorplan checks on both routed ECO E netlists
+       (``make eco-e-checks``, ``make g160e-checks``).
+   * - G3
+     - serious
+     - Gating only the six chains that end on an unreset register leaves
+       live clock arcs on the other two ports (ECO C's slow view:
+       ``reg_clk`` to ``scan_out[0]`` 3.00 ns, ``core_clk`` to
+       ``scan_out[1..7]`` 3.08 to 4.12 ns), so "``scan_out`` reads 0
+       whenever ``test_mode`` is low" would be false for two ports, and a
+       later change that ends one of them on an unreset flop would bring
+       the unknown back.
+     - All eight ports are gated, one rule as in the derivatives.
+     - The four-state reset check on both routed netlists, with the
+       starting netlists refused; the interface page and the rebuilt views.
+   * - G4
+     - serious
+     - Gate inputs on the ``test_mode`` port's own net would add logic
+       loads at a port, and its net already drives both reset
+       synchronizers' muxes, so eight more loads would pass the kit's
+       fanout of 8.
+     - The gates take ``test_mode`` from buffers (a new ``sg13g2_buf_2`` on
+       the ECO revision; spare buffers and inverter pairs in a tree on ECO
+       C, since one ``sg13g2_buf_2`` cannot reach the gates' 1 mm spread
+       within the slew limit), no delay cell in the branch; the
+       specification lists every net that gains a load with its fanout.
+     - Sign-off's electrical checks; the floorplan check's chain walk; the
+       stage's fanout check.
+
+On these layouts the ``test_mode`` port has no port buffer: its net drives
+the synchronizers' cells directly, and sign-off's port rule passes because
+``test_mode`` is constant in both modes. The port net therefore gains
+buffer inputs only (one on the ECO revision, two on ECO C). Lesser points
+taken: the scan shift check is given the stitch log and ECO C's chain list,
+or it stops at ECO C's spare flop and expects lengths 31, 600 and so on; the
+fixture for a gate on ``scan_en`` finds the gate by structure, since the
+change's gates keep no stitch name; neither equivalence compares
+``scan_out``, so the structural checks hold the gates; the stage reads the
+functional constraints, in which ``test_mode`` at 0 makes every gated path
+constant, so shift mode is timed as well; releases 1.0 to 1.4, 1.6 and 1.7
+are compared byte for byte, and release 1.5 stays buildable from its
+commit.

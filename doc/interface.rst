@@ -132,7 +132,9 @@ All ports are single-ended, active high unless the name ends in ``_n``.
      - scan_clk
      - west
      - Scan chain outputs. Driven low in the RTL; the chains are stitched in
-       the layout.
+       the layout. On the derivatives and after ECO E each output is the AND
+       of its chain and ``test_mode``, so it reads 0 whenever ``test_mode``
+       is low and follows its chain when ``test_mode`` is high.
 
 Registers
 ---------
@@ -250,6 +252,18 @@ and reserved bits ignore writes, so software that wrote 1 there (a write of
 earlier revisions but sets ``clamp`` in ECO D. Such software must write 0 to
 bit 5 to keep the ECO C revision's pixels. ``truncate``, ``max_lag``, STATUS
 and every other field keep their meaning.
+
+Scan test
+---------
+
+The tester raises ``test_mode`` before a test and holds it high throughout,
+which bypasses the reset synchronizers, and keeps both resets released. It
+shifts with ``scan_en`` high on ``scan_clk``, applied at ``core_clk`` and
+``reg_clk``, and captures with one clock while ``scan_en`` is low and
+``test_mode`` stays high. The gate of ECO E and of the derivatives is open
+in both phases, so the shift protocol and the chain lengths are those of
+the ungated layouts. In functional operation ``test_mode`` is tied low, and
+every ``scan_out`` reads 0 from reset on.
 
 Channel stream
 --------------

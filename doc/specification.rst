@@ -2918,3 +2918,212 @@ adder to ``A_DIN[47]`` of its bank, +0.429 ns at the slow corner. The
 bank's clock arrives 0.26 ns before the launching register's, and the pin
 carries 1.39 ns of hold delay cells against the bank's hold time. The power
 rises by 0.08 mW on either reading.
+
+ECO E, scan outputs held low outside test
+-----------------------------------------
+
+The derivatives' scan stitch drives each ``scan_out`` port through an AND
+of its chain's last flop with ``test_mode``, so a scan output reads 0
+whenever ``test_mode`` is low. The base, the ECO revision, the speed grade
+and ECO C were stitched without that gate. Six of their eight chains end on
+a data register without reset, whose unknown value shows at ``scan_out``
+for 72 samples after reset, and the four-state reset check fails on their
+routed netlists. ECO E brings the gate to the latest stepping of both
+lines, as a late change of a shipped layout:
+
+- on the ECO revision (release 1.0), which has no spare cells, from new
+  cells placed in fill (signoff configuration ``slsc_eco_e``);
+- on ECO C (release 1.2), from the speed grade's spare cells in Metal1 to
+  Metal5 and Via1 to Via4 alone (``slsc_160e``).
+
+The base, the speed grade and ECO C ship as they are. The RTL of each line
+is unchanged, since it ties ``scan_out`` low and the gate belongs to scan
+insertion. Pins, pin order, outline, placement, clock tree and power grid
+are frozen, and the core periods stay 7.518 ns and 6.25 ns.
+
+Change
+~~~~~~
+
+Every one of the eight scan outputs is gated, also the two whose chains end
+on a register with reset, so that one rule holds for each port and a later
+change that ends a chain elsewhere brings no unknown back. On each layout
+the port buffer of ``scan_out[i]`` takes its chain's last net, which may
+also feed logic. The ECO inserts an ``sg13g2_and2_1`` between that net and
+the port buffer: input A takes the chain's net, input B takes
+``test_mode``, and the port buffer's input moves to the gate's output. The
+chain's net keeps its other loads and its load count.
+
+``test_mode`` is constant in both modes: case analysis holds it at 0 in
+``func`` and at 1 in ``shift``. Functional timing therefore sees a
+constant ``scan_out``, and the change is timed in shift mode (shift SDC,
+``scan_en`` timed on the speed grade), where each gated path runs from the
+chain's last flop to ``scan_out`` against the 40 ns scan clock with 8 ns of
+output budget.
+
+On these layouts the ``test_mode`` port has no port buffer. Its net drives
+the two reset synchronizers' muxes (an ``sg13g2_mux2``, an ``sg13g2_inv_1``
+and an ``sg13g2_a22oi_1``) and an antenna diode. Sign-off's port rule asks
+a buffer at each port that switches, and ``test_mode`` does not switch in
+either mode. The gates never take the port's net. They take ``test_mode``
+from buffers whose inputs are on it, so the port net gains only buffer
+inputs. Delay cells are not used in that branch, because the floorplan
+check traces ``test_mode`` through buffers and inverters alone.
+
+The scan shift check and the floorplan check accept only an ``and2`` at a
+scan output, with its other input traced to ``test_mode`` through buffers
+and an even count of inverters. Equivalence removes ``scan_out`` from both
+sides, so these two structural checks, the four-state reset check and a
+fixture that moves one gate's ``test_mode`` input to ``scan_en`` hold the
+gates.
+
+ECO revision: new cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight gates and one ``sg13g2_buf_2`` that feeds their B inputs are new
+cells, each placed in the nearest run of fill beside the port buffers at
+the west edge (x 13.7 um, y 954 to 1007 um), with no other cell moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Net that gains a load
+     - Loads before
+     - Loads after
+   * - ``test_mode`` (port net, antenna diode aside)
+     - 3
+     - 4
+   * - ``test_mode_scan`` (new, from the branch buffer)
+     - none
+     - 8 (the limit is 8)
+   * - each chain's last net
+     - port buffer and 1 to 3 logic loads
+     - the same count, the gate in place of the port buffer
+
+Each gate drives only its port buffer beside it (3 fF, 0.05 to 0.07 ns of
+slew at the slow corner), and the branch net is 59.9 um long.
+
+ECO C: spares
+~~~~~~~~~~~~~
+
+A spare is free only when every input is on its own group's tie net and its
+output is open. The stage builds its pool from free spares alone and stops
+when a chosen cell breaks that rule, so ECO C's 16 spares can never be
+rewired. ECO C's page leaves 35 free ``sg13g2_and2_1``, 33 free
+``sg13g2_buf_2`` and 72 free ``sg13g2_inv_1``.
+
+Each chain weighs a free AND gate by its distance from the chain's last
+flop plus twice its distance to the port buffer, and the assignment with
+the least total weight is taken, one gate per chain. A gate on the chain's
+way to the port adds no chain wire, and the doubled port distance keeps the
+gates near the west edge, where both the gate's output and ``test_mode``
+run. The spare groups lie on a grid of about 415 um, so the gates span
+about 1 mm by 1.2 mm.
+
+An ``sg13g2_and2_1`` drives about 0.09 pF within the slew limit (0.595 ns
+at the slow corner), so a gate farther than 700 um from its port buffer
+drives it through the nearest free ``sg13g2_buf_2``. An ``sg13g2_buf_2``
+reaches about 900 um of wire within the same limit, so one buffer cannot
+feed all eight gates. Each gate takes ``test_mode`` from a node beside it,
+its group's free ``sg13g2_buf_2`` or else its group's two free inverters in
+series, and the nodes are joined in a spanning tree from the ``test_mode``
+pin, each node to the nearest one already joined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 14 12 12 12 12 12
+
+   * - Chain
+     - Gate
+     - Place (um)
+     - Chain net (um)
+     - Output net (um)
+     - Output buffer
+     - Load at output (pF)
+     - Slew (ns)
+   * - 0
+     - ``spare_g33_and0``
+     - 11, 1257
+     - 305
+     - 303
+     - none
+     - 0.032
+     - 0.212
+   * - 1
+     - ``spare_g00_and0``
+     - 203, 217
+     - 965
+     - 950
+     - ``spare_g00_buf0``
+     - 0.116
+     - 0.377
+   * - 2
+     - ``spare_g06_and0``
+     - 203, 633
+     - 1941
+     - 536
+     - none
+     - 0.055
+     - 0.360
+   * - 3
+     - ``spare_g07_and0``
+     - 618, 633
+     - 1265
+     - 965
+     - ``spare_g07_buf0``
+     - 0.122
+     - 0.393
+   * - 4
+     - ``spare_g12_and0``
+     - 203, 1045
+     - 1545
+     - 253
+     - none
+     - 0.026
+     - 0.181
+   * - 5
+     - ``spare_g13_and0``
+     - 618, 1045
+     - 1451
+     - 661
+     - none
+     - 0.067
+     - 0.433
+   * - 6
+     - ``spare_g14_and0``
+     - 1033, 1045
+     - 682
+     - 1084
+     - ``spare_g14_buf0``
+     - 0.126
+     - 0.406
+   * - 7
+     - ``spare_g16_and0``
+     - 203, 1457
+     - 529
+     - 642
+     - none
+     - 0.061
+     - 0.394
+
+Load and slew are those of the net into the port buffer, at the slow
+corner in shift mode. Where a gate drives an output buffer, the gate's own
+net is under 16 um long.
+
+The ``test_mode`` tree uses four buffers (g12 and g33 on the port net, g16
+behind g33, g06 behind g12) and four inverter pairs (g13 behind g12, g07
+and g00 behind g06, g14 behind g13). Its worst slew is 0.511 ns at the
+slow corner, at ``spare_g12_buf0`` with 0.160 pF, read with the case
+analysis lifted. The nets that gain loads are the ``test_mode`` port net
+(3 loads to 5, antenna diode aside) and the node nets, new, with 1 to 3
+loads each. The change uses 8 AND gates, 7 buffers and 8 inverters, 23
+spares, and leaves 465 of the grade's 504.
+
+Timing
+~~~~~~
+
+Functional timing is unchanged on both lines, since ``test_mode`` is 0 and
+the gated paths are constant. In shift mode each scan output keeps more
+than 28 ns of setup slack and at least 0.289 ns of hold slack at the fast
+corner. The stage reports shift mode beside the functional corners
+(``make eco-e-shift``, ``make g160e-shift``).
