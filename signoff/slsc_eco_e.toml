@@ -1,0 +1,132 @@
+include = "signoff/slsc.limits.toml"
+design = "build/eco/source/ab/design.json"
+
+# both functional clocks come from one generator, phase-locked at the ports
+related_clocks = [["core_clk", "reg_clk"]]
+
+# ECO E (scan outputs held low outside test) on the ECO revision's routed
+# layout; synth is the ECO revision's RTL synthesized as for its revision,
+# against which equiv proves the changed layout
+[files]
+synth = "build/eco/flow/synth/slsc.v"
+def = "build/eco_e/eco/slsc.def"
+gds = "build/eco_e/eco/slsc.gds"
+
+# ECO E starts from the ECO revision's routed layout, which has no spare
+# cells, so its gates and their buffer are new cells placed in fill. The
+# pins, pin order, outline, cell placement and clock tree stay as they are,
+# and TopMetal1 carries only the power grid.
+[frozen]
+start = "build/eco/flow/ab/slsc.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "ECO E is a late change of the shipped ECO revision: eight scan output gates and their test_mode buffer go into fill beside the scan ports"
+
+# at most 300 cells added, removed, resized or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 300
+
+[power]
+workload = "test=workload,cases=eco"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports keep a core_clk budget in functional mode, and all ports are
+# on the tester's clock in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "s_chan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "m_pix_*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after placement, and ECO E gates each scan output with test_mode; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
+
+# The AXI4-Lite bus is 32 bits wide and its responses two bits, but the
+# registers hold nine bits and a response is OKAY or SLVERR.
+[[allow]]
+what = "constant_output"
+names = [
+    "s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rdata[9]",
+    "s_axil_rdata[10]", "s_axil_rdata[11]", "s_axil_rdata[12]",
+    "s_axil_rdata[13]", "s_axil_rdata[14]", "s_axil_rdata[15]",
+    "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[18]",
+    "s_axil_rdata[19]", "s_axil_rdata[20]", "s_axil_rdata[21]",
+    "s_axil_rdata[22]", "s_axil_rdata[23]", "s_axil_rdata[24]",
+    "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]",
+    "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[30]",
+    "s_axil_rdata[31]"
+]
+reason = "reserved read data bits read 0 and the low response bit is 0 for OKAY and SLVERR alike"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]",
+    "s_axil_araddr[1]", "s_axil_wdata[9]", "s_axil_wdata[10]",
+    "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]",
+    "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]",
+    "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+    "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+    "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+    "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+    "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+    "s_axil_wstrb[2]", "s_axil_wstrb[3]"
+]
+reason = "address bits 1:0 are not decoded, and write data bits 31:9 and their strobes fall on reserved bits"
+
+# timing views for the chip, committed by make views
+[[rebuilt]]
+committed = "views/eco_e/slsc_*.lib"
+built = "build/handoff/eco_e/slsc_*.lib"
