@@ -384,7 +384,7 @@ $(eval $(call handoff_views,eco,$(HANDOFF_SOURCE_eco)))
 
 handoff: handoff-base handoff-eco
 
-views: $(foreach revision,base eco g160 g160c compact compact_d sp sp_small,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
+views: $(foreach revision,base eco g160 g160c compact compact_d sp sp_small eco_e g160e,$(foreach corner,$(HANDOFF_CORNERS),views/$(revision)/$(TOP)_$(corner).lib))
 
 # committed timing views of a git revision against those in the tree, by
 # clock insertion and worst port arc
@@ -469,6 +469,8 @@ signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
 	$(MAKE) --no-print-directory compact-d-signoff
 	$(MAKE) --no-print-directory sp-signoff
 	$(MAKE) --no-print-directory sp-small-signoff
+	$(MAKE) --no-print-directory eco-e-signoff
+	$(MAKE) --no-print-directory g160e-signoff
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
