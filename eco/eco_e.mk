@@ -212,3 +212,11 @@ g160e-signoff: g160c-synth
 # the kit's whole DRC deck on each line's GDS
 $(eval $(call drc_full,eco_e,$(ECO_E_ECO)/$(TOP).gds))
 $(eval $(call drc_full,g160e,$(G160E_ECO)/$(TOP).gds))
+
+# maps of each line's change, committed
+$(eval $(call content_stamp,$(ECO_E)/map.md5,flow/eco_e_map.py $(ECO_E_ECO)/$(TOP).odb))
+doc/layout_eco_e.png: $(ECO_E)/map.md5
+	$(PYTHON_EXE) flow/eco_e_map.py $(ECO_E_ECO)/$(TOP).def $@ --new '(scan_out_held\d+|test_mode_scan)_cell'
+$(eval $(call content_stamp,$(G160E)/map.md5,flow/eco_e_map.py $(G160E_ECO)/$(TOP).odb))
+doc/layout_g160e.png: $(G160E)/map.md5
+	$(PYTHON_EXE) flow/eco_e_map.py $(G160E_ECO)/$(TOP).def $@ --used $(G160E_ECO)/used.txt
