@@ -45,6 +45,22 @@ slsc_160c,setup_slack_ns,0.1225
 slsc_160c,synth_cells,38574
 slsc_160c,timed_endpoints,22982
 slsc_160c,wire_length_um,3.54938e+06
+slsc_160e,bench_cycles_per_pixel,32
+slsc_160e,bench_pixel_latency_cycles,64
+slsc_160e,cell_area_um2,671695
+slsc_160e,core_area_um2,4.10253e+06
+slsc_160e,die_area_um2,4.19794e+06
+slsc_160e,eco_cells_changed,0
+slsc_160e,excepted_endpoints,14
+slsc_160e,exceptions,8
+slsc_160e,hold_slack_ns,0.073762
+slsc_160e,max_delays_ns,3
+slsc_160e,period_ns,6.25
+slsc_160e,power_mw,115.986
+slsc_160e,setup_slack_ns,0.122498
+slsc_160e,synth_cells,38574
+slsc_160e,timed_endpoints,22974
+slsc_160e,wire_length_um,3.55393e+06
 slsc_compact,bench_cycles_per_pixel,32
 slsc_compact,bench_pixel_latency_cycles,64
 slsc_compact,cell_area_um2,658834
@@ -92,6 +108,22 @@ slsc_eco,setup_slack_ns,0.618697
 slsc_eco,synth_cells,38416
 slsc_eco,timed_endpoints,18680
 slsc_eco,wire_length_um,3.70643e+06
+slsc_eco_e,bench_cycles_per_pixel,32
+slsc_eco_e,bench_pixel_latency_cycles,64
+slsc_eco_e,cell_area_um2,658070
+slsc_eco_e,core_area_um2,4.10253e+06
+slsc_eco_e,die_area_um2,4.19794e+06
+slsc_eco_e,eco_cells_changed,9
+slsc_eco_e,excepted_endpoints,14
+slsc_eco_e,exceptions,9
+slsc_eco_e,hold_slack_ns,0.031343
+slsc_eco_e,max_delays_ns,3
+slsc_eco_e,period_ns,7.518
+slsc_eco_e,power_mw,95.2233
+slsc_eco_e,setup_slack_ns,0.618688
+slsc_eco_e,synth_cells,38416
+slsc_eco_e,timed_endpoints,18672
+slsc_eco_e,wire_length_um,3.70663e+06
 slsc_sp,bench_cycles_per_pixel,32
 slsc_sp,bench_pixel_latency_cycles,64
 slsc_sp,cell_area_um2,615200
