@@ -156,9 +156,10 @@ about equal length. Shift uses one 40 ns test clock on both clock ports with
 In the base, the ECO revision, the speed grade and ECO C, each
 ``scan_out[k]`` is driven by its chain's last register. Six chains end on a
 data register without reset, so those outputs are unknown from reset until
-that register first loads a known value (``make g160c-reset-x-routed``
-shows it on ECO C). The chip should not sample ``scan_out`` outside test. The derivative holds every
-``scan_out`` low while ``test_mode`` is 0 (section Area-reduced derivative).
+that register first loads a known value (``make reset-x-routed`` shows it
+on all four). The chip should not sample ``scan_out`` outside test on
+those layouts. The derivatives and ECO E hold every ``scan_out`` low while
+``test_mode`` is 0 (sections Area-reduced derivative and ECO E).
 
 Revisions
 ---------
@@ -978,3 +979,59 @@ interface move by 13 ps at most.
      - 4.045 to 4.118 (+0.073)
      - 2.453 to 2.525 (+0.072)
      - 1.541 to 1.619 (+0.078)
+
+ECO E
+-----
+
+ECO E gates each ``scan_out[k]`` with ``test_mode`` on the ECO revision
+(configuration ``slsc_eco_e``, against release 1.0) and on ECO C
+(``slsc_160e``, against release 1.2). Function, pins, pin order, outline,
+clock trees, power grid and port budgets are those of the starting
+releases, and ECO C's line changes only the masks of Metal1 to Metal5 and
+Via1 to Via4. The ECO revision's line adds nine cells in fill and changes
+every mask.
+
+In functional operation (``test_mode`` at 0) every scan output reads 0
+from reset on. The timing views (sign-off runs ``build/eco_e/signoff`` and
+``build/g160e/signoff``) mark each ``scan_out`` pin as the constant 0 and
+give it no timing arc. The released views give it a clock-to-output arc
+from ``reg_clk`` (chain 0) or ``core_clk`` (chains 1 to 7), 2.88 to 3.41 ns
+on the ECO revision and 2.95 to 4.13 ns on ECO C at the slow corner with
+the smallest load, which the chip's timing no longer sees. In test (``test_mode`` at
+1) the outputs follow their chains, with the shift protocol and chain
+lengths of the starting releases, and each keeps more than 28 ns of setup
+slack and 0.289 ns of hold slack against the 40 ns scan clock and its 8 ns
+output budget.
+
+Against the committed views of releases 1.0 and 1.2, every other figure of
+the views compare tool (clock insertion and the worst arc of each port
+group, at three corners) moves by at most 24 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, slow corner
+     - ECO revision to ECO E
+     - ECO C to ECO E
+   * - ``core_clk`` insertion, max (ns)
+     - 1.900 to 1.898
+     - 2.055 to 2.058
+   * - ``reg_clk`` insertion, min (ns)
+     - 1.782, unchanged
+     - 2.018 to 2.024
+   * - ``s_axil_*`` clock to output (ns)
+     - 3.782, unchanged
+     - 3.594 to 3.618
+   * - ``scan_in`` setup (ns)
+     - -0.273, unchanged
+     - -0.255 to -0.252
+   * - ``scan_out`` clock to output (ns)
+     - 2.88 to 3.41, removed
+     - 2.95 to 4.13, removed
+
+On ECO C the new wires along the west edge run beside the register block,
+whose ``reg_clk`` leaves and AXI4-Lite outputs gain up to 6 ps and 24 ps
+from their coupling. Power is 95.22 mW and 115.99 mW, within 5 uW of the
+starting releases, and the static IR drop stays at 0.12% and 0.11%.
+

@@ -705,6 +705,130 @@ locked checkers, mutants and coverage are revision B's, and sign-off ran
 them again on this configuration.
 
 
+ECO E, scan outputs held low outside test
+-----------------------------------------
+
+.. image:: layout_g160e.png
+   :width: 480
+
+Figures of ECO E come from sign-off runs ``build/eco_e/signoff`` (ECO
+revision, configuration ``signoff/slsc_eco_e.toml``) and
+``build/g160e/signoff`` (ECO C, ``signoff/slsc_160e.toml``) of the changed
+layouts, ECO stage of commit 090de20, recorded in ``runs/eco_e.rst``, and
+``signoff run --release`` passes on both (``build/release/eco_e``,
+``build/release/g160e``). The plan is in the specification, section ECO E,
+scan outputs held low outside test. The picture (``make
+doc/layout_g160e.png``) marks ECO C's line: the spares of the change in
+red, the spares left in grey, and each changed net as lines from its first
+pin. ``doc/layout_eco_e.png`` is the same map of the ECO revision's line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 20 20 16
+
+   * - Target
+     - Limit
+     - ECO revision's line
+     - ECO C's line
+     - Source
+   * - scan_out after reset
+     - no output unknown
+     - every ``scan_out`` held low by ``test_mode``; the check passes, and
+       still refuses release 1.0's netlist
+     - the same, against release 1.2's netlist
+     - ``make eco-e-checks``, ``make g160e-checks``
+   * - cells changed
+     - at most 300; none on ECO C's line
+     - 9 added (8 ``sg13g2_and2_1``, 1 ``sg13g2_buf_2``), none removed,
+       resized or moved
+     - 0, 0, 0 and 0
+     - sign-off ``goals``; ``make eco-e-masks``, ``make g160e-masks``
+   * - mask layers
+     - Metal1 to Metal5 and Via1 to Via4 on ECO C's line
+     - every layer (new cells)
+     - Metal1 to Metal5 and Via1 to Via4 differ from release 1.2's GDS,
+       every other layer is unchanged
+     - ``make g160e-masks``
+   * - pins, pin order, outline, placement, clock tree, TopMetal1, TopVia1
+     - the starting release's
+     - unchanged; pin order as release 1.0's page
+     - unchanged; pin order as release 1.0's page
+     - sign-off ``frozen``; ``checks/pin_order.py``
+   * - power grid
+     - unchanged
+     - 58,638 shapes of the two supply nets unchanged
+     - 58,638 shapes unchanged
+     - ``checks/grid_unchanged.py``
+   * - setup, slow corner, both modes
+     - at least 0 ns, within 5 ps of the start
+     - +0.6187 ns (start +0.6187)
+     - +0.1225 ns (start +0.1225)
+     - sign-off ``slack``
+   * - hold, fast corner
+     - at least 0 ns, within 5 ps of the start
+     - +0.0313 ns (start +0.0315)
+     - +0.0738 ns (start +0.0738)
+     - sign-off ``slack``
+   * - scan outputs in shift mode
+     - at least 0 ns
+     - setup +29.81 ns, hold +0.289 ns or more
+     - setup +28.86 ns, hold +0.335 ns or more
+     - ``make eco-e-shift``, ``make g160e-shift``
+   * - pixel rate, latency
+     - 32 cycles, 64 cycles
+     - 32, 64
+     - 32, 64
+     - bench run ``workload``
+   * - scan chains
+     - the starting lengths
+     - 31, 600 x 3, 601 x 2, 600, 598
+     - 32, 600, 600, 601, 600, 600, 601, 600
+     - scan shift and floorplan checks
+   * - gate on ``scan_en`` in place of ``test_mode``
+     - refused
+     - refused by the scan shift check, the gate found by structure
+     - refused
+     - fixtures in ``make eco-e-checks``, ``make g160e-fixtures``
+   * - spares
+     - free spares only; none listed twice
+     - none placed
+     - 23 used (8 AND, 7 buffers, 8 inverters), 465 of 504 left; ECO C's
+       ``spare_g32_and0`` refused by the stage
+     - ``make g160e-checks``, ``make g160e-fixtures``;
+       ``doc/spare_cells_eco_e.rst``
+   * - clock trees
+     - reg_clk within 0.15 ns of core_clk
+     - +0.081 / -0.049 ns slow / fast; core_clk skew 0.222 / 0.141 ns
+     - +0.056 / -0.059 ns; core_clk skew 0.146 / 0.140 ns
+     - clock check
+   * - utilization (plan)
+     - as the start
+     - 44.13% (44%)
+     - 44.53% (44%)
+     - floorplan check
+   * - routed netlist equal to the RTL
+     - proved
+     - EQUIVALENT against the ECO revision's RTL, ``scan_out`` removed on
+       both sides
+     - EQUIVALENT against ECO C's RTL
+     - ``make eco-e-equiv``, ``make g160e-equiv``; sign-off ``equiv``,
+       ``rtl``
+   * - static IR drop per rail; power
+     - 3%
+     - 0.12% at 95.22 mW (start 95.23)
+     - 0.11% at 115.99 mW (start 115.98)
+     - sign-off ``ir``, ``power``
+   * - routing, DRC, LVS, antennas
+     - none
+     - 0 violations, clean
+     - 0 violations, clean
+     - sign-off ``routing``, ``drc``, ``lvs``, ``antenna``
+
+Both RTL revisions are the released ones, so their bench runs, mutants and
+coverage are those of the ECO revision and ECO C, and sign-off ran them
+again on each configuration.
+
+
 Open items
 ----------
 
@@ -744,8 +868,9 @@ Open on the released configurations:
   and release 1.3 re-extracts them (``runs/views_lef_vias.rst``).
 
 ECO C misses two targets, which stand in ``signoff/pending`` as the
-project's own rows with their figures. No sign-off check fails, so the list
-holds no other row.
+project's own rows with their figures. The list also holds the same reset
+miss of the base, the ECO revision and the speed grade, each under its own
+key. No sign-off check fails, so it holds no other row.
 
 - Metal-only change (``eco_c_metal_only``). The lag units' spare groups
   stand at each unit's mean place, and the nearest spare OR gate stood 114
@@ -756,7 +881,12 @@ holds no other row.
 - Reset on the routed netlist (``eco_c_reset_x_routed``). Six scan chains
   end on a data register without reset, whose value shows at ``scan_out``
   until it first loads, so the check fails on the routed netlists of
-  release 1.1 and ECO C alike (``runs/eco_c.rst``).
+  release 1.1 and ECO C alike (``runs/eco_c.rst``). The base and the ECO
+  revision have the same fault (``base_reset_x_routed``,
+  ``eco_reset_x_routed``, and ``g160_reset_x_routed`` for the speed
+  grade; ``make reset-x-routed``). The four ship as they are, and ECO E
+  closes the fault on the latest stepping of each line
+  (``runs/eco_e.rst``).
 
 Open on the derivative:
 
@@ -848,10 +978,11 @@ netlists. The release rebuilds' output is in ``runs/release.rst``.
      - all eight chains of each routed netlist
    * - four-state reset
      - the RTL and the synthesized netlist of each configuration, and the
-       routed netlists of both derivatives and ECO D. It fails on the routed
-       netlists of the other four (``make reset-x-routed``), because six
-       scan chains end on a data register without reset
-       (``runs/eco_c.rst``), and each is listed in ``signoff/pending``.
+       routed netlists of both derivatives, ECO D and both ECO E lines. It
+       fails on the routed netlists of the base, the ECO revision, the speed
+       grade and ECO C (``make reset-x-routed``), because six scan chains
+       end on a data register without reset (``runs/eco_c.rst``), and each
+       is listed in ``signoff/pending``.
    * - floorplan and scan targets
      - each routed design
    * - clock trees
@@ -985,7 +1116,7 @@ Make targets
 ------------
 
 ``make signoff`` rebuilds every configuration, signs each off and runs its
-own checks, the derivatives last. The targets of a single configuration are
+own checks, the derivatives and then both ECO E lines last. The targets of a single configuration are
 these (times on eight threads):
 
 .. list-table::
@@ -1039,21 +1170,33 @@ these (times on eight threads):
      - ``make sp-small-signoff`` (views, sign-off, ``make sp-small-checks``,
        ``make sp-small-bank-pins`` and ``make sp-small-power-table``),
        ``make sp-small-pin-order``, ``make ci-flow-sp-small``
+   * - ECO E on the ECO revision
+     - ``make eco-e`` (about ten seconds)
+     - ``make eco-e-signoff`` (views, sign-off and ``make eco-e-checks``),
+       ``make eco-e-masks`` (cells changed), ``make eco-e-shift`` (shift
+       mode before and after), ``make doc/layout_eco_e.png``
+   * - ECO E on ECO C
+     - ``make g160e-eco`` (about ten seconds)
+     - ``make g160e-signoff`` (views, sign-off, ``make g160e-checks`` and
+       ``make g160e-fixtures``), ``make g160e-masks`` (cells and mask
+       layers), ``make g160e-shift``, ``make g160e-spare-list``, ``make
+       doc/layout_g160e.png``
 
 ``make handoff`` builds the views of both 133 MHz revisions for the chip
 top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
 handoff-g160``, ``make handoff-g160c``, ``make handoff-compact`` and
 ``make handoff-compact_d``, ``make handoff-sp`` and ``make
-handoff-sp_small`` those of the other
-configurations. ``make views`` copies their timing views into
+handoff-sp_small``, ``make handoff-eco_e`` and ``make handoff-g160e``
+those of the other configurations. ``make views`` copies their timing views into
 ``views/``, and ``make views-compare`` compares the committed timing views
 with those of release 1.2 (commit e9ac910). ``make drc-full-base``, ``make
 drc-full-eco``, ``make drc-full-g160``, ``make drc-full-g160c``, ``make
-drc-full-compact``, ``make drc-full-compact_d``, ``make drc-full-sp`` and
-``make drc-full-sp_small``
-run the kit's whole DRC
-deck, extra and density rules
-included, outside sign-off. ``python3 model/gen_cases.py`` (with
+drc-full-compact``, ``make drc-full-compact_d``, ``make drc-full-sp``,
+``make drc-full-sp_small``, ``make drc-full-eco_e`` and ``make
+drc-full-g160e`` run the kit's whole DRC deck, extra and density rules
+included, outside sign-off. ``make reset-x-routed`` runs the four-state
+reset check on the four routed netlists that ship with ungated scan
+outputs, and fails. ``python3 model/gen_cases.py`` (with
 ``--revision eco``, ``eco_c``, ``eco_d`` or ``sp`` for the later
 revisions)
 regenerates the bench's cases from the reference model.
