@@ -968,6 +968,20 @@ Own checks
 its sign-off, and every one passes but the reset check on four routed
 netlists. The release rebuilds' output is in ``runs/release.rst``.
 
+CI runs sign-off's early checks (``signoff run --early``) on every level
+whose limits are locked, and a FAIL or ERROR fails the check that runs them.
+The base (``ci-flow``), the low-power derivative (``ci-early-sp``) and the
+smaller outline (``ci-flow-sp-small``) are judged on the placed DEFs that CI
+builds. The speed grade (``ci-early-g160``) and the area-reduced derivative
+(``ci-early-compact``) are not placed in CI, so they are judged on their
+synthesized netlists, before the scan chains are stitched. Every level gives
+SIGNOFF PARTIAL with its sdc, constrained and exceptions checks passed. From
+a clean clone on four threads, beside another configuration's sign-off run
+and two full DRC decks, the early runs took 23 s (base), 28 s (speed grade,
+synthesis included), 28 s (area-reduced derivative, synthesis included),
+27 s (low-power derivative) and 24 s (smaller outline), and ``make check``
+passed all 22 checks in 13 minutes 53 seconds.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 72
