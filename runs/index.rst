@@ -650,3 +650,21 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 615,200
+   * - :doc:`eco_e` (ECO E on the ECO revision, ``build/eco_e/signoff``)
+     - 090de20
+     - SIGNOFF PASS, 31 checks; 9 cells added in fill
+     - +0.619
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 658,070
+   * - :doc:`eco_e` (ECO E on ECO C, ``build/g160e/signoff``)
+     - 090de20
+     - SIGNOFF PASS, 31 checks; 23 spares, metal layers alone
+     - +0.1225
+     - 0
+     - +0.0738
+     - 0
+     - 0
+     - 671,695
