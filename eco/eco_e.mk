@@ -57,15 +57,17 @@ g160e-eco: $(G160E_ECO)/$(TOP).gds
 
 # shift mode on each line, before and after, with the scan outputs' slack
 # and the test_mode tree's slews
+# scan_en is timed as a scan input on both lines, though the ECO
+# revision's sign-off holds it by case analysis.
 # line folder, layout, environment
 define eco_e_shift
-$(eval $(call content_stamp,$(1)/inputs.md5,eco/shift_timing.tcl flow/common.tcl flow/settings/scan.tcl constraints/shift.sdc constraints/margins.sdc $(2).odb))
+$(eval $(call content_stamp,$(1)/inputs.md5,eco/shift_timing.tcl flow/common.tcl flow/settings/scan.tcl constraints/shift.sdc constraints/margins.sdc eco/eco_e.mk $(2).odb))
 $(1)/scan_out.txt: $(1)/inputs.md5
 	STAGE_IN=$(2).odb STAGE_OUT=$$(@D) $(3) \
 	$(PNR_RUN) eco/shift_timing.tcl > $$(@D)/log.txt 2>&1 || (grep -v '^read' $$(@D)/log.txt | tail -20; exit 1)
 endef
-$(eval $(call eco_e_shift,$(ECO_E)/shift,$(ECO_E_ECO)/$(TOP),))
-$(eval $(call eco_e_shift,$(ECO_E)/shift_before,$(ECO_E_START),))
+$(eval $(call eco_e_shift,$(ECO_E)/shift,$(ECO_E_ECO)/$(TOP),SCAN_ENABLE_TIMED=1))
+$(eval $(call eco_e_shift,$(ECO_E)/shift_before,$(ECO_E_START),SCAN_ENABLE_TIMED=1))
 $(eval $(call eco_e_shift,$(G160E)/shift,$(G160E_ECO)/$(TOP),SCAN_ENABLE_TIMED=1 $(G160_ENV)))
 $(eval $(call eco_e_shift,$(G160E)/shift_before,$(G160E_START),SCAN_ENABLE_TIMED=1 $(G160_ENV)))
 
