@@ -2956,7 +2956,7 @@ chain's net keeps its other loads and its load count.
 ``test_mode`` is constant in both modes: case analysis holds it at 0 in
 ``func`` and at 1 in ``shift``. Functional timing therefore sees a
 constant ``scan_out``, and the change is timed in shift mode (shift SDC,
-``scan_en`` timed on the speed grade), where each gated path runs from the
+``scan_en`` timed as a scan input), where each gated path runs from the
 chain's last flop to ``scan_out`` against the 40 ns scan clock with 8 ns of
 output budget.
 
@@ -3023,8 +3023,8 @@ about 1 mm by 1.2 mm.
 An ``sg13g2_and2_1`` drives about 0.09 pF within the slew limit (0.595 ns
 at the slow corner), so a gate farther than 700 um from its port buffer
 drives it through the nearest free ``sg13g2_buf_2``. An ``sg13g2_buf_2``
-reaches about 900 um of wire within the same limit, so one buffer cannot
-feed all eight gates. Each gate takes ``test_mode`` from a node beside it,
+reaches about 1.1 mm of wire within the same limit, so one buffer cannot
+feed all eight gates, which lie on about 3 mm of tree. Each gate takes ``test_mode`` from a node beside it,
 its group's free ``sg13g2_buf_2`` or else its group's two free inverters in
 series, and the nodes are joined in a spanning tree from the ``test_mode``
 pin, each node to the nearest one already joined.
@@ -3110,20 +3110,112 @@ Load and slew are those of the net into the port buffer, at the slow
 corner in shift mode. Where a gate drives an output buffer, the gate's own
 net is under 16 um long.
 
-The ``test_mode`` tree uses four buffers (g12 and g33 on the port net, g16
-behind g33, g06 behind g12) and four inverter pairs (g13 behind g12, g07
-and g00 behind g06, g14 behind g13). Its worst slew is 0.511 ns at the
-slow corner, at ``spare_g12_buf0`` with 0.160 pF, read with the case
-analysis lifted. The nets that gain loads are the ``test_mode`` port net
-(3 loads to 5, antenna diode aside) and the node nets, new, with 1 to 3
-loads each. The change uses 8 AND gates, 7 buffers and 8 inverters, 23
-spares, and leaves 465 of the grade's 504.
+The ``test_mode`` tree uses four buffers and four inverter pairs. Slews
+are read at the slow corner with the case analysis lifted, and the worst
+is 0.511 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 10 12
+
+   * - Net
+     - Driver
+     - Loads
+     - Wire (um)
+     - Slew (ns)
+   * - ``test_mode`` (port)
+     - the chip
+     - the synchronizers' three cells, ``spare_g12_buf0``,
+       ``spare_g33_buf0`` (3 loads before)
+     - 
+     - 0.206
+   * - ``test_mode_scan4``
+     - ``spare_g12_buf0``
+     - gate g12, ``spare_g06_buf0``, ``spare_g13_inv0``
+     - 1213
+     - 0.511
+   * - ``test_mode_scan2``
+     - ``spare_g06_buf0``
+     - gate g06, ``spare_g07_inv0``, ``spare_g00_inv0``
+     - 1199
+     - 0.487
+   * - ``test_mode_scan0``
+     - ``spare_g33_buf0``
+     - gate g33, ``spare_g16_buf0``
+     - 410
+     - 0.160
+   * - ``test_mode_scan5``
+     - ``spare_g13_inv1`` (pair of g13)
+     - gate g13, ``spare_g14_inv0``
+     - 423
+     - 0.506
+   * - ``test_mode_scan7``, ``test_mode_scan1``, ``test_mode_scan3``,
+       ``test_mode_scan6``
+     - ``spare_g16_buf0`` and the pairs of g00, g07 and g14
+     - their own group's gate
+     - 7 to 13
+     - 0.039 to 0.054
+
+Each pair's inner net (``test_mode_scanN_n``) loads only its second
+inverter. The gates' output nets load only the port buffer or the output
+buffer, and each chain's last net keeps its count, the gate in place of
+the port buffer. The change uses 8 AND gates, 7 buffers and 8 inverters,
+23 spares, and leaves 465 of the grade's 504.
 
 Timing
 ~~~~~~
 
 Functional timing is unchanged on both lines, since ``test_mode`` is 0 and
-the gated paths are constant. In shift mode each scan output keeps more
-than 28 ns of setup slack and at least 0.289 ns of hold slack at the fast
-corner. The stage reports shift mode beside the functional corners
-(``make eco-e-shift``, ``make g160e-shift``).
+the gated paths are constant. Shift mode is timed with ``scan_en`` as a
+scan input on both lines (``make eco-e-shift``, ``make g160e-shift``),
+and each scan output keeps these slacks against its 8 ns output budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Output
+     - ECO revision, setup slow (ns)
+     - ECO revision, hold fast (ns)
+     - ECO C, setup slow (ns)
+     - ECO C, hold fast (ns)
+   * - ``scan_out[0]``
+     - 29.805
+     - 0.379
+     - 29.894
+     - 0.335
+   * - ``scan_out[1]``
+     - 30.080
+     - 0.335
+     - 30.039
+     - 0.373
+   * - ``scan_out[2]``
+     - 30.131
+     - 0.450
+     - 28.857
+     - 0.708
+   * - ``scan_out[3]``
+     - 30.295
+     - 0.289
+     - 29.736
+     - 0.499
+   * - ``scan_out[4]``
+     - 29.890
+     - 0.464
+     - 30.131
+     - 0.410
+   * - ``scan_out[5]``
+     - 29.941
+     - 0.443
+     - 29.569
+     - 0.506
+   * - ``scan_out[6]``
+     - 30.296
+     - 0.358
+     - 30.031
+     - 0.427
+   * - ``scan_out[7]``
+     - 30.190
+     - 0.363
+     - 29.955
+     - 0.462
