@@ -3024,10 +3024,11 @@ An ``sg13g2_and2_1`` drives about 0.09 pF within the slew limit (0.595 ns
 at the slow corner), so a gate farther than 700 um from its port buffer
 drives it through the nearest free ``sg13g2_buf_2``. An ``sg13g2_buf_2``
 reaches about 1.1 mm of wire within the same limit, so one buffer cannot
-feed all eight gates, which lie on about 3 mm of tree. Each gate takes ``test_mode`` from a node beside it,
-its group's free ``sg13g2_buf_2`` or else its group's two free inverters in
-series, and the nodes are joined in a spanning tree from the ``test_mode``
-pin, each node to the nearest one already joined.
+feed all eight gates, which take about 3.3 mm of tree. Each gate takes
+``test_mode`` from a node beside it, its group's free ``sg13g2_buf_2`` or
+else its group's two free inverters in series, and the nodes are joined in
+a spanning tree from the ``test_mode`` pin, each node to the nearest one
+already joined.
 
 .. list-table::
    :header-rows: 1
