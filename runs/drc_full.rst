@@ -163,3 +163,30 @@ nine macro places of the routed DEF.
     markers 7506 in 15 rules, 1 report databases
 
 No marker lies in the block's own cells, wires or vias.
+
+ECO E on the ECO revision and on ECO C
+--------------------------------------
+
+Both ECO E layouts (sign-off runs ``build/eco_e/signoff`` and
+``build/g160e/signoff``, stage of commit 090de20) took 96 minutes each with
+the whole deck on four threads (``make drc-full-eco_e``, ``make
+drc-full-g160e``), side by side and beside sign-off runs, a CI run and the
+release rebuild. Each gives exactly its starting revision's markers, rule
+by rule (the columns ECO revision and ECO C above):
+
+::
+
+    rules                                  ECO E on the ECO revision   ECO E on ECO C
+    AFil.g, M1.j to M5.j, TM1.c, TM2.c     1 each                      1 each
+    AFil.g2                                7                           6
+    M1Fil.h, M2Fil.h, M3Fil.h              20, 24, 23                  19, 24, 23
+    M4Fil.h, M5Fil.h                       23, 24                      23, 24
+    M2.c1                                  4 (RM_IHPSG13_2P_ROWDEC6)   4 (RM_IHPSG13_2P_ROWDEC6)
+    metal1_pin_Offgrid                     2048                        2048
+    markers                                2181 in 16 rules            2179 in 16 rules
+
+All 2,048 ``metal1_pin_Offgrid`` markers of each lie inside the outlines
+of the nine memories, read from the report databases against the macro
+places of the routed DEF, and the ``M2.c1`` markers are reported in the
+memory's own row decoder cell. No marker lies in the block's own cells,
+wires or vias, so neither the new cells nor the rewired spares add one.
