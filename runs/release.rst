@@ -418,3 +418,62 @@ empty HOME passed 19 checks in 14 minutes 49 seconds beside the release
 rebuild; ``ci-flow-sp-small`` (the floorplan check and its ring 1 fixture
 on the placed design, and ``signoff run --early``) is the new one and took
 61 seconds.
+
+Release 1.8
+-----------
+
+Release 1.8 adds ECO E on the ECO revision and on ECO C (configurations
+``slsc_eco_e`` and ``slsc_160e``, ``runs/eco_e.rst``). Releases 1.0 to 1.4,
+1.6 and 1.7 are unchanged, and release 1.5's layout stays buildable from
+its commit.
+
+``make signoff`` from a clean clone of commit bcae221, with an empty build
+folder, rebuilt the eight configurations of release 1.7 and then, last,
+both ECO E lines to GDS with their hand-off views, signed off all ten and
+ran the project's own checks of each, in 130 minutes 5 seconds on this
+machine (15 cores, 48 GiB), with the flow's default of eight threads and,
+beside it, a CI run and the end of the kit's whole DRC deck on both ECO E
+layouts. Every one of the 32 fixtures failed as it should, the six of ECO
+E among them (the reset check on both starting netlists, a scan output
+gate moved to ``scan_en`` on both lines, ECO C's ``spare_g32_and0``
+offered to the stage, and that spare listed for both changes).
+
+::
+
+    SIGNOFF PASS slsc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS slsc_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160c: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_compact_d: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_sp_small: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_eco_e: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS slsc_160e: 31 passed; not applicable: lock, levels, faults
+    SCAN SHIFT PASS: 8 chains, lengths 32 600 600 601 600 600 601 600 (ECO C and ECO E on it, and ten others)
+    RESET X PASS (21 runs, both ECO E routed netlists among them)
+    CLOCK CHECK PASS (ten), FLOORPLAN CHECK PASS (ten), PIN ORDER CHECK PASS (nine)
+    LAYOUT COMPARE PASS (five), GDS LAYERS PASS (three), GRID UNCHANGED PASS (five)
+    Verdict: EQUIVALENT (eleven runs: the nine of release 1.7 and both ECO E lines)
+
+The routed DEFs of the eight configurations of release 1.7 are byte for
+byte those of release 1.7's rebuild, so releases 1.0 to 1.4, 1.6 and 1.7
+are unchanged, and both ECO E DEFs are byte for byte those of the working
+build. Both ECO E sign-offs repeat every figure of ``build/eco_e/signoff``
+and ``build/g160e/signoff``, and the rebuilt check passes on all 30
+committed timing views. The clone's tree is unchanged after the run.
+
+``signoff run --release`` on both ECO E layouts of commit 090de20
+(``build/release/eco_e``, ``build/release/g160e``):
+
+::
+
+    SIGNOFF PASS slsc_eco_e: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS slsc_160e: 32 passed; not applicable: levels, faults
+
+``.ci/run`` (``make check``) from a clean clone of commit 6d31462 with an
+empty HOME passed 22 checks in 19 minutes 45 seconds beside the release
+rebuild and both DRC decks, with a load of about 28 on the 15 cores. The
+three new checks run sign-off's early checks on the speed grade, the
+area-reduced derivative and the low-power derivative, and took 52, 41 and
+29 seconds there.
