@@ -975,12 +975,13 @@ smaller outline (``ci-flow-sp-small``) are judged on the placed DEFs that CI
 builds. The speed grade (``ci-early-g160``) and the area-reduced derivative
 (``ci-early-compact``) are not placed in CI, so they are judged on their
 synthesized netlists, before the scan chains are stitched. Every level gives
-SIGNOFF PARTIAL with its sdc, constrained and exceptions checks passed. From
-a clean clone on four threads, beside another configuration's sign-off run
-and two full DRC decks, the early runs took 23 s (base), 28 s (speed grade,
-synthesis included), 28 s (area-reduced derivative, synthesis included),
-27 s (low-power derivative) and 24 s (smaller outline), and ``make check``
-passed all 22 checks in 13 minutes 53 seconds.
+SIGNOFF PARTIAL with its sdc, constrained and exceptions checks passed.
+``.ci/run`` from a clean clone of commit 6d31462 passed all 22 checks in 19
+minutes 45 seconds beside the release 1.8 rebuild and two full DRC decks,
+at a load of about 28 on 15 cores. The new targets took 52 s (speed grade,
+synthesis included), 41 s (area-reduced derivative, synthesis included) and
+29 s (low-power derivative, after its placement). On a machine without that
+load the same 22 checks took 13 minutes 53 seconds on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -1117,6 +1118,15 @@ The runs are recorded in ``runs/release.rst``.
        releases 1.0 to 1.4 and 1.6 byte for byte, ``signoff run --release``
        passes on the smaller outline
      - documents, run records, the tools page
+   * - 1.8
+     - 1c7dda3
+     - bcae221
+     - 130 min 5 s
+     - all ten signed off with every own check, beside a CI run and the end
+       of the full DRC deck on both ECO E layouts, the layouts of releases
+       1.0 to 1.4, 1.6 and 1.7 byte for byte, ``signoff run --release``
+       passes on both ECO E lines
+     - documents, run records, the full DRC record
 
 Release 1.0's design, flow and views are those that the rebuild of commit
 1870df9 and the release runs signed off.
