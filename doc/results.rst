@@ -980,8 +980,9 @@ SIGNOFF PARTIAL with its sdc, constrained and exceptions checks passed.
 minutes 45 seconds beside the release 1.8 rebuild and two full DRC decks,
 at a load of about 28 on 15 cores. The new targets took 52 s (speed grade,
 synthesis included), 41 s (area-reduced derivative, synthesis included) and
-29 s (low-power derivative, after its placement). On a machine without that
-load the same 22 checks took 13 minutes 53 seconds on four threads.
+29 s (low-power derivative, after its placement). On the idle machine,
+``.ci/run`` from a clean clone of commit f463fde passed the same 22 checks
+in 12 minutes 12 seconds.
 
 .. list-table::
    :header-rows: 1

@@ -477,3 +477,6 @@ rebuild and both DRC decks, with a load of about 28 on the 15 cores. The
 three new checks run sign-off's early checks on the speed grade, the
 area-reduced derivative and the low-power derivative, and took 52, 41 and
 29 seconds there.
+Run again on the idle machine from a clean clone of commit f463fde, the
+head that names release 1.8, ``.ci/run`` passed the same 22 checks in 12
+minutes 12 seconds, the three new early runs taking 25, 25 and 26 seconds.
