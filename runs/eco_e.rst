@@ -118,6 +118,19 @@ Pin order, clock trees, floorplan and grid pass on both. Sign-off:
     SIGNOFF PASS slsc_eco_e: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS slsc_160e: 31 passed; not applicable: levels, faults, record
 
+Excerpts of both reports (``report.json``, ECO revision's line first):
+
+::
+
+    frozen      pins, pin_order, outline, placement, clock_tree, layer/TopMetal1, layer/TopVia1: 0 changes
+    goals       eco_cells_changed 9 (at most 300); 0 (at most 300)
+    electrical  port_buffers: 0 ports meet logic with no buffer or pad between
+    slack       setup/func/slow_1p08V_125C 0.61869 ns, u_recip.current_exponent[1]$_DFF_P_/Q to u_lag5.align_sum[3]$_DFF_P_/D
+                setup/func/slow_1p08V_125C 0.1225 ns, u_recip.g_lag[1].mantissa_i[12]$_DFF_P_/Q to u_lag1.weight[15]$_DFF_P_/D
+                hold/func/fast_1p32V_m40C 0.031343 ns, u_input.g_beat[1].word[59]$_DFF_P_/Q to u_sched.lane_step[0][1]$_DFF_PN0_/SCD
+                hold/func/fast_1p32V_m40C 0.073764 ns, g_lane[1].u_lane.departing_product[1]$_DFF_P_/Q to g_lane[1].u_lane.select_index[0]
+    rtl         compared only with scan_en = 0, test_mode = 0; outputs not compared: scan_out[0] to scan_out[7]
+
 The first sign-off of the ECO revision's line failed on ``rebuilt`` and
 ``record``, because its views were not yet written to ``views/eco_e`` and
 the sign-off table had no row for it. Both were added and the run repeated

@@ -668,3 +668,39 @@ holds the run's RTL and scripts.
      - 0
      - 0
      - 671,695
+   * - :doc:`eco_e` (four-state reset on the four ungated routed netlists, ``make reset-x-routed``)
+     - 2fd5c71
+     - reset check fails on all four (72 unknown samples at ``scan_out``); listed in ``signoff/pending``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`eco_e` (ECO C line, first spare trial, stage and shift report only)
+     - before 090de20
+     - refused: far gates' output slews 0.648 to 0.741 ns over 0.595 ns
+     - +0.049 (flow)
+     - 0
+     - +0.073 (flow)
+     - 0
+     - 0
+     - 671,695
+   * - :doc:`drc_full` (ECO E on both lines)
+     - 090de20
+     - full DRC deck
+     -
+     -
+     -
+     -
+     - the starting revisions' density and memory markers only
+     -
+   * - :doc:`release` (release 1.8, clean rebuild of all ten)
+     - bcae221
+     - SIGNOFF PASS, all ten; --release on both ECO E lines
+     - +0.619 / +0.1225 (ECO E lines)
+     - 0
+     - +0.031 / +0.0738 (ECO E lines)
+     -
+     - 0
+     - 658,070 / 671,695 (ECO E lines)
