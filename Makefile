@@ -7,6 +7,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include eco/source.mk
 ECO_FLOW := build/eco/flow
+# every configuration with ECO F, in eco/eco_f.mk
+ECO_F := build/eco_f
 
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -238,16 +240,21 @@ ASSERTIONS = $(SIM_ENV) SIM_ASSERT_FAIL='$(SIM_ASSERT_FAIL)' SIM_ERROR='$(SIM_ER
 
 .PHONY: check-assertions check-assertions-fixture
 
-check-assertions:
-	$(ASSERTIONS) --work $(CHECKS)/assertions $(RTL_FILES)
+# on the base's RTL with ECO F, which the bench's checks of the stream
+# ports ask for
+BASE_F_DESIGN := $(ECO_SOURCE)/f/design.json
+BASE_F_RTL_FILES := $(addprefix $(ECO_SOURCE)/f/,$(RTL_FILES))
+
+check-assertions: eco-source
+	$(ASSERTIONS) --design $(BASE_F_DESIGN) --work $(CHECKS)/assertions $(BASE_F_RTL_FILES)
 
 # the checkers must catch both survivors of the mutation check
 # mutant, a run it must fail, the checker's message and instance
 define assertions_mutant
 	@rm -rf $(CHECKS)/assertions_bad/$(1)
-	python3 checks/assertions_break.py $(1) $(CHECKS)/assertions_bad/$(1) $(RTL_FILES)
-	@if $(ASSERTIONS) --work $(CHECKS)/assertions_bad/$(1)/runs \
-	    $(addprefix $(CHECKS)/assertions_bad/$(1)/,$(notdir $(RTL_FILES))) > $(CHECKS)/assertions_bad/$(1)/check.log 2>&1; then \
+	python3 checks/assertions_break.py $(1) $(CHECKS)/assertions_bad/$(1) $(BASE_F_RTL_FILES)
+	@if $(ASSERTIONS) --design $(BASE_F_DESIGN) --work $(CHECKS)/assertions_bad/$(1)/runs \
+	    $(addprefix $(CHECKS)/assertions_bad/$(1)/,$(notdir $(BASE_F_RTL_FILES))) > $(CHECKS)/assertions_bad/$(1)/check.log 2>&1; then \
 	    echo "assertion check passed the mutant $(1)"; exit 1; fi
 	@grep -q '^ASSERTIONS FAIL' $(CHECKS)/assertions_bad/$(1)/check.log && \
 	    grep -q '^fail $(2),' $(CHECKS)/assertions_bad/$(1)/check.log && \
@@ -257,7 +264,7 @@ define assertions_mutant
 	@grep -m 1 '$(3).*$(4)' $(CHECKS)/assertions_bad/$(1)/check.log
 endef
 
-check-assertions-fixture:
+check-assertions-fixture: eco-source
 	$(call assertions_mutant,select_active,test=core_reset,bank read without a scheduled step,slsc_tb\.dut\.g_lane\[0\]\.u_lane\.u_lane_checks)
 	$(call assertions_mutant,delay_valid,test=workload,lag pairs 100000 where the row.s steps give 000000,slsc_tb\.dut\.u_pair_buffer\.u_pair_buffer_checks)
 	@echo "assertion checkers caught both mutants, as they should"
@@ -301,7 +308,7 @@ CHECKS_CI := check-function check-function-eco check-function-eco-c check-functi
 check:
 	@bash checks/run_checks.sh $(CHECKS_CI)
 
-check-function:
+check-function: eco-source
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function
 
 check-function-eco: eco-source
@@ -339,8 +346,8 @@ check-cases:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_INPUTS := flow/handoff.tcl flow/spef_scale.py constraints/func.sdc constraints/margins.sdc $(COMMON)
-HANDOFF_SOURCE_base := $(BUILD)/final
-HANDOFF_SOURCE_eco := build/eco/flow/ab
+HANDOFF_SOURCE_base := $(ECO_F)/base/eco
+HANDOFF_SOURCE_eco := $(ECO_F)/eco/eco
 
 .PHONY: handoff handoff-base handoff-eco views check-sdc-fixture
 
@@ -392,12 +399,13 @@ views: $(foreach revision,base eco g160 g160c compact compact_d sp sp_small eco_
 # they stand, without the rules that rebuild them, since those lead back to
 # the layouts.
 VIEWS_BEFORE ?= e9ac910
+VIEWS_REVISIONS ?= base eco g160 g160c
 VIEWS_COMPARE := build/views-compare
 
 .PHONY: views-compare
 views-compare:
 	@rm -rf $(VIEWS_COMPARE) && mkdir -p $(VIEWS_COMPARE)
-	@for revision in base eco g160 g160c; do \
+	@for revision in $(VIEWS_REVISIONS); do \
 	    mkdir -p $(VIEWS_COMPARE)/$$revision; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        git show $(VIEWS_BEFORE):views/$$revision/$(TOP)_$$corner.lib > $(VIEWS_COMPARE)/$$revision/$(TOP)_$$corner.lib || exit 1; \
@@ -455,22 +463,8 @@ check-pin-order-fixture: $(HANDOFF)/base/$(TOP).lef
 # The hand-off views come first, since sign-off holds the committed timing
 # views to them.
 .PHONY: signoff signoff-checks-base signoff-checks-eco
-signoff: handoff $(ECO_FLOW)/synth/$(TOP).v g160-handoff
-	$(MAKE) --no-print-directory g160c-handoff g160c-synth
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_FLOW)/signoff
-	signoff run signoff/$(TOP)_160.toml --out $(G160_FLOW)/signoff
-	signoff run signoff/$(TOP)_160c.toml --out $(G160C)/signoff
-	$(MAKE) --no-print-directory signoff-checks-base
-	$(MAKE) --no-print-directory signoff-checks-eco
-	$(MAKE) --no-print-directory g160-checks
-	$(MAKE) --no-print-directory g160c-checks g160c-fixtures g160c-masks
-	$(MAKE) --no-print-directory compact-signoff
-	$(MAKE) --no-print-directory compact-d-signoff
-	$(MAKE) --no-print-directory sp-signoff
-	$(MAKE) --no-print-directory sp-small-signoff
-	$(MAKE) --no-print-directory eco-e-signoff
-	$(MAKE) --no-print-directory g160e-signoff
+signoff:
+	@for line in $(ECO_F_LINES); do $(MAKE) --no-print-directory eco-f-signoff-$$line || exit 1; done
 
 signoff-checks-base:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -718,3 +712,4 @@ include eco/sp_function.mk
 include eco/sp_power.mk
 include speed/sp_small.mk
 include eco/eco_e.mk
+include eco/eco_f.mk

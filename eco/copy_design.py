@@ -28,7 +28,8 @@ bench["data"] = moved(bench["data"])
 # every case of the revision is a run, the base revision's first
 # A case is taken from the first folder that holds it, so a later revision's
 # folder, named first, replaces some cases of the one before.
-folders = [os.path.join(copy, "tests", "cases", name) for name in sys.argv[2:] or ["eco"]]
+# "base" names the base revision's own folder
+folders = [os.path.join(copy, "tests", "cases", *([] if name == "base" else [name])) for name in sys.argv[2:] or ["eco"]]
 names = [arg.split("=", 1)[1] for arg in bench["plusargs"]]
 found = {}
 for folder in reversed(folders):

@@ -2,10 +2,10 @@
 # outputs: the base, the ECO revision, the speed grade and ECO C
 # Six chains end on a data register without reset, so each fails and is
 # listed in signoff/pending.
-RESET_X_ROUTED_base := $(BUILD)/final/$(TOP).v
-RESET_X_ROUTED_eco := $(ECO_FLOW)/ab/$(TOP).v
-RESET_X_ROUTED_g160 := $(G160_FLOW)/final/$(TOP).v
-RESET_X_ROUTED_g160c := $(G160C_ECO)/$(TOP).v
+RESET_X_ROUTED_base := $(ECO_F)/base/eco/$(TOP).v
+RESET_X_ROUTED_eco := $(ECO_F)/eco/eco/$(TOP).v
+RESET_X_ROUTED_g160 := $(ECO_F)/g160/eco/$(TOP).v
+RESET_X_ROUTED_g160c := $(ECO_F)/g160c/eco/$(TOP).v
 RESET_X_ROUTED := base eco g160 g160c
 
 .PHONY: reset-x-routed $(addprefix reset-x-routed-,$(RESET_X_ROUTED))
@@ -78,8 +78,8 @@ g160e-shift: $(G160E)/shift/scan_out.txt $(G160E)/shift_before/scan_out.txt
 	@for when in shift_before shift; do echo $$when; cat $(G160E)/$$when/shift_timing.txt $(G160E)/$$when/scan_out.txt; done
 
 # hand-off views of each line, from its changed layout
-$(eval $(call handoff_views,eco_e,$(ECO_E_ECO),,))
-$(eval $(call handoff_views,g160e,$(G160E_ECO),$(G160_ENV),flow/settings/g160.tcl))
+$(eval $(call handoff_views,eco_e,$(ECO_F)/eco_e/eco,,))
+$(eval $(call handoff_views,g160e,$(ECO_F)/g160e/eco,$(G160_ENV),flow/settings/g160.tcl))
 
 # the changed netlist against its revision's RTL
 # The revision's own synthesis gives the hints, since the change leaves its
@@ -201,15 +201,11 @@ g160e-spare-list: $(G160E_ECO)/$(TOP).odb
 
 # sign-off of each line and its own checks, after its views
 .PHONY: eco-e-signoff g160e-signoff
-eco-e-signoff: $(ECO_FLOW)/synth/$(TOP).v
-	$(MAKE) --no-print-directory eco-e handoff-eco_e
-	signoff run signoff/$(TOP)_eco_e.toml --out $(ECO_E)/signoff
-	$(MAKE) --no-print-directory eco-e-checks
+eco-e-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-eco_e
 
-g160e-signoff: g160c-synth
-	$(MAKE) --no-print-directory g160e-eco handoff-g160e
-	signoff run signoff/$(TOP)_160e.toml --out $(G160E)/signoff
-	$(MAKE) --no-print-directory g160e-checks g160e-fixtures
+g160e-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-g160e
 
 # the kit's whole DRC deck on each line's GDS
 $(eval $(call drc_full,eco_e,$(ECO_E_ECO)/$(TOP).gds))

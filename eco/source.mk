@@ -2,7 +2,9 @@
 # abc (ab with the rounding select), abcd (abc with the negative-pixel
 # clamp) and sp (abcd with single-port pair-sum banks, the low-power
 # derivative, in its revision B: shared operand selects, the pair ring and
-# the reciprocal history read in place)
+# the reciprocal history read in place), and each of these with ECO F, the
+# core reset taken in on core_clk edges: f (the base), abf, abcf, abcdf and
+# spf
 ECO_SOURCE := build/eco/source
 ECO_INPUTS := rtl tb model tests design.json
 
@@ -35,3 +37,10 @@ eco-source:
 	$(call eco_copy,abc,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch,eco_c eco)
 	$(call eco_copy,abcd,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch,eco_d eco_c eco)
 	$(call eco_copy,sp,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch eco/sp_rev_b.patch,$(SP_CASES))
+	$(call eco_copy,f,eco/f_reset.patch,base)
+	$(call eco_copy,abf,eco/a_rounding.patch eco/b_saturation_flag.patch eco/f_reset.patch)
+	$(call eco_copy,abcf,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/f_reset.patch,eco_c eco)
+	$(call eco_copy,abcdf,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch \
+	    eco/f_reset_d.patch,eco_d eco_c eco)
+	$(call eco_copy,spf,eco/a_rounding.patch eco/b_saturation_flag.patch eco/c_truncate.patch eco/d_clamp.patch eco/sp_banks.patch \
+	    eco/sp_rev_b.patch eco/f_reset_d.patch,$(SP_CASES))

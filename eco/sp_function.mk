@@ -4,6 +4,9 @@
 SP_SIM_MODELS = $(foreach m,$(SP_MEMORIES),$(SRAM)/verilog/$(m).v) \
                 $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v
+# The checkers run on the derivative's RTL with ECO F, which the bench's
+# checks of the stream ports ask for.
+SP_F_DESIGN := $(ECO_SOURCE)/spf/design.json
 SP_CHECKS = $(CHECKS)/sp
 SP_BAD = $(CHECKS)/sp_bad
 
@@ -37,7 +40,7 @@ endef
 
 check-sp-assertions: eco-source
 	rm -rf $(SP_CHECKS) && mkdir -p $(SP_CHECKS)
-	$(SP_ASSERTIONS) --design $(SP_DESIGN) --work $(SP_CHECKS)/assertions $(call sp_files,$(SP_DESIGN))
+	$(SP_ASSERTIONS) --design $(SP_F_DESIGN) --work $(SP_CHECKS)/assertions $(call sp_files,$(SP_F_DESIGN))
 	@$(call sp_shows,stalls,$(SP_STALLS_SHOWS))
 	@$(call sp_shows,core_reset,$(SP_CORE_RESET_SHOWS))
 
@@ -59,7 +62,7 @@ endef
 
 check-sp-assertions-fixture: eco-source
 	rm -rf $(SP_BAD) && mkdir -p $(SP_BAD)
-	python3 checks/sp_lane_break.py $(ECO_SOURCE)/sp $(SP_BAD) fixed step_pairs
+	python3 checks/sp_lane_break.py $(ECO_SOURCE)/spf $(SP_BAD) fixed step_pairs
 	$(call sp_break,fixed,'one access' 'write address')
 	$(call sp_break,step_pairs,'second capture' 'write timing' 'write address' 'read while waiting')
 	@echo "sp checkers refused both copies of the lane, as they should"

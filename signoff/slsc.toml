@@ -1,13 +1,31 @@
 include = "signoff/slsc.limits.toml"
-design = "design.json"
+design = "build/eco/source/f/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
+# the base with ECO F (the core reset taken in on core_clk edges): synth is
+# its patched RTL synthesized as the base is, against which equiv proves the
+# changed layout
 [files]
-synth = "build/flow/synth/slsc.v"
-def = "build/flow/final/slsc.def"
-gds = "build/flow/final/slsc.gds"
+synth = "build/eco_f/base/synth/slsc.v"
+def = "build/eco_f/base/eco/slsc.def"
+gds = "build/eco_f/base/eco/slsc.gds"
+
+# ECO F starts from the base's routed layout: its pins, outline, cell
+# placement, clock tree and TopMetal1 grid stay as they are, and its new
+# cells go into fill.
+[frozen]
+start = "build/flow/final/slsc.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "ECO F is a late change of the shipped base: the reset mux's input, a new inverter, and the pixel register's reset at D"
+
+# at most 300 cells added, removed, resized or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"
@@ -58,13 +76,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

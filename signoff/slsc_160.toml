@@ -1,14 +1,15 @@
 include = "signoff/slsc_160.limits.toml"
-design = "build/eco/source/ab/design.json"
+design = "build/eco/source/abf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# the ECO revision's RTL, synthesized and laid out afresh at 6.25 ns
+# the speed grade with ECO F: the ECO revision's RTL, synthesized and laid
+# out afresh at 6.25 ns; synth is that RTL with ECO F, synthesized alike
 [files]
-synth = "build/g160/flow/synth/slsc.v"
-def = "build/g160/flow/final/slsc.def"
-gds = "build/g160/flow/final/slsc.gds"
+synth = "build/eco_f/g160/synth/slsc.v"
+def = "build/eco_f/g160/eco/slsc.def"
+gds = "build/eco_f/g160/eco/slsc.gds"
 
 # The speed grade takes the ECO revision's place in the chip, so its outline,
 # pins and pin order are those of the ECO revision's routed layout.
@@ -74,13 +75,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

@@ -1,16 +1,16 @@
 include = "signoff/slsc_160.limits.toml"
-design = "build/eco/source/abc/design.json"
+design = "build/eco/source/abcf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# ECO C (rounding select) on the speed grade's routed layout; synth is the
-# ECO C RTL synthesized afresh at 6.25 ns, against which equiv proves the
-# changed layout
+# ECO C (rounding select) and ECO F on the speed grade's routed layout;
+# synth is the ECO C RTL with ECO F synthesized afresh at 6.25 ns, against
+# which equiv proves the changed layout
 [files]
-synth = "build/g160c/synth/slsc.v"
-def = "build/g160c/eco/slsc.def"
-gds = "build/g160c/eco/slsc.gds"
+synth = "build/eco_f/g160c/synth/slsc.v"
+def = "build/eco_f/g160c/eco/slsc.def"
+gds = "build/eco_f/g160c/eco/slsc.gds"
 
 # ECO C starts from the speed grade's routed layout. No spare lies near
 # enough to the rounding nets of three lag units, so six gates are new cells
@@ -86,13 +86,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

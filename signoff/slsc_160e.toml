@@ -1,16 +1,16 @@
 include = "signoff/slsc_160.limits.toml"
-design = "build/eco/source/abc/design.json"
+design = "build/eco/source/abcf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# ECO E (scan outputs held low outside test) on ECO C's routed layout;
-# synth is the ECO C RTL synthesized at 6.25 ns as for ECO C, against which
-# equiv proves the changed layout
+# ECO E (scan outputs held low outside test) and ECO F on ECO C's routed
+# layout; synth is the ECO C RTL with ECO F synthesized at 6.25 ns, against
+# which equiv proves the changed layout
 [files]
-synth = "build/g160c/synth/slsc.v"
-def = "build/g160e/eco/slsc.def"
-gds = "build/g160e/eco/slsc.gds"
+synth = "build/eco_f/g160e/synth/slsc.v"
+def = "build/eco_f/g160e/eco/slsc.def"
+gds = "build/eco_f/g160e/eco/slsc.gds"
 
 # ECO E starts from ECO C's routed layout and is made from its spare cells
 # in the metal layers. The pins, pin order, outline, cell placement and clock
@@ -85,13 +85,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

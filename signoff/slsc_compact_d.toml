@@ -1,16 +1,16 @@
 include = "signoff/slsc_compact.limits.toml"
-design = "build/eco/source/abcd/design.json"
+design = "build/eco/source/abcdf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# ECO D (negative-pixel clamp) on the derivative's routed layout; synth is
-# the ECO D RTL synthesized afresh at 7.518 ns, against which equiv proves
-# the changed layout
+# ECO D (negative-pixel clamp) and ECO F on the derivative's routed layout;
+# synth is the ECO D RTL with ECO F synthesized afresh at 7.518 ns, against
+# which equiv proves the changed layout
 [files]
-synth = "build/compact_d/synth/slsc.v"
-def = "build/compact_d/eco/slsc.def"
-gds = "build/compact_d/eco/slsc.gds"
+synth = "build/eco_f/compact_d/synth/slsc.v"
+def = "build/eco_f/compact_d/eco/slsc.def"
+gds = "build/eco_f/compact_d/eco/slsc.gds"
 
 # ECO D starts from the derivative's routed layout and is made from its
 # spare cells. The derivative's pins, pin order, outline, cell placement and
@@ -84,13 +84,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

@@ -1,14 +1,15 @@
 include = "signoff/slsc.limits.toml"
-design = "build/eco/source/ab/design.json"
+design = "build/eco/source/abf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# the patched RTL synthesized as the base is, and the layout of both ECOs
+# the ECO revision with ECO F: synth is its patched RTL synthesized as the
+# base is, and the layout has both ECOs and ECO F
 [files]
-synth = "build/eco/flow/synth/slsc.v"
-def = "build/eco/flow/ab/slsc.def"
-gds = "build/eco/flow/ab/slsc.gds"
+synth = "build/eco_f/eco/synth/slsc.v"
+def = "build/eco_f/eco/eco/slsc.def"
+gds = "build/eco_f/eco/eco/slsc.gds"
 
 # Both ECOs start from the base's routed layout: its pins, outline, cell
 # placement, clock tree and TopMetal1 grid stay as they are. The three new
@@ -75,13 +76,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

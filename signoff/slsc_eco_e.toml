@@ -1,16 +1,17 @@
 include = "signoff/slsc.limits.toml"
-design = "build/eco/source/ab/design.json"
+design = "build/eco/source/abf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# ECO E (scan outputs held low outside test) on the ECO revision's routed
-# layout; synth is the ECO revision's RTL synthesized as for its revision,
-# against which equiv proves the changed layout
+# ECO E (scan outputs held low outside test) and ECO F on the ECO
+# revision's routed layout; synth is the ECO revision's RTL with ECO F,
+# synthesized as for its revision, against which equiv proves the changed
+# layout
 [files]
-synth = "build/eco/flow/synth/slsc.v"
-def = "build/eco_e/eco/slsc.def"
-gds = "build/eco_e/eco/slsc.gds"
+synth = "build/eco_f/eco_e/synth/slsc.v"
+def = "build/eco_f/eco_e/eco/slsc.def"
+gds = "build/eco_f/eco_e/eco/slsc.gds"
 
 # ECO E starts from the ECO revision's routed layout, which has no spare
 # cells, so its gates and their buffer are new cells placed in fill. The
@@ -80,13 +81,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

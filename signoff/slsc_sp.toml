@@ -1,19 +1,16 @@
 include = "signoff/slsc_sp.limits.toml"
-design = "build/eco/source/sp/design.json"
+design = "build/eco/source/spf/design.json"
 
 # both functional clocks come from one generator, phase-locked at the ports
 related_clocks = [["core_clk", "reg_clk"]]
 
-# a floorplan trial is judged with -D flow=fp<n>
-[vars]
-flow = "flow"
-
 # ECO D's function with single-port pair-sum banks, synthesized and laid out
-# afresh at 7.518 ns in the smaller L
+# afresh at 7.518 ns in the smaller L, with ECO F; synth is that RTL with
+# ECO F, synthesized alike
 [files]
-synth = "build/sp/$flow/synth/slsc.v"
-def = "build/sp/$flow/final/slsc.def"
-gds = "build/sp/$flow/final/slsc.gds"
+synth = "build/eco_f/sp/synth/slsc.v"
+def = "build/eco_f/sp/eco/slsc.def"
+gds = "build/eco_f/sp/eco/slsc.gds"
 
 # The derivative keeps release 1.0's pins on the same edges in the same
 # order; their positions follow the smaller outline.
@@ -81,13 +78,13 @@ reason = "flops become scan flops after the floorplan and are stitched into chai
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_core_reset"
+reason = "asserted and released on core_clk edges by the two plain stages of u_core_reset; the release stages that ECO F leaves in place reach no function"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted at once and released through the two-stage synchronizer in u_reg_reset"
+reason = "asserted and released on reg_clk edges by the two plain stages of u_reg_reset"
 
 # The kit's extra rules run on one core and take over an hour on this die;
 # a release run leaves them out above 10,000 cells as well.

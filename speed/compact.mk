@@ -36,11 +36,11 @@ ci-early-compact: $(COMPACT_DESIGN)
 
 # hand-off views, from the routed layout that compact-layout builds
 COMPACT_ENV := GRADE_SETTINGS=$(COMPACT_SETTINGS)
-$(eval $(call handoff_views,compact,$(COMPACT_FLOW)/final,$(COMPACT_ENV),$(COMPACT_SETTINGS)))
+$(eval $(call handoff_views,compact,$(ECO_F)/compact/eco,$(COMPACT_ENV),$(COMPACT_SETTINGS)))
 
 .PHONY: compact-handoff compact-pin-order compact-checks compact-reset-x-routed compact-fixtures
 
-compact-handoff: compact-layout
+compact-handoff: eco-f-compact
 	$(MAKE) --no-print-directory handoff-compact
 
 # the derivative's pin page, committed
@@ -151,9 +151,8 @@ compact-floorplan-fixture:
 
 # sign-off of the derivative and its own checks, after its views
 .PHONY: compact-signoff
-compact-signoff: compact-handoff
-	signoff run signoff/$(TOP)_compact.toml --out $(COMPACT_SIGNOFF)
-	$(MAKE) --no-print-directory compact-checks compact-hold
+compact-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-compact
 
 # the kit's whole DRC deck on the derivative's GDS
 $(eval $(call drc_full,compact,$(COMPACT_FLOW)/final/$(TOP).gds))

@@ -37,9 +37,9 @@ compact-d-synth: $(COMPACT_D_DESIGN)
 	    SYNTH_SDC=constraints/func.sdc CONSTRAINTS="constraints/func.sdc constraints/margins.sdc" synth
 
 # hand-off views of ECO D, from the changed layout
-$(eval $(call handoff_views,compact_d,$(COMPACT_D_ECO),$(COMPACT_ENV),$(COMPACT_SETTINGS)))
+$(eval $(call handoff_views,compact_d,$(ECO_F)/compact_d/eco,$(COMPACT_ENV),$(COMPACT_SETTINGS)))
 
-compact-d-handoff: compact-d-eco
+compact-d-handoff: eco-f-compact_d
 	$(MAKE) --no-print-directory handoff-compact_d
 
 # the changed layout's netlist against the ECO D RTL
@@ -86,9 +86,8 @@ compact-d-checks: $(COMPACT_D_ECO)/$(TOP).gds $(COMPACT_D_DESIGN) $(HANDOFF)/com
 	$(MAKE) --no-print-directory compact-d-masks compact-d-equiv
 
 # sign-off of ECO D and its own checks, after its views
-compact-d-signoff: compact-d-handoff compact-d-synth
-	signoff run signoff/$(TOP)_compact_d.toml --out $(COMPACT_D_SIGNOFF)
-	$(MAKE) --no-print-directory compact-d-checks compact-d-report
+compact-d-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-compact_d
 
 # the kit's whole DRC deck on ECO D's GDS
 $(eval $(call drc_full,compact_d,$(COMPACT_D_ECO)/$(TOP).gds))

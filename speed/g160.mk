@@ -29,7 +29,7 @@ ci-early-g160: $(G160_DESIGN)
 
 # hand-off views, from the routed layout that g160-layout builds
 G160_ENV := CORE_PERIOD_NS=$(G160_PERIOD) GRADE_SETTINGS=flow/settings/g160.tcl
-$(eval $(call handoff_views,g160,$(G160_FLOW)/final,$(G160_ENV),flow/settings/g160.tcl))
+$(eval $(call handoff_views,g160,$(ECO_F)/g160/eco,$(G160_ENV),flow/settings/g160.tcl))
 
 # 133 MHz layouts' setup paths at the speed grade's period, by class
 # The ECO revision's routed layout is timed on sign-off's slow extraction.
@@ -42,7 +42,7 @@ g160-plan-paths: $(ECO_FLOW)/ab/$(TOP).odb
 	@cat $(G160)/plan_paths/path_classes.txt
 
 # the layout first, in a make of its own, then its views
-g160-handoff: g160-layout
+g160-handoff: eco-f-g160
 	$(MAKE) --no-print-directory handoff-g160
 
 # the project's own checks of the routed speed grade, its pin order against

@@ -110,9 +110,9 @@ g160c-equiv: $(G160C_ECO)/$(TOP).odb $(G160C_DESIGN)
 	cd $(G160C_EQUIV) && $(EQUIV_RUN) job.yaml > log.txt 2>&1; status=$$?; tail -3 log.txt; exit $$status
 
 # hand-off views of ECO C, from the changed layout
-$(eval $(call handoff_views,g160c,$(G160C_ECO),$(G160_ENV),flow/settings/g160.tcl))
+$(eval $(call handoff_views,g160c,$(ECO_F)/g160c/eco,$(G160_ENV),flow/settings/g160.tcl))
 
-g160c-handoff: g160c-eco
+g160c-handoff: eco-f-g160c
 	$(MAKE) --no-print-directory handoff-g160c
 
 # the project's own checks of the changed layout, pin order against release

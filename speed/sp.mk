@@ -60,11 +60,11 @@ sp-trials: $(SP_DESIGN)
 
 # hand-off views, from the routed layout that sp-layout builds
 SP_ENV := GRADE_SETTINGS=$(SP_SETTINGS)
-$(eval $(call handoff_views,sp,$(SP_FLOW)/final,$(SP_ENV),$(SP_SETTINGS)))
+$(eval $(call handoff_views,sp,$(ECO_F)/sp/eco,$(SP_ENV),$(SP_SETTINGS)))
 
 .PHONY: sp-handoff sp-pin-order sp-checks sp-reset-x-routed sp-fixtures sp-signoff
 
-sp-handoff: sp-layout
+sp-handoff: eco-f-sp
 	$(MAKE) --no-print-directory handoff-sp
 
 # the derivative's pin page, committed
@@ -201,9 +201,8 @@ sp-spare-list-run:
 	    --layout-name "low-power derivative" --target-name sp-spare-list
 
 # sign-off of the derivative and its own checks, after its views
-sp-signoff: sp-handoff
-	signoff run signoff/$(TOP)_sp.toml --out $(SP_SIGNOFF)
-	$(MAKE) --no-print-directory sp-checks sp-bank-pins sp-power-table
+sp-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-sp
 
 # the kit's whole DRC deck on the derivative's GDS
 $(eval $(call drc_full,sp,$(SP_FLOW)/final/$(TOP).gds))

@@ -48,11 +48,11 @@ sp-small-route: $(SP_DESIGN)
 	$(SP_SMALL_MAKE) route
 
 # hand-off views, from the routed layout that sp-small-layout builds
-$(eval $(call handoff_views,sp_small,$(SP_SMALL_FLOW)/final,$(SP_SMALL_ENV),$(SP_SMALL_SETTINGS) $(SP_SETTINGS)))
+$(eval $(call handoff_views,sp_small,$(ECO_F)/sp_small/eco,$(SP_SMALL_ENV),$(SP_SMALL_SETTINGS) $(SP_SETTINGS)))
 
 .PHONY: sp-small-handoff sp-small-pin-order sp-small-checks sp-small-fixtures sp-small-signoff
 
-sp-small-handoff: sp-small-layout
+sp-small-handoff: eco-f-sp_small
 	$(MAKE) --no-print-directory handoff-sp_small
 
 # the new level's pin page, committed
@@ -164,9 +164,8 @@ sp-small-power-table: $(foreach revision,abc sp,$(SP_POWER)/$(revision)/bench.lo
 	@tail -1 $(SP_SMALL)/power/table.log
 
 # sign-off of the new level and its own checks, after its views
-sp-small-signoff: sp-small-handoff
-	signoff run signoff/$(TOP)_sp_small.toml --out $(SP_SMALL_SIGNOFF)
-	$(MAKE) --no-print-directory sp-small-checks sp-small-bank-pins sp-small-power-table
+sp-small-signoff:
+	$(MAKE) --no-print-directory eco-f-signoff-sp_small
 
 # the kit's whole DRC deck on the new level's GDS
 $(eval $(call drc_full,sp_small,$(SP_SMALL_FLOW)/final/$(TOP).gds))
