@@ -203,9 +203,9 @@ ECO_F_TOML_g160e := slsc_160e
 ECO_F_START_CHECKS_base := signoff-checks-base
 ECO_F_START_CHECKS_eco := signoff-checks-eco
 ECO_F_START_CHECKS_g160 := g160-checks
-ECO_F_START_CHECKS_g160c := g160c-checks g160c-fixtures g160c-masks
+ECO_F_START_CHECKS_g160c := g160c-synth g160c-checks g160c-fixtures g160c-masks
 ECO_F_START_CHECKS_compact := compact-checks compact-hold
-ECO_F_START_CHECKS_compact_d := compact-d-checks compact-d-report
+ECO_F_START_CHECKS_compact_d := compact-d-synth compact-d-checks
 ECO_F_START_CHECKS_sp := sp-checks sp-bank-pins sp-power-table
 ECO_F_START_CHECKS_sp_small := sp-small-checks sp-small-bank-pins sp-small-power-table
 ECO_F_START_CHECKS_eco_e := eco-e-checks
@@ -221,3 +221,8 @@ eco-f-signoff-$(1):
 	$(MAKE) --no-print-directory eco-f-checks-$(1)
 endef
 $(foreach line,$(ECO_F_LINES),$(eval $(call eco_f_signoff,$(line))))
+
+# map of the change on the base, committed
+$(eval $(call content_stamp,$(ECO_F)/base/map.md5,flow/eco_e_map.py $(ECO_F)/base/eco/$(TOP).odb))
+doc/layout_eco_f.png: $(ECO_F)/base/map.md5
+	$(PYTHON_EXE) flow/eco_e_map.py $(ECO_F)/base/eco/$(TOP).def $@ --new '(core_reset_stage|pixel_reset\d+|pixel_reset_tie\d+)_cell'

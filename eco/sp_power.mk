@@ -1,7 +1,7 @@
 # power readings of the area-reduced derivative and the low-power one
 SP_POWER := build/sp-power
-SP_POWER_RUN := build/compact/signoff
-SP_POWER_NEW_RUN := build/sp/signoff
+SP_POWER_RUN := $(ECO_F)/compact/signoff
+SP_POWER_NEW_RUN := $(ECO_F)/sp/signoff
 SP_POWER_THREADS := 4
 SP_POWER_BANK := RM_IHPSG13_1P_256x48_c2_bm_bist
 SP_POWER_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(SP_POWER_BANK)

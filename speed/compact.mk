@@ -8,7 +8,9 @@ COMPACT_FLOW := $(COMPACT)/fp$(COMPACT_FLOORPLAN)
 endif
 COMPACT_DESIGN := $(ECO_SOURCE)/abc/design.json
 COMPACT_SETTINGS := flow/settings/compact.tcl
-COMPACT_SIGNOFF := $(COMPACT)/signoff
+# the delivered layout, with ECO F, and its sign-off run
+COMPACT_DELIVERED := $(ECO_F)/compact/eco/$(TOP)
+COMPACT_SIGNOFF := $(ECO_F)/compact/signoff
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_DESIGN) \
     GRADE_SETTINGS=$(COMPACT_SETTINGS) SYNTH_SDC=constraints/func.sdc \
     CONSTRAINTS="constraints/func.sdc constraints/margins.sdc" \
@@ -73,7 +75,7 @@ COMPACT_ROUTED := $(COMPACT)/routed_report
 .PHONY: compact-routed-report compact-spare-list
 compact-routed-report: $(COMPACT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	@mkdir -p $(COMPACT_ROUTED)
-	STAGE_IN=$(COMPACT_FLOW)/final/$(TOP).odb STAGE_OUT=$(COMPACT_ROUTED) STAGE_SPEF=$< $(COMPACT_ENV) \
+	STAGE_IN=$(COMPACT_DELIVERED).odb STAGE_OUT=$(COMPACT_ROUTED) STAGE_SPEF=$< $(COMPACT_ENV) \
 	$(PNR_RUN) flow/report_routed.tcl > $(COMPACT_ROUTED)/log.txt 2>&1 || (tail -20 $(COMPACT_ROUTED)/log.txt; exit 1)
 	@cat $(COMPACT_ROUTED)/lag_stages.txt $(COMPACT_ROUTED)/memory_reads.txt
 
@@ -95,10 +97,10 @@ compact-hold: $(foreach source,signoff flow,$(COMPACT_HOLD)/$(source)/hold_endpo
 COMPACT_HOLD_SCRIPTS := flow/report_hold.tcl flow/common.tcl flow/settings/kit.tcl flow/settings/floorplan.tcl $(PNR_HOOKS) \
                         $(COMPACT_SETTINGS) constraints/func.sdc constraints/margins.sdc
 $(foreach source,signoff flow,$(eval $(call content_stamp,$(COMPACT_HOLD)/$(source)/inputs.md5,$(COMPACT_HOLD_SCRIPTS) \
-    $(patsubst STAGE_SPEF=%,%,$(COMPACT_HOLD_SPEF_$(source))) $(COMPACT_FLOW)/final/$(TOP).odb)))
+    $(patsubst STAGE_SPEF=%,%,$(COMPACT_HOLD_SPEF_$(source))) $(COMPACT_DELIVERED).odb)))
 $(COMPACT_HOLD)/%/hold_endpoints.txt: $(COMPACT_HOLD)/%/inputs.md5
 	@mkdir -p $(@D)
-	STAGE_IN=$(COMPACT_FLOW)/final/$(TOP).odb STAGE_OUT=$(@D) $(COMPACT_HOLD_SPEF_$*) $(COMPACT_ENV) \
+	STAGE_IN=$(COMPACT_DELIVERED).odb STAGE_OUT=$(@D) $(COMPACT_HOLD_SPEF_$*) $(COMPACT_ENV) \
 	$(PNR_RUN) flow/report_hold.tcl > $(@D)/log.txt 2>&1 || (tail -20 $(@D)/log.txt; exit 1)
 
 # the scan check must refuse an output gate that ands with scan_en

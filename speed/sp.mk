@@ -12,7 +12,9 @@ SP_FLOW := $(SP)/pw$(SP_FLOW_PLAN)
 endif
 SP_DESIGN := $(ECO_SOURCE)/sp/design.json
 SP_SETTINGS := flow/settings/sp.tcl
-SP_SIGNOFF := $(SP)/signoff
+# the delivered layout, with ECO F, and its sign-off run
+SP_DELIVERED := $(ECO_F)/sp/eco/$(TOP)
+SP_SIGNOFF := $(ECO_F)/sp/signoff
 SP_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_FLOW) DESIGN_JSON=$(SP_DESIGN) MEMORIES="$(SP_MEMORIES)" \
     GRADE_SETTINGS=$(SP_SETTINGS) SYNTH_SDC=constraints/func.sdc \
@@ -176,9 +178,9 @@ SP_BANK_PINS := $(SP)/bank_pins
 sp-bank-pins: $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(SP_BANK_PINS)/$(corner).txt)
 	@cat $^
 
-$(SP_BANK_PINS)/%.txt: $(SP_SIGNOFF)/parasitics/%.spef flow/report_bank_pins.tcl $(SP_FLOW)/final/$(TOP).odb
+$(SP_BANK_PINS)/%.txt: $(SP_SIGNOFF)/parasitics/%.spef flow/report_bank_pins.tcl $(SP_DELIVERED).odb
 	@mkdir -p $(@D)
-	STAGE_IN=$(SP_FLOW)/final/$(TOP).odb STAGE_OUT=$(@D) STAGE_SPEF=$< CORNER=$* $(SP_ENV) \
+	STAGE_IN=$(SP_DELIVERED).odb STAGE_OUT=$(@D) STAGE_SPEF=$< CORNER=$* $(SP_ENV) \
 	$(PNR_RUN) flow/report_bank_pins.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
 # lag units' stage slack on sign-off's slow extraction, and the spare page
@@ -187,7 +189,7 @@ SP_ROUTED := $(SP)/routed_report
 .PHONY: sp-routed-report
 sp-routed-report: $(SP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 	@mkdir -p $(SP_ROUTED)
-	STAGE_IN=$(SP_FLOW)/final/$(TOP).odb STAGE_OUT=$(SP_ROUTED) STAGE_SPEF=$< $(SP_ENV) \
+	STAGE_IN=$(SP_DELIVERED).odb STAGE_OUT=$(SP_ROUTED) STAGE_SPEF=$< $(SP_ENV) \
 	$(PNR_RUN) flow/report_routed.tcl > $(SP_ROUTED)/log.txt 2>&1 || (tail -20 $(SP_ROUTED)/log.txt; exit 1)
 	@cat $(SP_ROUTED)/lag_stages.txt $(SP_ROUTED)/memory_reads.txt
 

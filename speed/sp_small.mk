@@ -7,7 +7,9 @@ export SP_SMALL_FLOORPLAN
 SP_SMALL_FLOW := $(SP_SMALL)/fp$(SP_SMALL_FLOORPLAN)
 endif
 SP_SMALL_SETTINGS := flow/settings/sp_small.tcl
-SP_SMALL_SIGNOFF := $(SP_SMALL)/signoff
+# the delivered layout, with ECO F, and its sign-off run
+SP_SMALL_DELIVERED := $(ECO_F)/sp_small/eco/$(TOP)
+SP_SMALL_SIGNOFF := $(ECO_F)/sp_small/signoff
 SP_SMALL_CHECKS := $(SP_SMALL)/checks
 SP_SMALL_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_SMALL_FLOW) DESIGN_JSON=$(SP_DESIGN) MEMORIES="$(SP_MEMORIES)" \
     GRADE_SETTINGS=$(SP_SMALL_SETTINGS) GRADE_SETTINGS_BASE=$(SP_SETTINGS) SYNTH_SDC=constraints/func.sdc \
@@ -148,9 +150,9 @@ SP_SMALL_BANK_PINS := $(SP_SMALL)/bank_pins
 sp-small-bank-pins: $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(SP_SMALL_BANK_PINS)/$(corner).txt)
 	@cat $^
 
-$(SP_SMALL_BANK_PINS)/%.txt: $(SP_SMALL_SIGNOFF)/parasitics/%.spef flow/report_bank_pins.tcl $(SP_SMALL_FLOW)/final/$(TOP).odb
+$(SP_SMALL_BANK_PINS)/%.txt: $(SP_SMALL_SIGNOFF)/parasitics/%.spef flow/report_bank_pins.tcl $(SP_SMALL_DELIVERED).odb
 	@mkdir -p $(@D)
-	STAGE_IN=$(SP_SMALL_FLOW)/final/$(TOP).odb STAGE_OUT=$(@D) STAGE_SPEF=$< CORNER=$* $(SP_SMALL_ENV) \
+	STAGE_IN=$(SP_SMALL_DELIVERED).odb STAGE_OUT=$(@D) STAGE_SPEF=$< CORNER=$* $(SP_SMALL_ENV) \
 	$(PNR_RUN) flow/report_bank_pins.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; exit 1)
 
 # power charged cycle by cycle on the new layout, by the released table's
