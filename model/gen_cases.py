@@ -24,8 +24,6 @@ CTRL_FIELDS, CTRL_FIELDS_ECO_C, CTRL_FIELDS_ECO_D = 0x107, 0x117, 0x137
 # fields that a row takes at its start
 ROW_FIELDS = 0x37
 CLAMP = 0x20
-# core edges from a core reset's assertion to its effect
-RESET_EDGES = 2
 # channel frequencies (radians a channel) of rows whose pixel is negative at
 # every max_lag, and of rows positive at max_lag 2 and negative at 6
 NEGATIVE, TURNING = (2.4, 2.7), (0.6, 0.8)
@@ -138,7 +136,7 @@ class RowTiming:
                 self.stretch(False)
             self.written = None
         elif kind == "C" and self.timed:
-            self.reset(self.now + int(fields[1]) + RESET_EDGES)
+            self.reset(self.now + int(fields[1]))
         elif kind == "D" or kind == "K":
             self.stretch(kind == "D" or after_reset)
             # after a drain the last row started long ago, as the bench's
@@ -1309,20 +1307,16 @@ def core_reset():
                 case.row(line, case.negative(line))
         case.read_all()
     if case.sp:
-        case.title += ", a waiting write-back dropped and resets at steps 2 to 35 of a row"
+        case.title += ", a waiting write-back dropped and resets at every step of a row"
         reset_waits(case)
     return case
 
 
 def reset_waits(case):
-    """Core resets that take effect in the cycle in which a write-back waits,
-    lane 1's at gap 0 and lane 0's at gap 1, and at steps 2 to 35 of a
-    running row. A reset takes effect at the second core edge after its
-    assertion, so steps 0 and 1 would need an assertion before the row's
-    last beat.
-    The rows after a reset carry no first flag but are their lines' first
-    rows, so they read zero old sums in banks that hold the lines' earlier
-    sums."""
+    """Core resets asserted in the cycle in which a write-back waits, lane 1's
+    at gap 0 and lane 0's at gap 1, and at each step of a running row. The
+    rows after a reset carry no first flag but are their lines' first rows, so
+    they read zero old sums in banks that hold the lines' earlier sums."""
     rng = case.rng
     case.drain()
     for index in range(8):
@@ -1335,16 +1329,15 @@ def reset_waits(case):
         case.timed_row(lines[1], case.speckle(), gap, late=index % 4 < 2)
         # The last row's due word meets this row's first read 33 cycles after
         # the last row's start and waits in the cycle after, when the reset
-        # takes effect.
+        # comes.
         waiting = case.timing.start - 32 - gap + 34
-        case.core_reset(waiting - RESET_EDGES - case.timing.now, 2 + index % 4)
+        case.core_reset(waiting - case.timing.now, 2 + index % 4)
         case.row(lines[1], case.speckle())
         case.timed_row(lines[0], case.speckle(), 1 - gap)
         case.timed_row(lines[1], case.speckle(), gap)
         case.timed_row(lines[0], case.speckle(), 1 - gap)
 
-    # step s of a row is scheduled one cycle before the row start plus s, and
-    # a reset asserted then takes effect at step s + 2
+    # step s of a row is scheduled one cycle before the row start plus s
     for step in range(34):
         first, second = rng.sample(range(8), 2)
         case.row(first, case.speckle())
