@@ -330,12 +330,13 @@ check-function-compact-d: eco-source
 check-cases:
 	rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases && cp -r model tests $(CHECKS)/cases/
 	rm -f $(CHECKS)/cases/tests/cases/*.txt $(CHECKS)/cases/tests/cases/eco/*.txt $(CHECKS)/cases/tests/cases/eco_c/*.txt \
-	      $(CHECKS)/cases/tests/cases/eco_d/*.txt $(CHECKS)/cases/tests/cases/sp/*.txt
+	      $(CHECKS)/cases/tests/cases/eco_d/*.txt $(CHECKS)/cases/tests/cases/sp/*.txt $(CHECKS)/cases/tests/cases/sp_f/*.txt
 	cd $(CHECKS)/cases && python3 model/gen_cases.py > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_c > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision eco_d > /dev/null
 	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision sp > /dev/null
+	cd $(CHECKS)/cases && python3 model/gen_cases.py --revision sp_f > /dev/null
 	diff -r tests/cases $(CHECKS)/cases/tests/cases
 
 # hand-off views of the routed block for the chip, one folder for each revision
