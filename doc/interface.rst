@@ -216,17 +216,18 @@ nothing and returns ``bresp`` SLVERR. Mapped accesses return OKAY.
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
-The slave takes one write and one read at a time. A write is accepted when
-both ``awvalid`` and ``wvalid`` are 1: in the next cycle ``awready`` and
-``wready`` rise together for one cycle, the register changes at the edge
-that ends that cycle, and ``bvalid`` follows in the cycle after and holds
-until ``bready``. No new write is accepted while ``bvalid`` is 1. A read is
-accepted when ``arvalid`` is 1 and no read data is waiting: ``arready``
-rises in the next cycle for one cycle, and ``rvalid`` follows with the
-value that the register held at the accepting edge, and holds until
-``rready``.
-A write and a read may be accepted at the same edge; the read then returns
-the value from before the write.
+The slave takes one write and one read at a time. A transfer is accepted
+at the ``reg_clk`` edge of its handshake, at which its ready and valid are
+both 1. Once ``awvalid`` and ``wvalid`` are both 1, ``awready`` and
+``wready`` rise together in the next cycle for one cycle, and the write is
+accepted at the edge that ends that cycle. The register changes at that
+edge, and ``bvalid`` follows in the next cycle and holds until ``bready``.
+No new write is taken while ``bvalid`` is 1. Once ``arvalid`` is 1 and no
+read data is waiting, ``arready`` rises in the next cycle for one cycle,
+and the read is accepted at the edge that ends it. ``rvalid`` follows with
+the value that the register held at the accepting edge, and holds until
+``rready``. A write and a read may be accepted at the same edge; the read
+then returns the value from before the write.
 
 ECO revision
 ~~~~~~~~~~~~
@@ -237,10 +238,11 @@ STATUS bit 1 ``saturated``, a flag with the rules of ``frame_error``. It is 1
 from the core clock edge at which any of the six lag accumulators clips. A
 write of 1 to bit 1 with ``wstrb[0]`` set clears it at the first
 ``core_clk`` edge after the accepting ``reg_clk`` edge, unless a clip sets it
-at the accepting edge or the edge after. A core reset clears it at the second
+at the accepting edge or the edge after. A core reset clears it at the third
 core edge after the reset is asserted, and clips still in the pipeline are
-lost with their rows. A register reset clears it as the reset takes effect,
-and a clip later in the reset sets it again. A write of 1 to one STATUS bit
+lost with their rows. A register reset clears it at the ``core_clk`` edge
+after the third ``reg_clk`` edge after the assertion, and a clip that sets
+it at that third edge or later sets it again. A write of 1 to one STATUS bit
 leaves the other flag as it is.
 
 ECO D revision
@@ -284,8 +286,9 @@ The input counts the beats of each run that ends in ``tlast``.
   dropped up to and including the next ``tlast``.
 * Dropping a run sets ``frame_error``, except for the first run after a
   core reset, which is taken as the tail of a row that the reset cut and is
-  dropped silently when it is short. A first run of four beats with
-  ``tlast`` is an ordinary row.
+  dropped silently when it is short. A long first run sets ``frame_error``
+  like any other. A first run of four beats with ``tlast`` is an ordinary
+  row.
 * The line named by a dropped run's first beat restarts: its next row
   counts as its first. A dropped run never changes the window ring or the
   pair sums.
@@ -328,7 +331,8 @@ every 32 cycles. Beats of a dropped run and of inactive lines are not held
 by this rule, except the fourth beat of a run of an active line. That beat
 is held whether or not it carries ``tlast``, because ``tready`` never
 depends on the beat offered. While a whole row waits for its start,
-``tready`` is 0 for every beat.
+``tready`` is 0 from the edge after its last beat through the edge that
+starts it.
 
 Pixel stream
 ------------
@@ -338,7 +342,8 @@ order in which their rows were accepted. ``m_pix_tvalid`` is 1 for one cycle
 per pixel, and never in two cycles in a row closer than 32 cycles apart.
 ``m_pix_tuser`` carries the row's line. While ``m_pix_tvalid`` is 0,
 ``m_pix_tdata`` and ``m_pix_tuser`` hold the last pixel's values, and are 0
-after a core reset. There is no ``tready``: the receiver takes every pixel.
+after a core reset. All three change only just after a ``core_clk``
+edge. There is no ``tready``: the receiver takes every pixel.
 
 The pixel value is defined bit-exactly in the specification
 (:doc:`specification`, section Numeric formats). In the ECO D revision
@@ -347,9 +352,13 @@ The pixel value is defined bit-exactly in the specification
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released by a
-two-stage synchronizer in its own domain. A reset pulse must be at least
-two cycles of its own clock long.
+Each domain has its own reset, which may be asserted and released at any
+time. A two-stage synchronizer of the domain's clock takes both edges in,
+so every output changes only just after a clock edge of its own domain, at
+the edges given below, and a reset takes effect only while its clock runs.
+A reset pulse must be at least two cycles of its own clock long. ``reg_rst_n`` is the AXI4-Lite reset: reset the master with
+it, or have no transfer outstanding when it is asserted, because a
+transfer in progress is lost.
 
 .. list-table::
    :header-rows: 1
@@ -359,23 +368,33 @@ two cycles of its own clock long.
      - Core domain
      - Register domain
    * - ``core_rst_n`` alone
-     - ``s_chan_tready`` and ``m_pix_tvalid`` fall as the reset is
-       asserted and stay 0 until two core cycles after its release. A
-       partly received row is dropped; rows that have started and not yet
-       sent their pixel send none. After release every line restarts and
-       the first run is treated as a possible tail (see Row framing).
+     - ``s_chan_tready`` falls at the second core edge after the reset is
+       asserted, and ``m_pix_tvalid`` falls and ``m_pix_tdata`` and
+       ``m_pix_tuser`` clear at the third. Both stay 0 until two core
+       cycles after the release. Beats are accepted by the normal rules up
+       to the second edge. A partly received row is then dropped, and rows
+       that have not yet sent their pixel send none, except a pixel that
+       stands at the outputs after the second edge, which is sent whole
+       and taken at the third. After release every line restarts and the
+       first run is treated as a possible tail (see Row framing).
      - CTRL and LINES keep their values. STATUS ``frame_error`` is cleared
-       at the second core edge after the reset is asserted and reads 0
-       until the reset is released. AXI4-Lite transfers go on.
+       at the third core edge after the reset is asserted and reads 0
+       until the reset is released. A flag that a framing error or clip
+       sets at the first or second edge is cleared at the third as well,
+       and nothing sets it after that until the release. AXI4-Lite
+       transfers go on.
    * - ``reg_rst_n`` alone
-     - Rows go on. A line that takes its settings at a first row during or
-       after the reset takes the defaults; a row start takes the default
-       ``max_lag``.
+     - Rows go on. A line that takes its settings at a first row from the
+       third ``reg_clk`` edge after the assertion on takes the defaults; a
+       row start from then on takes the default ``max_lag``.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0
        from the second ``reg_clk`` edge after the reset is asserted until
-       two cycles after its release, and a transfer in progress is lost. CTRL and LINES
-       return to their defaults. ``frame_error`` is cleared as the reset
-       takes effect, and a framing error later in the reset sets it again.
+       two cycles after its release, and a transfer in progress is lost. A
+       write whose handshake completes at that second edge still changes
+       its register, and its response is lost. CTRL and LINES return to
+       their defaults at the third ``reg_clk`` edge. ``frame_error`` is
+       cleared at the ``core_clk`` edge after it, and a framing error that
+       sets the flag at that third edge or later sets it again.
    * - Both
      - As above.
      - As above.
@@ -406,8 +425,10 @@ Where requests meet
    * - AXI4-Lite write and read accepted at one edge, same register
      - The read returns the value from before the write.
    * - Register reset at any phase around a row start
-     - The row takes either the values from before the reset or the
-       defaults, all fields together, because the whole register domain
-       resets at one ``reg_clk`` edge.
-   * - Core reset and a framing error in the same cycle
-     - The flag stays clear.
+     - The row takes either the values held before the third ``reg_clk``
+       edge after the assertion or the defaults, all fields together,
+       because the register file resets at that edge.
+   * - Core reset asserted in the cycle after the edge that accepts the
+       bad beat
+     - The flag is 1 from the next core edge and is cleared at the third
+       core edge after the assertion, with the rest of the core reset.

@@ -315,14 +315,18 @@ balances its two trees to the same insertion delay, and the chip must keep
 the two ports' edges coincident, within the clock uncertainty, and move
 them only together.
 
-Each domain has its own reset. ``slsc_reset_sync`` gives two versions in
-its own domain: one asserted asynchronously and released by two flops,
-for the bulk of the control logic, and one synchronized on both edges by
-two flops, for the logic that the other domain samples. The configuration
-flops and all register-domain logic that drives them, and the status flags
-and the logic that sets them, use the second, so no asynchronous reset
-edge reaches a flop of the other clock. In test mode both versions follow
-the reset port.
+Each domain has its own reset, which ``slsc_reset_sync`` takes in through
+two plain flops of its own clock, so the domain's reset is asserted and
+released only just after a clock edge. The bulk of the control logic takes
+it at its flops' asynchronous clears. The configuration flops and all
+register-domain logic that drives them, the status flags, and the pixel
+output register take it synchronously. The clears therefore act as a timed
+path from the second stage, and no reset edge reaches a port or a flop of
+the other clock between edges. ``s_chan_tready`` is gated with the reset,
+and that gate's path from the stage is timed to the port. In test mode the
+reset port bypasses the stages. The base and every revision and derivative
+have this synchronizer since ECO F (section ECO F, core reset taken in on
+core_clk edges).
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``slsc_clock_gate``, with
 ``scan_en`` on SCE. The row registers, the beat and prefetch buffers, each
@@ -774,9 +778,10 @@ Resets
 
 ``truncate`` is part of the gated register file and resets through its D
 input with ``max_lag``, ``window_16`` and ``active``, at the same
-``reg_clk`` edge. A row that starts around a register reset takes either
-both CTRL fields from before the reset or both defaults, and a row that
-starts after the reset has taken effect rounds, with ``max_lag`` 6. A core
+``reg_clk`` edge, the third after the reset's assertion. A row that starts
+around a register reset takes either both CTRL fields held before that edge
+or both defaults, because the register file resets at that edge, and a row
+that starts after it rounds, with ``max_lag`` 6. A core
 reset clears the two staging flops but leaves the register, and every row
 that starts after it takes the register's value, because both flops are
 loaded again before the row's first pair reaches the align stage.
@@ -1464,9 +1469,10 @@ Resets
 ``clamp`` is a flop on ``reg_clk`` outside the register file's clock gate,
 with its write enable and the register reset in its D input, so it resets
 at the same ``reg_clk`` edge as ``max_lag``, ``truncate``, ``window_16`` and
-``active``. A row that starts around a register reset takes either all
-CTRL fields from before the reset or all defaults, and a row that starts
-after the reset has taken effect sends its negative pixel. A core reset
+``active``, the third after the reset's assertion. A row that starts around
+a register reset takes either all CTRL fields held before that edge or all
+defaults, because the register file resets at that edge, and a row that
+starts after it sends its negative pixel. A core reset
 clears the three staging flops but leaves the register, and every row that
 starts after it takes the register's value, because each flop is loaded
 again before the row's pixel uses it.
@@ -3220,3 +3226,155 @@ and each scan output keeps these slacks against its 8 ns output budget:
      - 0.363
      - 29.955
      - 0.462
+
+ECO F, core reset taken in on core_clk edges
+--------------------------------------------
+
+A core reset alone leaves the beamformer and the scan converter running,
+and both sample ``s_chan_tready`` and the pixel outputs on ``core_clk``.
+The core domain's bulk reset came from release stages that
+``core_rst_n`` cleared at once, so it reached the pixel register's clear
+pins and the ``tready`` gate between edges, through about 2.6 ns of reset
+tree that no constraint timed. ECO F makes the core reset change these
+outputs only just after a ``core_clk`` edge, on every configuration: the
+base, the ECO revision, the speed grade, ECO C, the area-reduced
+derivative, ECO D, the low-power derivative in both outlines, and ECO E on
+both lines. Pins, pin order, outline, placement, clock tree and power grid
+are frozen, and the core periods stay as they were.
+
+Change
+~~~~~~
+
+In ``slsc_reset_sync`` the bulk reset ``rst_n`` comes from the two plain
+stages that already gave ``rst_sync_n``, so both are asserted and released
+just after the second core edge that sees the port's new level. The pixel
+output register (``m_pix_tvalid``, ``m_pix_tdata``, ``m_pix_tuser``) takes
+its reset synchronously, so it clears at the third core edge after the
+assertion and its clock-to-output path is the only path to the pins.
+``s_chan_tready`` stays gated with ``rst_n``. The change is the patch
+``eco/f_reset.patch``, and ``eco/f_reset_d.patch`` on the ECO D revisions,
+whose pixel unit has the clamp; make applies it to a copy of each
+revision's sources.
+
+With ``rst_n`` taken from a flop, the flops that it clears change as a
+timed path from the second stage, never between edges because the port
+moved. The frame error's set pulse and, from ECO B on, the lag units'
+clips are such flops. At the third edge, the first at which the status
+flags could take a cleared value, ``rst_sync_n`` is already 0 at the flags,
+so their D inputs are 0 and their clock gate is enabled whatever those
+flops do.
+
+Layout
+~~~~~~
+
+One stage, ``eco/eco_f.tcl``, makes the change on each routed layout, and
+each line's start is its configuration's layout as released:
+
+- The reset mux (an ``sg13g2_mux2`` selected by ``test_mode``) takes the
+  release stage at polarity 1 on its A0 input. A0 moves to a new
+  ``sg13g2_inv_4`` placed beside the second plain stage and driven by it,
+  since the stage is an ``sg13g2_sdfrbpq_1`` whose output already drives
+  the synchronized reset's gate and a scan input.
+- Each of the 20 pixel flops gets a new ``sg13g2_and2_1`` at D, of its old
+  D net and the reset leaf that cleared it, and its clear pin moves to one
+  of three new ``sg13g2_tiehi`` cells, seven flops each at most.
+
+The change adds 24 cells in fill beside the cells they serve, moves,
+resizes and removes none, and routes the 49 to 51 nets that it touches
+again. The release stages stay in place with their scan path (on the base,
+the release stage's output reaches the next chain through an inverter pair
+that also fed the mux), so every chain keeps its length. They drive
+nothing outside scan, and equivalence matches the registers without
+pairing them one to one.
+
+Timing
+~~~~~~
+
+The stage times the reset's paths from the second plain stage on the
+extracted layout at the slow corner for setup and the fast corner for
+hold, and stops on a miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Line
+     - ``s_chan_tready`` gate, setup slow (ns)
+     - ``s_chan_tready`` gate, hold fast (ns)
+     - pixel D pins, setup slow (ns)
+     - pixel D pins, hold fast (ns)
+   * - base
+     - 0.544
+     - 1.077
+     - 1.642
+     - 1.354
+   * - ECO revision
+     - 0.543
+     - 1.077
+     - 1.636
+     - 1.355
+   * - speed grade
+     - 0.396
+     - 0.613
+     - 0.822
+     - 1.346
+   * - ECO C
+     - 0.395
+     - 0.613
+     - 0.822
+     - 1.344
+   * - area-reduced derivative
+     - 0.085
+     - 1.010
+     - 1.828
+     - 1.268
+   * - ECO D
+     - 0.084
+     - 1.011
+     - 1.716
+     - 1.298
+   * - low-power derivative
+     - 1.681
+     - 0.579
+     - 1.875
+     - 1.331
+   * - smaller outline
+     - 1.466
+     - 0.621
+     - 1.185
+     - 1.739
+   * - ECO E on the ECO revision
+     - 0.542
+     - 1.077
+     - 1.636
+     - 1.355
+   * - ECO E on ECO C
+     - 0.393
+     - 0.614
+     - 0.819
+     - 1.345
+
+The ``tready`` gate's path is judged against the port's 3.0 ns output
+budget, and on the derivative its slack is thin because the second stage
+also drives a scan path of 850 um. With the flops' clear arcs timed as
+well, no path reaches an ``m_pix`` port. Clear arcs still reach
+``s_chan_tready`` through the input unit's flops (their worst slack is
+-2.556 ns on the ECO E line and -0.212 ns in the smaller outline). Those
+flops are cleared by the same reset that holds the gate at 0, so once the
+gate's own path has settled the port is 0 whatever they do. The reset hold
+check proves this on each routed netlist by three-valued logic: with the
+plain stages at 0, ``test_mode``, ``scan_en`` and ``core_rst_n`` at 0, and
+every other register and input unknown, ``s_chan_tready``, the pixel
+flops' D pins and the status flags' D pins must be 0 and the flags' clock
+gate enable 1. Each starting netlist fails it at ``s_chan_tready``.
+Recovery and removal at the clear pins are sign-off's.
+
+Power-up
+~~~~~~~~
+
+The pixel register has no clear pin, so before the third core edge of the
+first reset it holds its start value. The bench takes ``m_pix_tvalid`` at
+the first three core edges of that reset as a pixel, so sign-off's gate
+simulation from random and all-ones starts fails there on every line. An
+asynchronous clear from ``core_rst_n`` would hide the start value, and the
+stream rule forbids it. The item stands in the open items.
