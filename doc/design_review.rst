@@ -857,3 +857,82 @@ functional constraints, in which ``test_mode`` at 0 makes every gated path
 constant, so shift mode is timed as well; releases 1.0 to 1.4, 1.6 and 1.7
 are compared byte for byte, and release 1.5 stays buildable from its
 commit.
+
+Core reset ECO plan
+-------------------
+
+The plan for ECO F (the core domain's bulk reset from the synchronizer's
+plain stages, on every configuration's routed layout) was reviewed from the
+requirements, the interface's Resets table and race table, the reset
+synchronizer, the pixel and input units, the status logic, the functional
+constraints, the committed views and a first trial of the stage on the
+base, which moved only the reset mux's input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - With only the mux's input moved, the reset leaves the stage at a
+       core edge but reaches the pixel register's clear pins and the
+       input unit's flops through 4 to 5 ns of reset tree. With clear arcs
+       timed, ``s_chan_tready`` missed its 3.0 ns budget by 3.21 ns and
+       ``m_pix_tdata[0]`` its 3.8 ns budget by 2.60 ns on the base, so the
+       outputs would still move inside the receiver's setup window.
+     - The pixel register resets at D, so its only path to the pins is
+       clock to output. ``s_chan_tready`` keeps its gate with the reset,
+       whose own path from the stage is timed to the port.
+     - The stage's reset path report, which stops on a miss and on any
+       clear arc to an ``m_pix`` port; sign-off's slack on every line.
+   * - F2
+     - serious
+     - The input unit's flops still reach ``s_chan_tready`` through clear
+       arcs that miss the budget (-2.56 ns on the base), and the frame
+       error's set pulse and the clips reach the status flags the same way.
+     - None needed: these flops are cleared by the reset that holds the
+       gate at 0, the flags' D at 0 and their clock gate enabled, so they
+       cannot move those nets once the reset's own timed paths have
+       settled.
+     - The reset hold check (three-valued logic on each routed netlist,
+       every other register unknown), which each starting netlist fails at
+       ``s_chan_tready``.
+   * - F3
+     - serious
+     - The first trial took the mux's input from the synchronized reset's
+       ``sg13g2_a22oi_1``, which then drove 0.55 mm at 0.84 ns of slew and
+       left the ``tready`` path +0.04 ns.
+     - A new ``sg13g2_inv_4`` beside the second plain stage drives the
+       mux's input.
+     - Sign-off's electrical and slack checks; the stage's report.
+   * - F4
+     - serious
+     - On the base the release stage feeds the next scan chain through the
+       inverter pair that also fed the mux, so moving the inverter's input
+       would cut a chain.
+     - The stage moves only the mux's A0 pin, and the release stages stay
+       with their scan path.
+     - The scan shift check on every ECO F netlist with the start's chain
+       lengths.
+   * - F5
+     - open
+     - A synchronously reset pixel register holds its start value until
+       the third core edge of the power-up reset, and the bench takes
+       ``m_pix_tvalid`` at the first three edges as a pixel, so gate
+       simulation from random and all-ones starts fails. Only an
+       asynchronous clear from ``core_rst_n`` could hide it.
+     - None: the stream rule forbids that clear.
+     - Sign-off's gatesim, listed on every configuration.
+
+Lesser points taken: the release stages have no register in the patched
+RTL, so the equivalence check runs with the registers free and sign-off's
+equiv and rtl checks judge the netlist against the patched synthesis; the
+pixel unit's patch has its own copy for the ECO D revisions, whose clamp
+moves its lines; the base's patched copy keeps the base's own bench cases;
+a core reset now takes effect only while ``core_clk`` runs, which the
+interface and the integration notes state.

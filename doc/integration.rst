@@ -102,10 +102,12 @@ extraction gives 1.737 and 0.819 ns for ``core_clk`` and 1.818 and 0.770
 ns for ``reg_clk`` at the slow and fast corners. The two trees differ by at
 most 88 ps at any corner, which the block's own timing covers.
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. A reset pulse must last at least two cycles
-of its own clock. In test mode (``test_mode`` = 1) both synchronizers are
-bypassed and the reset ports act directly.
+Each reset port may be asserted and released at any time, and a two-stage
+synchronizer of its own domain takes both edges in, so the block's outputs
+change only just after a clock edge of their domain and a reset takes
+effect only while its clock runs. A reset pulse must last at least two
+cycles of its own clock. In test mode (``test_mode`` = 1) both
+synchronizers are bypassed and the reset ports act directly.
 
 Port timing
 -----------
@@ -1035,3 +1037,56 @@ whose ``reg_clk`` leaves and AXI4-Lite outputs gain up to 6 ps and 24 ps
 from their coupling. Power is 95.22 mW and 115.99 mW, within 5 uW of the
 starting releases, and the static IR drop stays at 0.12% and 0.11%.
 
+
+ECO F
+-----
+
+ECO F takes the core reset in on ``core_clk`` edges in every configuration,
+under the configuration names of the sign-off files. Function in
+operation, pins, pin order, outline, clock trees, power grid and port
+budgets stay as released, and each layout gains 24 cells in fill.
+
+A core reset now takes effect only while ``core_clk`` runs.
+``s_chan_tready`` falls just after the second core edge after the
+assertion, and the pixel outputs clear at the third, so the chip's logic
+on ``core_clk`` can sample both streams through a reset as at any other
+edge. The register domain behaves as before.
+
+The timing views move only at the stream ports. ``s_chan_tready`` is gated
+with the core reset, whose path now starts at the synchronizer's second
+plain stage, and that path sets the port's clock-to-output time where the
+stage lies farther from the gate than the release stage did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ``s_chan_tready`` clock to output, slow corner
+     - Before (ns)
+     - With ECO F (ns)
+   * - base, ECO revision, ECO E on the ECO revision
+     - 4.743 to 4.747
+     - 5.247 to 5.250
+   * - speed grade, ECO C, ECO E on ECO C
+     - 4.392 to 4.443
+     - unchanged
+   * - area-reduced derivative, ECO D
+     - 5.252
+     - 5.864 to 5.865
+   * - low-power derivative
+     - 3.901
+     - 4.018
+   * - low-power derivative in the smaller outline
+     - 4.175
+     - 4.281
+
+Each meets the port's 3.0 ns output delay, counted from the mean clock
+arrival at the port registers as in section Port timing. The pixel outputs'
+clock-to-output times move by at most 23 ps (the area-reduced derivative),
+and every other figure of the views compare tool by at most 3 ps
+(``make views-compare VIEWS_BEFORE=1c7dda3 VIEWS_REVISIONS=...`` against
+release 1.8's views).
+
+From power-up the pixel outputs hold their start value until the third
+core edge of the first reset, since the pixel register no longer has a
+clear pin, so the chip must take no pixel before that edge.

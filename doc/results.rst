@@ -1,11 +1,14 @@
 Results
 =======
 
-Every configuration of the block is signed off with its own sign-off
-configuration in ``signoff/``. The figures of a configuration come from the
-sign-off run named in its section, at the commits given there, unless a row
-names an own check or report instead. Sign-off's main figures of each run
-are recorded in ``runs/signoff.csv``, and the runs themselves in ``runs/``.
+Every configuration of the block has its own sign-off configuration in
+``signoff/``. Each configuration is delivered with ECO F, whose figures and
+sign-off runs are in section ECO F, core reset taken in on core_clk edges.
+The sections before it give each configuration's figures as released,
+from the sign-off run named there, at the commits given there, unless a
+row names an own check or report instead. Sign-off's main figures of each
+run are recorded in ``runs/signoff.csv``, and the runs themselves in
+``runs/``.
 
 Base
 ----
@@ -829,11 +832,162 @@ coverage are those of the ECO revision and ECO C, and sign-off ran them
 again on each configuration.
 
 
+ECO F, core reset taken in on core_clk edges
+--------------------------------------------
+
+.. image:: layout_eco_f.png
+   :width: 480
+
+ECO F is the stage ``eco/eco_f.tcl`` (commit 231107c) on the released
+layout of each configuration, with the patched RTL of ``eco/f_reset.patch``
+or ``eco/f_reset_d.patch``, recorded in ``runs/eco_f.rst``. The plan is in
+the specification, section ECO F, core reset taken in on core_clk edges.
+Each run below is ``build/eco_f/LINE/signoff`` of the configuration file
+named, and gives SIGNOFF OPEN: every check passes but gatesim, which is
+listed for all ten, and in the smaller outline equiv, which leaves one
+register undecided (see Open items). The picture (``make
+doc/layout_eco_f.png``) marks the base's 24 new cells in red and their nets
+as lines from a first pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Configuration (file)
+     - Setup slow, ns (released)
+     - Hold fast, ns (released)
+     - Power, mW (released)
+     - Cells changed (goal)
+     - ``tready`` gate path, ns
+   * - base (``slsc``)
+     - +0.651 (+1.068)
+     - +0.032 (+0.032)
+     - 95.09 (95.08)
+     - 24 (300)
+     - +0.544
+   * - ECO revision (``slsc_eco``)
+     - +0.621 (+0.619)
+     - +0.032 (+0.032)
+     - 95.23 (95.23)
+     - 328 with ECOs A and B (600)
+     - +0.543
+   * - speed grade (``slsc_160``)
+     - +0.117 (+0.117)
+     - +0.074 (+0.074)
+     - 115.95 (115.95)
+     - 24
+     - +0.396
+   * - ECO C (``slsc_160c``)
+     - +0.1225 (+0.1225)
+     - +0.0738 (+0.0738)
+     - 115.98 (115.98)
+     - 31 with ECO C (300)
+     - +0.395
+   * - area-reduced derivative (``slsc_compact``)
+     - +0.216 (+0.520)
+     - +0.056 (+0.056)
+     - 93.26 (93.26)
+     - 24
+     - +0.085
+   * - ECO D (``slsc_compact_d``)
+     - +0.216 (+0.520)
+     - +0.056 (+0.056)
+     - 93.27 (93.27)
+     - 24 with ECO D (300)
+     - +0.084
+   * - low-power derivative (``slsc_sp``)
+     - +0.564 (+0.564)
+     - +0.083 (+0.083)
+     - 72.65 (72.65)
+     - 24
+     - +1.681
+   * - smaller outline (``slsc_sp_small``)
+     - +0.429 (+0.429)
+     - +0.059 (+0.059)
+     - 72.73 (72.73)
+     - 24
+     - +1.466
+   * - ECO E on the ECO revision (``slsc_eco_e``)
+     - +0.621 (+0.619)
+     - +0.031 (+0.031)
+     - 95.22 (95.22)
+     - 33 with ECO E (300)
+     - +0.542
+   * - ECO E on ECO C (``slsc_160e``)
+     - +0.1225 (+0.1225)
+     - +0.0738 (+0.0738)
+     - 115.99 (115.99)
+     - 24 with ECO E (300)
+     - +0.393
+
+The cells changed count against the frozen start of each configuration
+file, so they add ECO F's 24 cells to the ECO before it where the file
+already judged one; the speed grade and the derivatives compare pins with
+another release and have no such count, and ``make eco-f-checks-LINE``
+finds 24 added and none removed, resized or moved on every line. The
+``tready`` gate path is the stage's own timing of the reset's path from the
+second plain stage to ``s_chan_tready`` (slow corner), which sets the
+base's and the derivative's setup figures. Pins, pin order, outline,
+placement, clock trees and the power grid stay as released, and sign-off's
+area, IR drop, routing, DRC, LVS and antenna figures are the released ones
+to within the added cells.
+
+Own checks of each line (``make eco-f-checks-LINE``), all passing on all
+ten: the layout comparison, pin order, scan shift with the start's chain
+lengths, the four-state reset check on the patched RTL and its synthesis
+and on the routed netlist (on the six lines whose scan outputs are gated;
+the other four stand in ``make reset-x-routed``), the reset hold check,
+which also refuses every starting netlist, clock trees, floorplan, power
+grid unchanged, spares and equivalence with the patched RTL (EQUIVALENT,
+registers free). The stage's reset path report finds no clear arc to an
+``m_pix`` port on any line. The bench's stream check and every other run
+pass on the patched RTL of every revision, and each revision's mutants and
+coverage pass sign-off.
+
+
 Open items
 ----------
 
-Every configuration is signed off; what stays open is listed here by
+With ECO F every configuration gives SIGNOFF OPEN, with gatesim its only
+open check but in the smaller outline; what stays open is listed here by
 configuration, with its record.
+
+Open on every configuration with ECO F (``runs/eco_f.rst``):
+
+- Gate simulation from random and all-ones starts fails at the power-up
+  reset (``slsc*:gatesim`` in ``signoff/pending``). The pixel register now
+  resets synchronously, so it shows its start value until the third core
+  edge of the first reset, and the bench takes ``m_pix_tvalid`` at the
+  first three edges of that reset as a pixel (``unexpected pixel`` at
+  cycles 1 to 3, and nothing else). Only an asynchronous clear from
+  ``core_rst_n`` would hide the start value, and the bench's own stream
+  check forbids that clear, so no design passes both. Every run passes
+  from a start of zeros on the RTL.
+- A core reset takes effect only while ``core_clk`` runs.
+- In the smaller outline sign-off's equiv leaves the next state of
+  ``g_lane[6].u_lane.new_product[8]`` undecided at its SAT conflict limit,
+  against the patched RTL's fresh synthesis, and proves every output and
+  every other register. The row stands in ``signoff/pending`` as a tool
+  limit (``slsc_sp_small:equiv:registers``); the own equivalence check
+  proves the routed netlist EQUIVALENT to the patched RTL, and sign-off's
+  rtl check passes.
+- The clear arcs from the input unit's flops to ``s_chan_tready`` miss the
+  port budget by up to 2.56 ns when timed; the reset hold check proves
+  that they cannot move the port, and sign-off does not time clear arcs.
+- The reset's path to ``s_chan_tready`` now sets the setup margin of the
+  base (+0.651 ns, from +1.068) and of the area-reduced derivative and ECO
+  D (+0.216 ns, from +0.520), and the port's clock-to-output time grows by
+  0.50 to 0.61 ns on those lines (integration notes, ECO F).
+- The release stages stay in every layout with their scan path and drive
+  nothing else.
+- The locked ``core_reset`` case of the low-power derivative meets no
+  waiting write-back with ECO F's later reset, so its lane checkers run the
+  project's own case (``tests/cases/sp_f``) in its place. That case's
+  resets at each step of a row take effect at steps 2 to 35, not 0 and 1.
+- ECO D's before and after tables of touched paths (``make
+  compact-d-report``) and ECO C's (``make g160c-report-signoff``) read the
+  released layouts' sign-off runs, which make signoff no longer writes, so
+  their figures stay those of releases 1.4 and 1.2.
 
 Open on the released configurations:
 
@@ -870,7 +1024,7 @@ Open on the released configurations:
 ECO C misses two targets, which stand in ``signoff/pending`` as the
 project's own rows with their figures. The list also holds the same reset
 miss of the base, the ECO revision and the speed grade, each under its own
-key. No sign-off check fails, so it holds no other row.
+key, and the gatesim row of every configuration.
 
 - Metal-only change (``eco_c_metal_only``). The lag units' spare groups
   stand at each unit's mean place, and the nearest spare OR gate stood 114
@@ -964,9 +1118,11 @@ records ``runs/sp_small_floorplans.rst`` and ``runs/sp_small_signoff.rst``):
 Own checks
 ----------
 
-``make signoff`` runs the project's own checks of each configuration after
-its sign-off, and every one passes but the reset check on four routed
-netlists. The release rebuilds' output is in ``runs/release.rst``.
+``make signoff`` runs, for each configuration in turn, ECO F's stage, the
+patched RTL's synthesis, the views, sign-off, the own checks of the
+released layout and then those of the ECO F layout (``make
+eco-f-signoff-LINE``). Every own check passes but the reset check on four
+routed netlists. The release rebuilds' output is in ``runs/release.rst``.
 
 CI runs sign-off's early checks (``signoff run --early``) on every level
 whose limits are locked, and a FAIL or ERROR fails the check that runs them.
@@ -999,13 +1155,22 @@ in 12 minutes 12 seconds.
        grade and ECO C (``make reset-x-routed``), because six scan chains
        end on a data register without reset (``runs/eco_c.rst``), and each
        is listed in ``signoff/pending``.
+   * - reset hold
+     - each ECO F netlist by three-valued logic in the core reset: the
+       plain stages at 0, every other register unknown, and
+       ``s_chan_tready``, the pixel and status D pins and the status gate's
+       enable at their reset values; each starting netlist must fail it
+   * - reset paths
+     - the ECO F stage of each line times the reset's paths to
+       ``s_chan_tready`` and the pixel D pins, and finds no clear arc to an
+       ``m_pix`` port
    * - floorplan and scan targets
      - each routed design
    * - clock trees
      - reg_clk within 0.15 ns of core_clk at both corners, and the speed
        grade's memory clock lead
    * - ECO cell counts
-     - ECO A, ECO B, ECO C and ECO D
+     - ECO A, ECO B, ECO C, ECO D and ECO F on every configuration
    * - equivalence
      - each routed netlist against its RTL
    * - pin order
@@ -1140,8 +1305,8 @@ follows the machine's load as well as the thread count.
 Make targets
 ------------
 
-``make signoff`` rebuilds every configuration, signs each off and runs its
-own checks, the derivatives and then both ECO E lines last. The targets of a single configuration are
+``make signoff`` rebuilds every configuration with ECO F, signs each off and
+runs its own checks, in the order of the table. The targets of a single configuration are
 these (times on eight threads):
 
 .. list-table::
@@ -1206,6 +1371,14 @@ these (times on eight threads):
        ``make g160e-fixtures``), ``make g160e-masks`` (cells and mask
        layers), ``make g160e-shift``, ``make g160e-spare-list``, ``make
        doc/layout_g160e.png``
+   * - ECO F on every configuration
+     - ``make eco-f`` (all ten, about 15 seconds each), ``make eco-f-LINE``
+       (LINE one of ``base``, ``eco``, ``g160``, ``g160c``, ``compact``,
+       ``compact_d``, ``sp``, ``sp_small``, ``eco_e``, ``g160e``), ``make
+       eco-f-synth-LINE`` (the patched RTL, for sign-off)
+     - ``make eco-f-signoff-LINE`` (views, sign-off, the released layout's
+       checks and ``make eco-f-checks-LINE``), ``make
+       doc/layout_eco_f.png``
 
 ``make handoff`` builds the views of both 133 MHz revisions for the chip
 top (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC), and ``make
