@@ -704,3 +704,102 @@ holds the run's RTL and scripts.
      -
      - 0
      - 658,070 / 671,695 (ECO E lines)
+   * - :doc:`eco_f` (base, first trial: the mux input alone, stage report only)
+     - 231107c
+     - reset paths with clear arcs timed: ``s_chan_tready`` -3.21, ``m_pix_tdata[0]`` -2.60
+     - +0.053 (own extraction)
+     -
+     - +0.029 (own extraction)
+     -
+     - 0
+     -
+   * - :doc:`eco_f` (ECO F on the base, ``build/eco_f/base/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.651
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 654,365
+   * - :doc:`eco_f` (ECO F on the ECO revision, ``build/eco_f/eco/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.621
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 658,203
+   * - :doc:`eco_f` (ECO F on the speed grade, ``build/eco_f/g160/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.117
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,838
+   * - :doc:`eco_f` (ECO F on ECO C, ``build/eco_f/g160c/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.122
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,909
+   * - :doc:`eco_f` (ECO F on the area-reduced derivative, ``build/eco_f/compact/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.216
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 659,048
+   * - :doc:`eco_f` (ECO F on ECO D, ``build/eco_f/compact_d/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.216
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 659,048
+   * - :doc:`eco_f` (ECO F on the low-power derivative, ``build/eco_f/sp/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.564
+     - 0
+     - +0.083
+     - 
+     - 0
+     - 615,414
+   * - :doc:`eco_f` (ECO F on the smaller outline, ``build/eco_f/sp_small/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; equiv one register undecided (tool); 24 cells added in fill
+     - +0.429
+     - 0
+     - +0.059
+     - 
+     - 0
+     - 616,713
+   * - :doc:`eco_f` (ECO F on ECO E on the ECO revision, ``build/eco_f/eco_e/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.621
+     - 0
+     - +0.031
+     - 
+     - 0
+     - 658,284
+   * - :doc:`eco_f` (ECO F on ECO E on ECO C, ``build/eco_f/g160e/signoff``)
+     - 231107c
+     - SIGNOFF OPEN, gatesim listed; 24 cells added in fill
+     - +0.122
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,909
