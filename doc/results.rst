@@ -1138,7 +1138,11 @@ at a load of about 28 on 15 cores. The new targets took 52 s (speed grade,
 synthesis included), 41 s (area-reduced derivative, synthesis included) and
 29 s (low-power derivative, after its placement). On the idle machine,
 ``.ci/run`` from a clean clone of commit f463fde passed the same 22 checks
-in 12 minutes 12 seconds.
+in 12 minutes 12 seconds, and from commit a4326e7, with ECO F's sources and
+the low-power derivative's own reset case, in 14 minutes 35 seconds. An
+earlier run under load (commit 4a8a846) failed two: the ECO D function
+check, whose mutant run could not start a script ("Text file busy"), and
+the lane checkers, which still ran the locked reset case.
 
 .. list-table::
    :header-rows: 1
