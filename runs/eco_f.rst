@@ -156,6 +156,19 @@ One run at a time, each with ``--record``:
      - +0.0738
      - +0.0738
 
+On the base (``build/eco_f/base/signoff/report.json``) the reset's path to
+``s_chan_tready`` is the worst setup item, and recovery at the input unit's
+clear pins keeps 1.3 ns:
+
+::
+
+    output_setup/func/slow_1p08V_125C 0.65097 ns (at least 0), u_core_reset.sync_stages[1]$_DFF_P_/Q to s_chan_tready
+    setup/func/slow_1p08V_125C 0.93265 ns (at least 0), u_core_reset.sync_stages[1]$_DFF_P_/Q to u_input.row_fill[1]$_DFFE_PN0P_/D
+    recovery/func/slow_1p08V_125C 1.316 ns (at least 0), u_core_reset.sync_stages[1]$_DFF_P_/Q to u_input.line_slot[6][0]$_DFFE_PN0P_/RESET_B
+    hold/func/fast_1p32V_m40C 0.032287 ns (at least 0), u_input.g_beat[1].word[59]$_DFF_P_/Q to u_sched.lane_step[0][1]$_DFF_PN0_/SCD
+    frozen: placement 0 changes, clock_tree 0 changes
+    goals: eco_cells_changed 24 (at most 300)
+
 Each gives SIGNOFF OPEN, with gatesim its only open check but in the smaller
 outline:
 
