@@ -384,9 +384,10 @@ transfer in progress is lost.
        and nothing sets it after that until the release. AXI4-Lite
        transfers go on.
    * - ``reg_rst_n`` alone
-     - Rows go on. A line that takes its settings at a first row from the
-       third ``reg_clk`` edge after the assertion on takes the defaults; a
-       row start from then on takes the default ``max_lag``.
+     - Rows go on. A line whose first row's first beat is accepted after
+       the third ``reg_clk`` edge after the assertion takes the defaults,
+       and a row that starts after that edge takes the default
+       ``max_lag``.
      - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0
        from the second ``reg_clk`` edge after the reset is asserted until
        two cycles after its release, and a transfer in progress is lost. A
@@ -425,9 +426,10 @@ Where requests meet
    * - AXI4-Lite write and read accepted at one edge, same register
      - The read returns the value from before the write.
    * - Register reset at any phase around a row start
-     - The row takes either the values held before the third ``reg_clk``
-       edge after the assertion or the defaults, all fields together,
-       because the register file resets at that edge.
+     - A row that starts at or before the third ``reg_clk`` edge after
+       the assertion takes the values that stand before its start edge, as
+       at any other time, and a later row takes the defaults, all fields
+       together.
    * - Core reset asserted in the cycle after the edge that accepts the
        bad beat
      - The flag is 1 from the next core edge and is cleared at the third
