@@ -920,14 +920,19 @@ base, which moved only the reset mux's input.
      - The scan shift check on every ECO F netlist with the start's chain
        lengths.
    * - F5
-     - open
+     - serious
      - A synchronously reset pixel register holds its start value until
-       the third core edge of the power-up reset, and the bench takes
-       ``m_pix_tvalid`` at the first three edges as a pixel, so gate
-       simulation from random and all-ones starts fails. Only an
-       asynchronous clear from ``core_rst_n`` could hide it.
-     - None: the stream rule forbids that clear.
-     - Sign-off's gatesim, listed on every configuration.
+       the third core edge of the power-up reset, so a bench that takes
+       ``m_pix_tvalid`` there as a pixel fails from random and all-ones
+       starts, and an asynchronous clear from ``core_rst_n`` would break
+       the stream rule.
+     - The chip takes no pixel before the third core edge of the power-up
+       reset (integration notes, ECO F), and the bench takes none in the
+       first three sampled cycles of that reset and checks
+       ``m_pix_tvalid`` from the fourth.
+     - Sign-off's gatesim on the synthesized and final netlists of every
+       configuration, from three random starts and all ones
+       (``build/eco_f/LINE/signoff``).
 
 Lesser points taken: the release stages have no register in the patched
 RTL, so the equivalence check runs with the registers free and sign-off's

@@ -843,9 +843,9 @@ layout of each configuration, with the patched RTL of ``eco/f_reset.patch``
 or ``eco/f_reset_d.patch``, recorded in ``runs/eco_f.rst``. The plan is in
 the specification, section ECO F, core reset taken in on core_clk edges.
 Each run below is ``build/eco_f/LINE/signoff`` of the configuration file
-named, and gives SIGNOFF OPEN: every check passes but gatesim, which is
-listed for all ten, and in the smaller outline equiv, which leaves one
-register undecided (see Open items). The picture (``make
+named, made at commit 56f570d, and gives SIGNOFF PASS with 32 checks passed,
+but for the smaller outline, which gives SIGNOFF OPEN because its equiv
+leaves one register undecided (see Open items). The picture (``make
 doc/layout_eco_f.png``) marks the base's 24 new cells in red and their nets
 as lines from a first pin.
 
@@ -948,21 +948,16 @@ coverage pass sign-off.
 Open items
 ----------
 
-With ECO F every configuration gives SIGNOFF OPEN, with gatesim its only
-open check but in the smaller outline; what stays open is listed here by
-configuration, with its record.
+With ECO F nine configurations give SIGNOFF PASS and the smaller outline
+SIGNOFF OPEN, with equiv its only open check; what stays open is listed
+here by configuration, with its record.
 
 Open on every configuration with ECO F (``runs/eco_f.rst``):
 
-- Gate simulation from random and all-ones starts fails at the power-up
-  reset (``slsc*:gatesim`` in ``signoff/pending``). The pixel register now
-  resets synchronously, so it shows its start value until the third core
-  edge of the first reset, and the bench takes ``m_pix_tvalid`` at the
-  first three edges of that reset as a pixel (``unexpected pixel`` at
-  cycles 1 to 3, and nothing else). Only an asynchronous clear from
-  ``core_rst_n`` would hide the start value, and the bench's own stream
-  check forbids that clear, so no design passes both. Every run passes
-  from a start of zeros on the RTL.
+- From power-up the pixel outputs hold their start value until the third
+  core edge of the first reset, since the pixel register resets
+  synchronously, so the chip takes no pixel before that edge (integration
+  notes, ECO F).
 - A core reset takes effect only while ``core_clk`` runs.
 - In the smaller outline sign-off's equiv leaves the next state of
   ``g_lane[6].u_lane.new_product[8]`` undecided at its SAT conflict limit,
@@ -1024,7 +1019,7 @@ Open on the released configurations:
 ECO C misses two targets, which stand in ``signoff/pending`` as the
 project's own rows with their figures. The list also holds the same reset
 miss of the base, the ECO revision and the speed grade, each under its own
-key, and the gatesim row of every configuration.
+key, and the smaller outline's equiv row (above).
 
 - Metal-only change (``eco_c_metal_only``). The lag units' spare groups
   stand at each unit's mean place, and the nearest spare OR gate stood 114

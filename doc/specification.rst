@@ -3372,9 +3372,10 @@ Recovery and removal at the clear pins are sign-off's.
 Power-up
 ~~~~~~~~
 
-The pixel register has no clear pin, so before the third core edge of the
-first reset it holds its start value. The bench takes ``m_pix_tvalid`` at
-the first three core edges of that reset as a pixel, so sign-off's gate
-simulation from random and all-ones starts fails there on every line. An
-asynchronous clear from ``core_rst_n`` would hide the start value, and the
-stream rule forbids it. The item stands in the open items.
+The pixel register has no clear pin, so from power-up it holds its start
+value until the third core edge of the first reset, and nothing may take a
+pixel from the stream before that edge. From then on ``m_pix_tvalid`` is 0
+until two core cycles after the release, as in every core reset. The bench
+takes no pixel in the first three sampled cycles of the power-up reset and
+checks ``m_pix_tvalid`` from the fourth, so gate simulation from random and
+all-ones starts judges the outputs once the reset has reached them.

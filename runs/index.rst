@@ -803,3 +803,93 @@ holds the run's RTL and scripts.
      - 
      - 0
      - 671,909
+   * - :doc:`eco_f` (ECO F on the base, corrected bench, ``build/eco_f/base/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.651
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 654,365
+   * - :doc:`eco_f` (ECO F on the ECO revision, corrected bench, ``build/eco_f/eco/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.621
+     - 0
+     - +0.032
+     - 
+     - 0
+     - 658,203
+   * - :doc:`eco_f` (ECO F on the speed grade, corrected bench, ``build/eco_f/g160/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.117
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,838
+   * - :doc:`eco_f` (ECO F on ECO C, corrected bench, ``build/eco_f/g160c/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.122
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,909
+   * - :doc:`eco_f` (ECO F on the area-reduced derivative, corrected bench, ``build/eco_f/compact/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.216
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 659,048
+   * - :doc:`eco_f` (ECO F on ECO D, corrected bench, ``build/eco_f/compact_d/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.216
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 659,048
+   * - :doc:`eco_f` (ECO F on the low-power derivative, corrected bench, ``build/eco_f/sp/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.564
+     - 0
+     - +0.083
+     - 
+     - 0
+     - 615,414
+   * - :doc:`eco_f` (ECO F on the smaller outline, corrected bench, ``build/eco_f/sp_small/signoff``)
+     - 56f570d
+     - SIGNOFF OPEN, equiv one register undecided (tool); 24 cells added in fill
+     - +0.429
+     - 0
+     - +0.059
+     - 
+     - 0
+     - 616,713
+   * - :doc:`eco_f` (ECO F on ECO E on the ECO revision, corrected bench, ``build/eco_f/eco_e/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.621
+     - 0
+     - +0.031
+     - 
+     - 0
+     - 658,284
+   * - :doc:`eco_f` (ECO F on ECO E on ECO C, corrected bench, ``build/eco_f/g160e/signoff``)
+     - 56f570d
+     - SIGNOFF PASS; 24 cells added in fill
+     - +0.122
+     - 0
+     - +0.074
+     - 
+     - 0
+     - 671,909
