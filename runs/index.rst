@@ -893,3 +893,12 @@ holds the run's RTL and scripts.
      - 
      - 0
      - 671,909
+   * - :doc:`eco_f` (gate simulation alone with the corrected bench, all ten, ``build/gatesim/LINE``)
+     - 56f570d
+     - gatesim PASS on all ten (18, 22 or 24 items each); gatesim row removed from the open items
+     -
+     -
+     -
+     -
+     -
+     -
