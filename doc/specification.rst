@@ -779,12 +779,12 @@ Resets
 ``truncate`` is part of the gated register file and resets through its D
 input with ``max_lag``, ``window_16`` and ``active``, at the same
 ``reg_clk`` edge, the third after the reset's assertion. A row that starts
-around a register reset takes either both CTRL fields held before that edge
-or both defaults, because the register file resets at that edge, and a row
-that starts after it rounds, with ``max_lag`` 6. A core
-reset clears the two staging flops but leaves the register, and every row
-that starts after it takes the register's value, because both flops are
-loaded again before the row's first pair reaches the align stage.
+at or before that edge takes the CTRL fields that stand before its start
+edge, and a row that starts after it takes the defaults, so it rounds with
+``max_lag`` 6. A core reset clears the two staging flops but leaves the
+register, and every row that starts after it takes the register's value,
+because both flops are loaded again before the row's first pair reaches the
+align stage.
 
 ECO C on the speed grade
 ------------------------
@@ -1469,13 +1469,12 @@ Resets
 ``clamp`` is a flop on ``reg_clk`` outside the register file's clock gate,
 with its write enable and the register reset in its D input, so it resets
 at the same ``reg_clk`` edge as ``max_lag``, ``truncate``, ``window_16`` and
-``active``, the third after the reset's assertion. A row that starts around
-a register reset takes either all CTRL fields held before that edge or all
-defaults, because the register file resets at that edge, and a row that
-starts after it sends its negative pixel. A core reset
-clears the three staging flops but leaves the register, and every row that
-starts after it takes the register's value, because each flop is loaded
-again before the row's pixel uses it.
+``active``, the third after the reset's assertion. A row that starts at or
+before that edge takes the CTRL fields that stand before its start edge,
+and a row that starts after it takes the defaults, so it sends its negative
+pixel. A core reset clears the three staging flops but leaves the register,
+and every row that starts after it takes the register's value, because each
+flop is loaded again before the row's pixel uses it.
 
 ECO D on the derivative
 -----------------------
